@@ -1,0 +1,96 @@
+Design review
+=============
+
+The plan was read against the requirements by reviewers who had no part in it, working concrete cases through it. Each row gives the failing case they showed, its severity, the change made to the plan, and the test or run that covers it. Rows R1 to R12 come from the first reading and S1 to S4 from a second one. "Bench" names a run of the top-level testbench (``tb/lqg_slice_tb.sv``, plusarg ``+test=NAME``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - row
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - The unit estimate summed to 123,300 cells. A rule that sets ``MODES`` nearest the 105,000-cell estimate would pick 24 or 28 modes, giving 8 or 9 SRAMs, 192 or 224 modes over the row, and a missed SRAM area goal.
+     - high
+     - ``MODES`` is 32, the only value that gives ten SRAMs and 256 modes over eight copies. The first synthesis count replaces the estimate.
+     - first synthesis count by unit in runs/
+   * - R2
+     - The Kalman engine (about 56,000 cells) could not fit at the east end of a horizontal band, and moving the measurements across the die added an uncounted register (last beat in cycle 25).
+     - high
+     - Column floorplan with each Kalman lane between its two banks, and a mode mapping that keeps every lane's measurements in its column. Last beat in cycle 24.
+     - placed floorplan picture; bench ``workload`` figure ``loop_latency``
+   * - R3
+     - Write-back followed by load took about 216 cycles, so back-to-back frames of 128 slopes would all overrun.
+     - medium
+     - The next time update is computed from the lanes' context, the state memory is written once a frame and gains are read in parallel. Minimum spacing 128 cycles between last slopes.
+     - bench ``back_to_back`` (128-slope frames, one at 127 cycles counted as an overrun)
+   * - R4
+     - Host accesses to a coefficient bank wait for a slope-free cycle. Back-to-back 512-slope frames leave none, so the read never completes and every later AXI access hangs behind it.
+     - medium
+     - An access that waits 1,024 core cycles completes with SLVERR.
+     - bench ``contention``
+   * - R5
+     - A 48-bit state word read as two 32-bit halves can be torn by a write-back between them (0x0000FF then 0x000100 reads as 0x0001FF).
+     - medium
+     - 64-bit staging on the host side. A low-half read captures the whole word and a high-half write commits the whole word. State writes while enabled end in SLVERR.
+     - bench ``contention`` and ``staging``
+   * - R6
+     - A core reset of one copy in mid-frame drops slopes from the forwarded stream. Copies further east see first, a gap and last, accept the frame and index later slopes wrongly.
+     - high
+     - After its own core reset a copy forwards nothing until a beat flagged first arrives, and a first flag inside an open frame drops that frame and counts it.
+     - bench ``core_reset``
+   * - R7
+     - A static "upstream present" setting stalls the row when the head copy is disabled or in reset: the next copy waits for an upstream last that never comes.
+     - high
+     - Upstream presence is decided each frame from a first flag on the west command pins in cycle 13, and a copy stops waiting after a gap of 8 cycles or at cycle 80.
+     - bench ``row``
+   * - R8
+     - A core reset alone left the enable set over a cleared context: the next frame gives zero commands and writes zero states back.
+     - high
+     - Enable and counters are core registers cleared by ``rst_n``. A frame that ends before the context is loaded is dropped and counted, with no write-back.
+     - bench ``core_reset`` and ``enable``
+   * - R9
+     - Asynchronous reset on registers that feed the other clock domain lets that domain sample a half-cleared request, so a pending write can land at a wrong address.
+     - medium
+     - Registers that feed the other domain take a synchronous reset from their own domain's synchronizer. The crossing is a four-phase handshake that a reset on either side ends cleanly.
+     - bench ``reset_transfer``
+   * - R10
+     - With port registers anywhere in the 0.6 ns skew window, the east output of one copy into the west input of the next can miss hold by 0.14 to 0.19 ns although each copy passes alone.
+     - high
+     - Minimum port delays are 0 on both sides, so outputs change no earlier than the mean clock arrival, and port registers hang on one balanced branch.
+     - sign-off port budgets and hold at slow and fast; flat timing of the routed pair (not yet run)
+   * - R11
+     - Liberty views written with 5% OCV on a 2.6 ns tree put the model 130 to 155 ps off flat timing at the slow corner, over the 100 ps limit.
+     - medium
+     - Views are written per corner, each in its own session, with the derates applied, and the pair is timed from them with unit derate on the macro instances.
+     - model check of the pair at slow and fast (not yet run)
+   * - R12
+     - SRAM data-input hold is 1.05 to 1.08 ns at the slow corner, so about 1,250 data pins need about 0.9 ns of delay each, some 2,500 uncounted cells.
+     - medium
+     - Budget 1.1 ns on data inputs, with delay on the write bus ahead of its fan-out, and count the cells.
+     - hold at slow and fast in sign-off; hold-buffer count in runs/ (not yet run)
+   * - S1
+     - The clock crossing was timed as if ``clk`` and ``axi_clk`` arrived together at the pins. With ``axi_clk`` 0.3 ns late on the chip, a crossing path that signed off with 20 ps of hold slack fails by 0.23 ns, and the Liberty views hide it.
+     - high
+     - The integration notes allow at most 0.20 ns of skew between the two clock pins, and the constraints add it to the setup and hold uncertainty of every crossing path.
+     - sign-off timing of the crossing paths; Liberty pin-to-pin check (not yet written)
+   * - S2
+     - A disable during the turnaround either let the write-back overwrite a host's new state, or stopped it with some modes from this frame and some from the last. In the last copy a disable could also remove own beats after the upstream last flag was cleared.
+     - high
+     - A disable takes effect only when ``BUSY`` is 0 (no load, turnaround or own beat pending). State writes get SLVERR while ``CTRL.ENABLE`` or ``STATUS.ENABLED`` is 1.
+     - bench ``enable``
+   * - S3
+     - One staging register served reads and writes, so a read between the two halves of a write replaced the held low half and committed a mixed word with OKAY.
+     - high
+     - Separate read and write staging registers, each with its word address. A high-half access to another word gets SLVERR.
+     - bench ``staging``
+   * - S4
+     - After a lost upstream last, every later copy reached its wait bound in the cycle in which the timed-out copy's beats arrived, and both claimed the output register.
+     - medium
+     - The wait ends after a gap of 8 cycles on the west command pins, longer than the 4-cycle passthrough, so the next copy sees the timed-out copy's beats and its last before its own limit. Own beats never take a cycle that a forwarded beat needs.
+     - bench ``row`` (chain case generated from four modelled copies)
+
+Checked and found sound by the first reading: SRAM sizes and timing against the kit files; the address map at 40 modes; the 40-bit accumulator at full scale; the number formats through the filter; passthrough of exactly four cycles; port budgets of 4.95 and 8.55 ns inside; pin counts on each edge; static drop with a north-only feed if TopMetal1 covers about 7% of the area per rail. The south channel was widened from 150 um to about 200 um to fit the south pins at more than a one-track pitch.

@@ -1,0 +1,381 @@
+Interface of lqg_slice
+======================
+
+This document gives what is seen at the ports and registers of ``lqg_slice``. It is complete enough to write a testbench or a model from. Cycle numbers refer to ``clk`` cycles unless stated. Cycle 0 of a frame is the cycle in which its last slope is on the west pins. A register value that is loaded at the rising edge that starts cycle N is said to be held "in cycle N".
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 8 10 52
+
+   * - port
+     - dir
+     - bits
+     - edge
+     - meaning
+   * - ``clk``
+     - in
+     - 1
+     - south
+     - core clock, 8 ns
+   * - ``rst_n``
+     - in
+     - 1
+     - south
+     - core reset, active low, asserted asynchronously
+   * - ``axi_clk``
+     - in
+     - 1
+     - south
+     - host clock, 16 ns, rising edges on every second ``clk`` rising edge
+   * - ``axi_rst_n``
+     - in
+     - 1
+     - south
+     - host interface reset, active low, asserted asynchronously
+   * - ``slope_in_valid``, ``slope_in_first``, ``slope_in_last``
+     - in
+     - 1 each
+     - west
+     - slope beat qualifiers
+   * - ``slope_in_data``
+     - in
+     - 16
+     - west
+     - signed slope
+   * - ``slope_out_*``
+     - out
+     - as above
+     - east
+     - forwarded slope stream
+   * - ``cmd_in_valid``, ``cmd_in_first``, ``cmd_in_last``
+     - in
+     - 1 each
+     - west
+     - command beat qualifiers
+   * - ``cmd_in_data``
+     - in
+     - 64
+     - west
+     - four signed 16-bit commands, mode 4j+i in bits 16i+15 to 16i
+   * - ``cmd_out_*``
+     - out
+     - as above
+     - east
+     - forwarded and own command stream
+   * - ``axi_awvalid``, ``axi_awready``, ``axi_awaddr[15:0]``
+     - 
+     - 
+     - south
+     - write address channel
+   * - ``axi_wvalid``, ``axi_wready``, ``axi_wdata[31:0]``, ``axi_wstrb[3:0]``
+     - 
+     - 
+     - south
+     - write data channel
+   * - ``axi_bvalid``, ``axi_bready``, ``axi_bresp[1:0]``
+     - 
+     - 
+     - south
+     - write response channel
+   * - ``axi_arvalid``, ``axi_arready``, ``axi_araddr[15:0]``
+     - 
+     - 
+     - south
+     - read address channel
+   * - ``axi_rvalid``, ``axi_rready``, ``axi_rdata[31:0]``, ``axi_rresp[1:0]``
+     - 
+     - 
+     - south
+     - read data channel
+   * - ``scan_en``, ``test_mode``
+     - in
+     - 1 each
+     - south
+     - 0 in functional mode, 1 in shift mode
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 16 each
+     - south
+     - scan chain ends; ``scan_out`` is 0 in the RTL and is connected when the chains are stitched
+   * - ``VDD``, ``VSS``
+     - supply
+     - 
+     - north
+     - TopMetal1 pins
+
+Every AXI port is timed on ``axi_clk``. Every slope and command port is timed on ``clk``. The AXI4-Lite signals ``AWPROT`` and ``ARPROT`` are not present, and every access is treated as a data access. Response codes are OKAY (``2'b00``) and SLVERR (``2'b10``).
+
+Slope stream
+------------
+
+A beat is present when ``slope_in_valid`` is 1. There is no back-pressure. A frame starts with a beat flagged first and ends with a beat flagged last. One beat can carry both flags (a frame of one slope).
+
+Passthrough
+~~~~~~~~~~~
+
+The slope stream is forwarded east with a latency of exactly four cycles: a beat on the west pins in cycle t is on the east pins in cycle t+4 with the same flags and data. Beats are forwarded whether or not the slice is enabled. The forwarding latency of every beat is the same, so each copy in the row sees every frame four cycles after its western neighbour.
+
+``slope_out_data`` changes only when a beat is forwarded and holds its last value otherwise. ``slope_out_first`` and ``slope_out_last`` are 0 whenever ``slope_out_valid`` is 0.
+
+After a core reset, the slice forwards no slope beat until a beat flagged first arrives. That beat and every later beat are forwarded. This keeps a partial frame, cut by the reset, from reaching the copies further east.
+
+Frame tracking
+~~~~~~~~~~~~~~
+
+Frames are tracked whether or not the slice is enabled. Slope j of a frame (j counted from 0) uses word j of every coefficient bank.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - beat on the west pins
+     - outcome
+   * - first, no frame open
+     - a frame opens; the beat is its slope 0
+   * - first, a frame open
+     - the open frame is dropped (``DROPPED`` + 1) and a new frame opens with this beat
+   * - neither flag, frame open, fewer than 512 slopes so far
+     - next slope of the frame
+   * - neither flag or last, frame open, 512 slopes so far
+     - the frame is dropped (``DROPPED`` + 1); beats up to and including the next last are discarded without counting
+   * - neither flag or last, no frame open and not discarding
+     - stray slope (``STRAY`` + 1), not projected
+   * - last, frame open, at most 512 slopes with this one
+     - the frame ends in cycle 0; see Frame outcome
+
+A frame is *taken* when ``STATUS.ENABLED`` is 1 in the cycle of its first slope. Only the slopes of taken frames read the coefficient banks.
+
+Frame outcome
+~~~~~~~~~~~~~
+
+At the end of a frame, in this order of precedence:
+
+1. A frame that was not taken is ignored and not counted.
+2. A taken frame that ends while ``STATUS.ENABLED`` is 0 is abandoned and not counted.
+3. A taken frame that ends while ``STATUS.READY`` is 0 is dropped (``DROPPED`` + 1).
+4. A taken frame whose last slope comes less than 128 cycles after the last slope of the previous processed frame (an overrun) is dropped (``DROPPED`` + 1). At 128 cycles the frame is processed.
+5. Otherwise the frame is processed: ``FRAMES`` + 1, commands are produced and the states are written back.
+
+A dropped or abandoned frame produces no command, writes nothing back and leaves the filter states as they were. After a core reset or a new enable there is no previous processed frame, so rule 4 does not apply to the first processed frame.
+
+Command stream
+--------------
+
+A command beat carries four 16-bit commands. Beat j of a slice carries the commands of its modes 4j to 4j+3, mode 4j+i in bits 16i+15 to 16i. A processed frame produces eight beats.
+
+Passthrough
+~~~~~~~~~~~
+
+Command beats from the west are forwarded east with a latency of exactly four cycles and are never delayed. After a core reset, no command beat is forwarded until a beat flagged first arrives. A forwarded beat keeps its data and flags, except that the last flag of the upstream stream is cleared when this slice appends its own beats after it. ``cmd_out_data`` holds its last value when no beat is sent. ``cmd_out_first`` and ``cmd_out_last`` are 0 whenever ``cmd_out_valid`` is 0.
+
+Own beats
+~~~~~~~~~
+
+Every copy has the same latency, so the first beat of the row's stream reaches a copy's west pins in cycle 13 of that copy's frame. For each processed frame:
+
+* **Head.** If no beat flagged first is on the west command pins in cycle 13, the slice heads the stream. Its own beats 0 to 7 are on the east pins in cycles 17 to 24. Beat 0 is flagged first and beat 7 last.
+* **Appending.** If a beat flagged first is on the west pins in cycle 13, the slice waits for the upstream beat flagged last. When that beat arrives in cycle c, it is sent east in cycle c+4 with its last flag cleared, and own beats 0 to 7 follow in cycles c+5 to c+12. No own beat is flagged first. Beat 7 is flagged last.
+* **Upstream lost.** While it waits, the slice gives up if the west command pins carry no beat for 8 consecutive cycles, or if no upstream last has arrived by cycle 80. It then counts the frame in ``LATE`` and sends its own beats from the next cycle on, beat 7 flagged last and none flagged first. A forwarded beat that arrives later keeps its flags.
+
+An own beat goes out only in a cycle in which no forwarded beat needs the east output register. If a forwarded beat needs it, the own beat waits for the next free cycle, so forwarded beats are never delayed. In a row whose streams are well formed this never happens, because upstream streams have no gaps and own beats follow the upstream last directly.
+
+The gap limit of 8 cycles is larger than the four-cycle passthrough, so when one copy gives up, the copy east of it sees that copy's own beats (and its last) before its own gap limit runs out. The row's stream then still ends with one last flag, after the easternmost copy's beats.
+
+Loop latency
+~~~~~~~~~~~~
+
+With no upstream commands, the last own beat is on the east pins in cycle 24. A frame of 512 slopes takes 536 cycles from its first slope on the west pins to its last own beat on the east pins, counting both.
+
+Address map
+-----------
+
+Byte addresses are 16 bits. Bits 1 and 0 of an address are ignored. A memory word is 64 bits wide and occupies eight bytes: the low half (bits 31 to 0) at offset 0 and the high half (bits 63 to 32) at offset 4.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 50
+
+   * - range
+     - contents
+     - notes
+   * - 0x0000 + 0x1000 b to 0x0FFF + 0x1000 b (b = 0 to 7)
+     - coefficient bank b, 512 words
+     - word j holds the coefficients of slope j, field i (bits 16i+15 to 16i) for mode 4i+(b mod 4) + 16 (b div 4)
+   * - 0x8000 to 0x9FFF
+     - unmapped
+     - SLVERR
+   * - 0xA000 to 0xA7FF
+     - gain memory, 256 words
+     - mode m at words 4m (a1, a2, b1, b2), 4m+1 (L1 to L4), 4m+2 (K1 to K4), field order as listed from bits 15 to 0 upwards; word 4m+3 reserved
+   * - 0xA800 to 0xAFFF
+     - state memory, 256 words of 48 bits
+     - mode m at words 4m (t1 in bits 23 to 0, t2 in bits 47 to 24), 4m+1 (v1, v2 likewise), 4m+2 (u1 in bits 15 to 0, u2 in bits 31 to 16, bits 47 to 32 zero); word 4m+3 reserved. Bits 63 to 48 read as 0 and are not stored.
+   * - 0xB000 to 0xB01F
+     - registers
+     - see Registers
+   * - 0xB020 to 0xFFFF
+     - unmapped
+     - SLVERR
+
+Reserved words are ordinary memory words: they can be written and read back, and the engine never uses them.
+
+Registers
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 8 66
+
+   * - address
+     - name
+     - access
+     - fields
+   * - 0xB000
+     - ``CTRL``
+     - RW
+     - bit 0 ``ENABLE``: the host's request to run the filter. Other bits read 0 and ignore writes.
+   * - 0xB004
+     - ``STATUS``
+     - RO
+     - bit 0 ``ENABLED`` (the filter runs), bit 1 ``BUSY`` (a load, a turnaround or own beats are in progress), bit 2 ``READY`` (the filter context is loaded)
+   * - 0xB008
+     - ``FRAMES``
+     - RO
+     - processed frames, 32 bits, wraps
+   * - 0xB00C
+     - ``DROPPED``
+     - RO
+     - dropped frames, 16 bits in bits 15 to 0, saturates at 0xFFFF
+   * - 0xB010
+     - ``STRAY``
+     - RO
+     - stray slopes, 16 bits, saturates
+   * - 0xB014
+     - ``LATE``
+     - RO
+     - frames whose own beats were sent after the upstream was given up, 16 bits, saturates
+   * - 0xB018
+     - ``MODES``
+     - RO
+     - the sizing parameter, 32
+   * - 0xB01C
+     - reserved
+     - RO
+     - reads 0
+
+Every register is cleared by the core reset. A write to a read-only register is answered with SLVERR and changes nothing.
+
+Enable, load and disable
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+When ``CTRL.ENABLE`` is 1 and ``STATUS.ENABLED`` is 0, ``ENABLED`` rises in the next cycle and a load starts. The load reads every state and gain word of the 32 modes and computes the first time update. ``BUSY`` is 1 during the load and ``READY`` rises when it ends, within 160 cycles of ``ENABLED``.
+
+When ``CTRL.ENABLE`` is 0 and ``ENABLED`` is 1, ``ENABLED`` falls in the first cycle in which ``BUSY`` is 0, and ``READY`` falls with it. A disable therefore never cuts a turnaround, a write-back or the own beats of a processed frame. A taken frame that is still open when ``ENABLED`` falls is abandoned. While ``ENABLED`` is 1 and ``CTRL.ENABLE`` is 0, ``ENABLED`` stays 1 until ``BUSY`` is 0, even if ``ENABLE`` is set again in between; the slice then stays enabled with no new load.
+
+``BUSY`` is 1 from cycle 1 of a processed frame until its turnaround has ended and its last own beat has left, and during a load.
+
+Turnaround
+~~~~~~~~~~
+
+After each processed frame the engine writes the updated states and command history of every mode to the state memory (96 writes) and reads every gain word for the next frame (96 reads). Both run in cycles 24 to 127 of the frame. A gain write takes effect at the next turnaround or load that reads its word.
+
+Host access
+-----------
+
+Transfers
+~~~~~~~~~
+
+The slave handles one transfer at a time. In its idle state ``AWREADY``, ``WREADY`` and ``ARREADY`` are all 1. Every handshake that occurs in the same cycle is accepted. Once a handshake has occurred, ``ARREADY`` is 0 until the transfer has been answered, and each write channel that has not yet had its handshake keeps its ready at 1. When a write and a read are accepted together, the write is performed first. ``BVALID`` and ``RVALID`` stay 1 until their ready is seen. The readies return to 1 in the cycle after every accepted transfer has been answered.
+
+A write whose ``WSTRB`` is not 4'hF is answered with SLVERR and changes nothing.
+
+Memory words through the staging registers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The slave has a write staging register and a read staging register, both on ``axi_clk``, each with a word address and a valid bit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - access
+     - outcome
+   * - write, low half
+     - the data and the word address are held in the write staging register, which becomes valid. OKAY. The memory is not accessed.
+   * - write, high half, write staging valid for the same word
+     - the word (this data above the held low half) is written to the memory in one access. OKAY, or SLVERR as listed below. The write staging becomes invalid.
+   * - write, high half, otherwise
+     - SLVERR. Nothing is written and the write staging is unchanged.
+   * - read, low half
+     - the whole word is read from the memory. Its low half is returned and its high half is held with its word address in the read staging register, which becomes valid. OKAY, or SLVERR as listed below, with data 0 and the read staging invalid.
+   * - read, high half, read staging valid for the same word
+     - the held high half is returned. OKAY. The memory is not accessed.
+   * - read, high half, otherwise
+     - SLVERR, data 0.
+
+Because the two staging registers are apart, a read between the two halves of a write does not change the word that is written, and a write between the two halves of a read does not change the word that is read.
+
+Memory arbitration
+~~~~~~~~~~~~~~~~~~
+
+The engine has the first claim on every memory.
+
+* A coefficient bank is read by the engine in one cycle for each slope of a taken frame. A host access to the bank is performed in the first cycle in which the engine does not read it. A host write during a frame therefore affects the slopes whose read comes after it; which slope is the first affected is not specified.
+* The gain and state memories are used by the engine during a load and a turnaround. A host access is performed in the first cycle in which the engine does not use that memory. A host read of a state word during a write-back returns the whole word either before or after the write-back, never a mix.
+* An access that has not been performed after 1,024 ``clk`` cycles of waiting is abandoned and answered with SLVERR. With back-to-back frames of 512 slopes a coefficient bank is never free, so host accesses to the banks end this way.
+
+SLVERR cases
+~~~~~~~~~~~~
+
+A transfer is answered with SLVERR and has no effect when:
+
+* its address is unmapped, or it writes a read-only register;
+* its ``WSTRB`` is not 4'hF;
+* it is a high-half access whose staging register is not valid for the same word;
+* it writes the state memory (high half) while ``CTRL.ENABLE`` or ``STATUS.ENABLED`` is 1;
+* its memory access waited 1,024 cycles;
+* it was in progress in the core when the core reset was asserted.
+
+A read answered with SLVERR returns data 0.
+
+Resets
+------
+
+``rst_n`` resets the core (every slope, command, projection, filter and register function). ``axi_rst_n`` resets the AXI4-Lite slave and its staging registers. Each is asserted asynchronously and released synchronously to its own clock through a two-stage synchronizer. The memories keep their contents through either reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 18 64
+
+   * - reset
+     - minimum length
+     - what is seen
+   * - ``rst_n``
+     - 4 ``clk`` cycles
+     - Forwarding stops, every open frame, pending own beat and turnaround is lost, ``CTRL``, ``STATUS`` and the counters are cleared. Beats on the west pins are ignored while ``rst_n`` is 0 and in the first two cycles in which it is 1. The AXI slave accepts no transfer during the core reset, and its readies rise again within three ``axi_clk`` cycles after the core reset ends. A transfer that the core was serving is answered with SLVERR. A memory write that had already been performed stays.
+   * - ``axi_rst_n``
+     - 2 ``axi_clk`` cycles
+     - The slave drops any transfer in progress without a response, clears both staging registers and accepts nothing during the reset. Its readies rise again within three ``axi_clk`` cycles after the reset ends. A memory write that the core was serving is either performed in full or not at all. The core, the streams and the filter run on unchanged.
+
+A transfer can start in the first ``axi_clk`` cycle after either reset has ended. It is accepted once the readies are 1.
+
+Timing at the ports
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - ports
+     - budget
+   * - ``slope_*``, ``cmd_*``
+     - 2.8 ns input and output delay on ``clk``, minimum 0, against the mean clock arrival
+   * - ``axi_*``
+     - 7.2 ns input and output delay on ``axi_clk``, minimum 0
+   * - ``clk`` to ``axi_clk`` at the pins
+     - at most 0.20 ns of skew between the two pins, either sign; the crossing paths are closed with this allowance
+   * - clock insertion delay
+     - 2.2 to 3.0 ns, skew at most 0.6 ns

@@ -1,0 +1,344 @@
+Specification of lqg_slice
+==========================
+
+``lqg_slice`` is the modal LQG controller slice of an adaptive-optics real-time controller. It is one flat hard macro on IHP SG13G2, closed at 125 MHz. Eight copies sit abutted in a row. Each copy takes the slope stream on its west edge and forwards it east after exactly four cycles, projects every frame's slopes onto its own 32 modes, filters each mode with a steady-state LQG estimator, and appends four 16-bit commands per beat to the command stream that also passes east through it. A host loads and reads back every memory over AXI4-Lite on the south edge.
+
+What is seen at the ports and registers is given in the interface document (*Interface of lqg_slice*). This document gives the structure, the arithmetic, the timing plan and the physical plan.
+
+The sizing parameter ``MODES`` is 32. It is the only value in the accepted range (16 to 40) that gives ten SRAMs and the chip's 256 modes over eight copies. The RTL accepts ``MODES`` of 16 and 32, since each Kalman lane takes its modes from whole SRAMs in its own column.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 18 62
+
+   * - unit
+     - module
+     - contents
+   * - slope path
+     - ``slope_pipe``
+     - west input register, three further passthrough stages, forwarding flag, frame tracking and slope index, fan-out register for each column
+   * - coefficient bank (8)
+     - ``coef_bank``
+     - one 512x64 SRAM, its DOUT register, bank slope and lane slope registers, control pipeline, four MAC lanes, host port
+   * - MAC lane (32)
+     - ``mac_lane``
+     - 16x16 multiply in two stages, 40-bit saturating accumulate, round to the 24-bit measurement
+   * - Kalman lane (4)
+     - ``kalman_lane``
+     - context of its eight modes, innovation, measurement update, command, time update on the same multipliers
+   * - Kalman memory control
+     - ``kalman_mem``
+     - gain and state SRAMs, load and turnaround sequencing, distribution to the four lanes, host port
+   * - command path
+     - ``cmd_pipe``
+     - west input register, passthrough stages, upstream detection, own-command buffer, merge into the east output register
+   * - frame sequencer
+     - ``frame_seq``
+     - enable, load and disable, frame outcome, overrun detection, frame phase counter, counters
+   * - host interface
+     - ``axi_slave``, ``csr``
+     - AXI4-Lite slave and staging registers on ``axi_clk``; request handshake, decode, arbitration time-out and registers on ``clk``
+   * - wrappers
+     - ``sram_512x64``, ``sram_256x64``, ``sram_256x48``, ``clock_gate``, ``reset_sync``
+     - kit macros and cells
+
+Mode mapping
+------------
+
+Kalman lane k computes modes 4j+k, one in each step j from 0 to 7, so command beat j carries modes 4j to 4j+3. Lane k lies in column k with coefficient banks k and k+4. Field i of a word in bank k holds the coefficient of mode 4i+k, and field i in bank k+4 holds that of mode 16+4i+k. Step j of lane k therefore takes its measurement from field j of bank k (j < 4) or field j-4 of bank k+4, all within its own column.
+
+Pipeline and latency
+--------------------
+
+Every entry is a register that holds its value in the cycle given.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 40 48
+
+   * - cycle
+     - slope and command paths
+     - projection and filter
+   * - 1
+     - west input registers
+     - frame tracking, slope index
+   * - 2
+     - passthrough stage 2
+     - column fan-out register: slope, address, read, first, last
+   * - 3
+     - passthrough stage 3
+     - SRAM read, bank slope register
+   * - 4
+     - east output registers
+     - DOUT register, lane slope register
+   * - 5, 6
+     - 
+     - multiply stages 1 and 2
+   * - 7
+     - 
+     - accumulate
+   * - 8
+     - 
+     - measurement (round and saturate); ``frame_go`` for a processed frame
+   * - 9 to 16
+     - 
+     - Kalman stages for step 0: innovation, L times e (two), updated state, K times state (two), sum, command
+   * - 17 to 24
+     - own beats 0 to 7 in the east output register (head)
+     - 
+
+Step j enters the Kalman pipeline one cycle after step j-1, so its command is held in cycle 16+j. The last own beat is on the east pins in cycle 24 against the bound of 26 (18 plus one per four modes). A frame of 512 slopes takes 536 cycles from its first slope to its last own beat, counting both.
+
+Number formats and equations
+----------------------------
+
+Every sum is exact before its one rounding. Rounding is to nearest with ties away from zero: round(x / 2^n) is floor((x + 2^(n-1)) / 2^n) for x of 0 or more and -floor((-x + 2^(n-1)) / 2^n) for negative x. sat_w(x) clamps x to the range of a w-bit two's-complement number.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 10 40
+
+   * - quantity
+     - bits
+     - format
+   * - slope s, reconstruction coefficient r
+     - 16
+     - signed integer
+   * - accumulator
+     - 40
+     - saturates on every add
+   * - measurement y
+     - 24
+     - sat24(round(acc / 2^16))
+   * - a1, a2, b1, b2, L1 to L4, K1 to K4
+     - 16
+     - signed, 13 fraction bits
+   * - states t1, t2, v1, v2, prediction p, innovation e
+     - 24
+     - scale of y
+   * - command u
+     - 16
+     - scale of y divided by 2^8
+
+Projection, for each mode m and frame with slopes s_0 to s_(n-1): acc_0 = sat40(r_m,0 s_0) and acc_j = sat40(acc_(j-1) + r_m,j s_j); y_m = sat24(round(acc_(n-1) / 2^16)).
+
+Filter, per mode and processed frame. The context holds, for every mode, the prior states t1', t2', v1', v2', the prediction p, the commands u1 (last frame) and u2 (two frames ago), and the gains L1 to L4 and K1 to K4.
+
+1. Innovation: e = sat24(y - p).
+2. Measurement update of each state with its gain (t1 with L1, t2 with L2, v1 with L3, v2 with L4): x'' = sat24(x' + round(L x e / 2^13)).
+3. Command: u = sat16(round((K1 t1'' + K2 t2'' + K3 v1'' + K4 v2'') / 2^21)).
+4. History: u2 takes u1 and u1 takes u.
+5. Write-back of t1'', t2'', v1'', v2'', u1 and u2 to the state memory.
+6. Time update for the next frame, with a1, a2, b1 and b2 as read in the turnaround: t1' = sat24(round((a1 t1'' + a2 t2'') / 2^13)), t2' = t1'', v1' = sat24(round((b1 v1'' + b2 v2'') / 2^13)), v2' = v1''.
+7. Prediction for the next frame: p = sat24(t1' + v1' - 2^8 u2), with u2 as after step 4.
+
+A load takes the stored states as posteriors (t1'' and the others) and the stored u1 and u2 as they are, then runs steps 6 and 7.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 40 8 18 18
+
+   * - memory
+     - kit macro
+     - count
+     - size (um)
+     - wrapper
+   * - coefficients
+     - RM_IHPSG13_1P_512x64_c2_bm_bist
+     - 8
+     - 784.48 x 191.34
+     - ``sram_512x64``
+   * - gains
+     - RM_IHPSG13_1P_256x64_c2_bm_bist
+     - 1
+     - 784.48 x 118.78
+     - ``sram_256x64``
+   * - states
+     - RM_IHPSG13_1P_256x48_c2_bm_bist
+     - 1
+     - 596.48 x 118.78
+     - ``sram_256x48``
+
+Word layouts are in the interface document. Each macro has a one-cycle read with 6.42 to 6.56 ns from clock to DOUT at the slow corner, so DOUT goes straight into a register beside the pins. At the slow corner the hold time is 0.85 ns on the address and 1.05 to 1.08 ns on the data inputs (0.34 and 0.41 ns at the fast corner). Pins lie on one long edge on Metal2, and the macro obstructs Metal1 to Metal4. The wrappers tie the BIST inputs to 0, ``A_DLY`` to 1 and the bit masks to ones, and drive ``A_REN`` and ``A_WEN`` from one read-or-write select.
+
+Frame sequence and memory sharing
+---------------------------------
+
+Frames are tracked, taken, dropped and processed as the interface document states. A processed frame runs as follows, in cycles of that frame:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - cycle
+     - action
+   * - 0
+     - last slope on the west pins
+   * - 1
+     - frame outcome decided; ``FRAMES`` + 1 for a processed frame; ``BUSY`` rises
+   * - 8
+     - ``frame_go``: every lane starts step 0 on the measurements
+   * - 13
+     - upstream detection on the west command pins
+   * - 16 to 23
+     - commands of steps 0 to 7 held in the lanes' command registers
+   * - 24 to 127
+     - turnaround: write-back of 96 state words, 96 gain reads, time update
+   * - 17 onwards
+     - own beats, as the command stream rules in the interface document say
+
+The 128-cycle minimum between the last slopes of processed frames comes from the turnaround. It lets frames of 128 slopes or more follow each other with no gap.
+
+Command stream along the row
+----------------------------
+
+Every copy has the same latency, so the row's first beat reaches each copy's west pins in the 13th cycle after that copy's own last slope. The head of the row sends its beats in cycles 17 to 24, and each copy further east appends its own eight beats directly after the upstream last, whose flag it clears. With eight copies the easternmost copy sends its last beat in cycle 80 of its frame. The rules for a missing or broken upstream stream are in the interface document.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 12 12 52
+
+   * - clock
+     - port
+     - func
+     - shift
+     - notes
+   * - ``clk``
+     - ``clk``
+     - 8 ns
+     - 40 ns
+     - core, every datapath and memory
+   * - ``axi_clk``
+     - ``axi_clk``
+     - 16 ns
+     - 40 ns
+     - divided outside from the core clock source; its rising edges coincide with every second ``clk`` rising edge, and STA times the crossing as synchronous
+
+The crossing between the clocks carries a four-phase request and acknowledge: the AXI side holds a request level with its address, data and direction, the core serves it and raises an acknowledge level with the read data and the response, and each side lowers its level after seeing the other's. Each signal is a register in its own domain and is sampled by the other on a common edge, so no synchronizer is needed, but the chip must keep the skew between the two clock pins within 0.20 ns, and the constraints add that skew to the uncertainty of every crossing path.
+
+``rst_n`` resets the core domain and ``axi_rst_n`` the AXI domain. Each is asserted asynchronously and released through a ``reset_sync`` in its domain, which ``test_mode`` bypasses. Registers that feed the other domain (the request, its payload, the acknowledge, the response and the core's ready flag) take a synchronous reset from their own domain's ``reset_sync``, so they change only on clock edges. A core reset lowers the acknowledge and the ready flag, so the AXI side answers its open transfer with SLVERR. An AXI reset lowers the request, and the core abandons a request that it has not yet performed.
+
+In ``func``, ``scan_en`` and ``test_mode`` are 0. In ``shift``, both are 1 and both clocks run at 25 MHz.
+
+Unit interfaces
+---------------
+
+The units meet at the following signals. All are on ``clk`` unless stated, and a name in a column of four or eight is an array.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 18 56
+
+   * - signal
+     - from, to
+     - meaning
+   * - ``beat_*`` (valid, first, last, data)
+     - ``slope_pipe``, internal
+     - west input register, cycle 1
+   * - ``col_slope[4]``, ``col_addr[4]`` (9 bits), ``col_read[4]``, ``col_first[4]``, ``col_last[4]``
+     - ``slope_pipe`` to ``coef_bank``
+     - column fan-out register, cycle 2; ``col_read`` is 1 for each slope of a taken frame; the bank in column k and k+4 share column k's register
+   * - ``frame_end``, ``frame_taken``, ``frame_restart``, ``frame_overlong``, ``stray``
+     - ``slope_pipe`` to ``frame_seq``
+     - one-cycle events in cycle 1
+   * - ``measurement[32]`` (24 bits)
+     - ``coef_bank`` to ``kalman_lane``
+     - measurement registers, valid from cycle 8 until the next frame's cycle 8
+   * - ``frame_go``
+     - ``frame_seq`` to ``kalman_mem`` and lanes
+     - high in cycle 8 of a processed frame
+   * - ``load_start``
+     - ``frame_seq`` to ``kalman_mem``
+     - one cycle, when ``ENABLED`` rises
+   * - ``engine_busy``, ``context_ready``
+     - ``kalman_mem`` to ``frame_seq``
+     - load or turnaround running; context loaded
+   * - ``own_valid``, ``own_data`` (64 bits)
+     - lanes to ``cmd_pipe``
+     - command registers of the four lanes, cycles 16 to 23
+   * - ``upstream_check``
+     - ``frame_seq`` to ``cmd_pipe``
+     - high in cycle 13 of a processed frame
+   * - ``own_pending``, ``late``
+     - ``cmd_pipe`` to ``frame_seq``
+     - own beats not yet sent; one-cycle event when the upstream is given up
+   * - ``host_req``, ``host_write``, ``host_addr``, ``host_wdata`` (64 bits)
+     - ``csr`` to each memory unit
+     - request level, held until ``host_done`` or withdrawn by the time-out
+   * - ``host_grant``, ``host_done``, ``host_rdata`` (64 bits)
+     - memory unit to ``csr``
+     - grant in the cycle that the SRAM is accessed; done two cycles later with the read data
+
+Floorplan
+---------
+
+The outline is set from the first measured placed area at 62% utilization and 1.6:1, long east-west, and is fixed at RTL freeze. The plan's corrected estimate (117,000 cells, 5.1 mm2 as placed) gives a die of about 3,630 by 2,270 um. The measured figures are recorded in the run records and the README.
+
+* The die is four columns of about 785 um, two on each side of a south channel of about 200 um. Column k has bank k against the north core edge (R0, pins facing south) and bank k+4 against the south core edge (MX, pins facing north).
+* Each bank's MAC lanes stand in front of its pins. The column's Kalman lane and its context fill the middle of the column, so every measurement reaches its lane within the column.
+* The gain SRAM (R0) and the state SRAM (MX) stand at the middle of the die, above and below a centre-line channel of at least 150 um that stays free of macros.
+* The centre line carries the slope fan-out, the address registers and the passthrough registers. Each lane's commands go east to the output register in one cycle.
+* Every south pin enters through the south channel, with the host interface and the clock roots at its north end.
+* West and east pins are on Metal3, grouped about the centre line, every east pin at its west partner's offset. South pins are on Metal4. No signal pin is on the north edge.
+
+Power
+-----
+
+``VDD`` and ``VSS`` enter from the north edge on TopMetal1 pins, since the row's supply trunk lies north, and the static drop is computed with the supply fed there only. TopMetal1 straps run north to south over the die, Metal5 straps run east to west, and the cells' Metal1 rails join them. Over each SRAM, Metal5 straps cross its Metal4 supply pins (``VDD!`` and ``VDDARRAY!`` to ``VDD``, ``VSS!`` to ``VSS``). The drop limit is 3% per rail (36 mV at 1.2 V). Signals use Metal1 to Metal5 and nothing above. TopMetal2 belongs to the chip.
+
+Clock tree and scan
+-------------------
+
+Both clocks enter through the south channel. A delay chain at each root sets the insertion delay near 2.6 ns (2.2 to 3.0 ns required), and the tree is balanced below it to a skew of at most 0.6 ns. The west input and east output registers hang near the mean arrival. The ``axi_clk`` tree gets the same insertion delay, since the crossing is timed as synchronous. Register groups with an enable are gated through ``clock_gate`` (sg13g2_slgcp_1, its test enable driven by ``scan_en``), and synthesis gates the remaining enabled registers with the same cell. Scan is full: flops are replaced by scan flops after the floorplan and stitched by location after global placement into 16 chains, each within one clock domain, with a buffer tree on ``scan_en``.
+
+Budgets
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - path
+     - budget at the slow corner
+   * - SRAM read
+     - 8 ns less 6.56 ns clock to DOUT, 5% derate (0.33 ns), 0.25 ns uncertainty and the register's setup leave about 0.5 ns for wire and skew
+   * - 16x16 multiply
+     - about 6.8 ns, so two stages
+   * - passthrough hop
+     - about 1.2 mm a stage, buffered
+   * - slope and command ports
+     - 8 - 2.8 - 0.25 = 4.95 ns inside, against the mean clock arrival
+   * - AXI ports
+     - 16 - 7.2 - 0.25 = 8.55 ns inside
+   * - clock crossing
+     - 8 ns less 0.25 ns uncertainty and 0.20 ns of pin skew
+   * - port hold
+     - minimum port delays are 0 on both sides, so every output changes no earlier than the mean clock arrival and every input holds against a change at it, and two abutted copies meet hold
+   * - SRAM input hold
+     - 0.85 ns on addresses and 1.1 ns on data at the slow corner, 0.41 ns at the fast corner
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - area item
+     - mm2
+   * - eight 512x64 SRAMs
+     - 1.201
+   * - 256x64 and 256x48 SRAMs
+     - 0.164
+   * - standard cells as placed (plan estimate)
+     - 3.7
+   * - total as placed (plan estimate)
+     - 5.1
+   * - core at 62% (plan estimate)
+     - 8.2
