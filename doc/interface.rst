@@ -137,16 +137,18 @@ Frames are tracked whether or not the slice is enabled. Slope j of a frame (j co
      - a frame opens; the beat is its slope 0
    * - first, a frame open
      - the open frame is dropped (``DROPPED`` + 1) and a new frame opens with this beat
+   * - first, while discarding
+     - a frame opens, with no count
    * - neither flag, frame open, fewer than 512 slopes so far
      - next slope of the frame
    * - neither flag or last, frame open, 512 slopes so far
-     - the frame is dropped (``DROPPED`` + 1); beats up to and including the next last are discarded without counting
+     - the frame is dropped (``DROPPED`` + 1); this beat and the beats up to and including the next last are discarded without counting
    * - neither flag or last, no frame open and not discarding
      - stray slope (``STRAY`` + 1), not projected
    * - last, frame open, at most 512 slopes with this one
      - the frame ends in cycle 0; see Frame outcome
 
-A frame is *taken* when ``STATUS.ENABLED`` is 1 in the cycle of its first slope. Only the slopes of taken frames read the coefficient banks.
+``DROPPED`` counts restarts and frames of more than 512 slopes whether or not the frame was taken, and can rise by 2 in one cycle (a restart by a one-slope frame that is itself dropped). A frame is *taken* when ``STATUS.ENABLED`` is 1 in the cycle in which its first slope is in the west input register. Only the slopes of taken frames read the coefficient banks. Counters change one cycle after the event that they count.
 
 Frame outcome
 ~~~~~~~~~~~~~
@@ -154,12 +156,12 @@ Frame outcome
 At the end of a frame, in this order of precedence:
 
 1. A frame that was not taken is ignored and not counted.
-2. A taken frame that ends while ``STATUS.ENABLED`` is 0 is abandoned and not counted.
+2. A taken frame that was open in a cycle in which ``STATUS.ENABLED`` was 0 is abandoned and not counted, even if the slice is enabled again by its end.
 3. A taken frame that ends while ``STATUS.READY`` is 0 is dropped (``DROPPED`` + 1).
 4. A taken frame whose last slope comes less than 128 cycles after the last slope of the previous processed frame (an overrun) is dropped (``DROPPED`` + 1). At 128 cycles the frame is processed.
 5. Otherwise the frame is processed: ``FRAMES`` + 1, commands are produced and the states are written back.
 
-A dropped or abandoned frame produces no command, writes nothing back and leaves the filter states as they were. After a core reset or a new enable there is no previous processed frame, so rule 4 does not apply to the first processed frame.
+Only a processed frame loads the measurement registers. A dropped or abandoned frame produces no command, writes nothing back and leaves the filter states as they were. After a core reset or a new enable there is no previous processed frame, so rule 4 does not apply to the first processed frame.
 
 Command stream
 --------------
@@ -178,11 +180,13 @@ Every copy has the same latency, so the first beat of the row's stream reaches a
 
 * **Head.** If no beat flagged first is on the west command pins in cycle 13, the slice heads the stream. Its own beats 0 to 7 are on the east pins in cycles 17 to 24. Beat 0 is flagged first and beat 7 last.
 * **Appending.** If a beat flagged first is on the west pins in cycle 13, the slice waits for the upstream beat flagged last. When that beat arrives in cycle c, it is sent east in cycle c+4 with its last flag cleared, and own beats 0 to 7 follow in cycles c+5 to c+12. No own beat is flagged first. Beat 7 is flagged last.
-* **Upstream lost.** While it waits, the slice gives up if the west command pins carry no beat for 8 consecutive cycles, or if no upstream last has arrived by cycle 80. It then counts the frame in ``LATE`` and sends its own beats from the next cycle on, beat 7 flagged last and none flagged first. A forwarded beat that arrives later keeps its flags.
+* **Upstream lost.** While it waits, the slice gives up in cycle g, the eighth of 8 consecutive cycles from cycle 14 on in which the west command pins carry no beat, or cycle 80 if no upstream last has arrived by then (a last in cycle 80 is in time). It counts the frame in ``LATE`` and sends its own beats from cycle g+4 on, beat 7 flagged last and none flagged first. A forwarded beat that arrives later keeps its flags.
+
+If own beats of a processed frame are still waiting when the next processed frame is decided (cycle 1), they are discarded. This can only follow a forwarded stream that holds the east output register for about 100 cycles.
 
 An own beat goes out only in a cycle in which no forwarded beat needs the east output register. If a forwarded beat needs it, the own beat waits for the next free cycle, so forwarded beats are never delayed. In a row whose streams are well formed this never happens, because upstream streams have no gaps and own beats follow the upstream last directly.
 
-The gap limit of 8 cycles is larger than the four-cycle passthrough, so when one copy gives up, the copy east of it sees that copy's own beats (and its last) before its own gap limit runs out. The row's stream then still ends with one last flag, after the easternmost copy's beats.
+When one copy gives up in cycle g, the copy east of it has seen an empty west input since cycle g-3 of the first copy and receives the first copy's own beat 0 in cycle g+4, after a gap of 7 cycles. Its own gap limit of 8 is not reached, so it appends to those beats as usual. The row's stream then still ends with one last flag, after the easternmost copy's beats.
 
 Loop latency
 ~~~~~~~~~~~~
