@@ -26,17 +26,17 @@ The plan was read against the requirements by reviewers who had no part in it, w
      - Write-back followed by load took about 216 cycles, so back-to-back frames of 128 slopes would all overrun.
      - medium
      - The next time update is computed from the lanes' context, the state memory is written once a frame and gains are read in parallel. Minimum spacing 128 cycles between last slopes.
-     - bench ``back_to_back`` (128-slope frames, one at 127 cycles counted as an overrun)
+     - bench ``frames128`` (128-slope frames, one at 127 cycles counted as an overrun)
    * - R4
      - Host accesses to a coefficient bank wait for a slope-free cycle. Back-to-back 512-slope frames leave none, so the read never completes and every later AXI access hangs behind it.
      - medium
      - An access that waits 1,024 core cycles completes with SLVERR.
-     - bench ``contention``
+     - bench ``host``
    * - R5
      - A 48-bit state word read as two 32-bit halves can be torn by a write-back between them (0x0000FF then 0x000100 reads as 0x0001FF).
      - medium
      - 64-bit staging on the host side. A low-half read captures the whole word and a high-half write commits the whole word. State writes while enabled end in SLVERR.
-     - bench ``contention`` and ``staging``
+     - bench ``host`` and ``staging``
    * - R6
      - A core reset of one copy in mid-frame drops slopes from the forwarded stream. Copies further east see first, a gap and last, accept the frame and index later slopes wrongly.
      - high
@@ -56,7 +56,7 @@ The plan was read against the requirements by reviewers who had no part in it, w
      - Asynchronous reset on registers that feed the other clock domain lets that domain sample a half-cleared request, so a pending write can land at a wrong address.
      - medium
      - Registers that feed the other domain take a synchronous reset from their own domain's synchronizer. The crossing is a four-phase handshake that a reset on either side ends cleanly.
-     - bench ``reset_transfer``
+     - bench ``resets``
    * - R10
      - With port registers anywhere in the 0.6 ns skew window, the east output of one copy into the west input of the next can miss hold by 0.14 to 0.19 ns although each copy passes alone.
      - high

@@ -118,7 +118,7 @@ Passthrough
 
 The slope stream is forwarded east with a latency of exactly four cycles: a beat on the west pins in cycle t is on the east pins in cycle t+4 with the same flags and data. Beats are forwarded whether or not the slice is enabled. The forwarding latency of every beat is the same, so each copy in the row sees every frame four cycles after its western neighbour.
 
-``slope_out_data`` changes only when a beat is forwarded and holds its last value otherwise. ``slope_out_first`` and ``slope_out_last`` are 0 whenever ``slope_out_valid`` is 0.
+``slope_out_data`` changes only when a beat is forwarded and holds its last value otherwise. A core reset clears it to 0. ``slope_out_first`` and ``slope_out_last`` are 0 whenever ``slope_out_valid`` is 0.
 
 After a core reset, the slice forwards no slope beat until a beat flagged first arrives. That beat and every later beat are forwarded. This keeps a partial frame, cut by the reset, from reaching the copies further east.
 
@@ -171,7 +171,7 @@ A command beat carries four 16-bit commands. Beat j of a slice carries the comma
 Passthrough
 ~~~~~~~~~~~
 
-Command beats from the west are forwarded east with a latency of exactly four cycles and are never delayed. After a core reset, no command beat is forwarded until a beat flagged first arrives. A forwarded beat keeps its data and flags, except that the last flag of the upstream stream is cleared when this slice appends its own beats after it. ``cmd_out_data`` holds its last value when no beat is sent. ``cmd_out_first`` and ``cmd_out_last`` are 0 whenever ``cmd_out_valid`` is 0.
+Command beats from the west are forwarded east with a latency of exactly four cycles and are never delayed. After a core reset, no command beat is forwarded until a beat flagged first arrives. A forwarded beat keeps its data and flags, except that the last flag of the upstream stream is cleared when this slice appends its own beats after it. ``cmd_out_data`` holds its last value when no beat is sent, and a core reset clears it to 0. ``cmd_out_first`` and ``cmd_out_last`` are 0 whenever ``cmd_out_valid`` is 0.
 
 Own beats
 ~~~~~~~~~
