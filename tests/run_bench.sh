@@ -1,5 +1,6 @@
 #!/usr/bin/env bash
-# usage: tests/run_bench.sh [run ...], with DESIGN and THREADS in place of design.json and 4 build threads
+# usage: tests/run_bench.sh [run ...], with DESIGN and THREADS in place of design.json and 4 build threads,
+# and SIM_HOOK naming a script that defines bench_build and bench_run for another simulator
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
@@ -56,7 +57,6 @@ if [[ ${#rtl[@]} -eq 0 ]]; then
 fi
 
 # build
-mkdir -p "$build"
 models=(
   "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
   "$sram/RM_IHPSG13_1P_512x64_c2_bm_bist.v"
@@ -65,14 +65,31 @@ models=(
   tb/sg13g2_slgcp_1.sv
 )
 bench=(tb/lqg_bench_pkg.sv tb/lqg_slice_tb.sv)
-if ! verilator --binary --timing -j "$threads" --top-module lqg_slice_tb \
-    -Wno-fatal -Wno-lint -Wno-style +define+FUNCTIONAL -Itb \
-    "${rtl[@]}" "${models[@]}" "${bench[@]}" \
-    --Mdir "$build/obj" -o lqg_slice_tb >"$build/verilator.log" 2>&1; then
-  grep -E '%Error' "$build/verilator.log" | head -20 >&2
-  echo "run_bench: build failed, see $build/verilator.log" >&2
-  exit 1
+
+# the simulator: Verilator here, or the functions of the hook named by SIM_HOOK
+bench_build() {
+  if ! verilator --binary --timing -j "$threads" --top-module lqg_slice_tb \
+      -Wno-fatal -Wno-lint -Wno-style +define+FUNCTIONAL -Itb \
+      "${rtl[@]}" "${models[@]}" "${bench[@]}" \
+      --Mdir "$build/obj" -o lqg_slice_tb >"$build/verilator.log" 2>&1; then
+    grep -E '%Error' "$build/verilator.log" | head -20 >&2
+    echo "run_bench: build failed, see $build/verilator.log" >&2
+    return 1
+  fi
+}
+bench_run() {
+  "$build/obj/lqg_slice_tb" "$@"
+}
+if [[ -n ${SIM_HOOK:-} ]]; then
+  build=$build/${SIM_HOOK##*/}
+  build=${build%.sh}
+  source "$SIM_HOOK"
 fi
+
+mkdir -p "$build"
+bench_build
+export build
+export -f bench_run
 
 # runs
 failed=0
@@ -84,7 +101,7 @@ for run in "${runs[@]}"; do
   start=$(date +%s.%N)
   status=0
   read -r -a arguments <<<"$run"
-  timeout 300 "$build/obj/lqg_slice_tb" "${arguments[@]}" "+period_ns=$period" >"$log" 2>&1 || status=$?
+  timeout 300 bash -c 'bench_run "$@"' bench_run "${arguments[@]}" "+period_ns=$period" >"$log" 2>&1 || status=$?
   seconds=$(echo "$(date +%s.%N) - $start" | bc)
   last=$(grep -v '^- ' "$log" | tail -n 1)
   result=PASS

@@ -1,0 +1,49 @@
+# targets of lqg_slice; the synthesis and layout steps come from tools/flow.mk
+
+THREADS ?= 8
+SIGNOFF := signoff run signoff/lqg_slice.toml
+SIGNOFF_DIR := build/signoff
+
+include tools/flow.mk
+
+.PHONY: all test ci model-test cases bench bench-verilator signoff-quick mutants coverage early check-floorplan signoff
+
+all: place
+
+# model and bench
+model-test:
+	python3 -m pytest -q tests/test_model.py
+
+cases:
+	python3 tests/gen_cases.py
+
+bench:
+	SIM_HOOK=tools/poppy_bench.sh tests/run_bench.sh
+
+bench-verilator:
+	tests/run_bench.sh
+
+# sign-off checks on the sources
+signoff-quick:
+	$(SIGNOFF) --only lock,design,bench --out $(SIGNOFF_DIR)/quick
+
+mutants:
+	$(SIGNOFF) --only mutants --out $(SIGNOFF_DIR)/mutants -j $(THREADS)
+
+coverage:
+	$(SIGNOFF) --only coverage --out $(SIGNOFF_DIR)/coverage
+
+# constraints and taps on the placed design
+early: $(FLOW_DIR)/3_place.def
+	$(SIGNOFF) --early $< --out $(SIGNOFF_DIR)/early
+
+check-floorplan: $(FLOW_DIR)/3_place.def
+	python3 scripts/check_floorplan.py $< flow/settings.tcl
+
+# what CI runs on every landing
+test: ci
+ci: model-test bench signoff-quick mutants place eqcheck-synth early check-floorplan
+
+# every check of the sign-off command on the latest layout
+signoff:
+	$(SIGNOFF) --out $(SIGNOFF_DIR)/lqg_slice
