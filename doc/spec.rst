@@ -188,12 +188,14 @@ Frames are tracked, taken, dropped and processed as the interface document state
      - upstream detection on the west command pins
    * - 16 to 23
      - commands of steps 0 to 7 held in the lanes' command registers
-   * - 24 to 127
-     - turnaround: write-back of 96 state words, 96 gain reads, time update
+   * - 24 to 119
+     - turnaround: write-back of 96 state words and 96 gain reads
+   * - up to 125
+     - last time update written to the context; the engine is idle from cycle 126
    * - 17 onwards
      - own beats, as the command stream rules in the interface document say
 
-The 128-cycle minimum between the last slopes of processed frames comes from the turnaround. It lets frames of 128 slopes or more follow each other with no gap.
+A load takes 106 cycles from ``load_start`` to ``context_ready``: memory reads in its cycles 4 to 99 and the last time update in cycle 105. The 128-cycle minimum between the last slopes of processed frames comes from the turnaround. It lets frames of 128 slopes or more follow each other with no gap.
 
 Command stream along the row
 ----------------------------
@@ -249,10 +251,16 @@ The units meet at the following signals. All are on ``clk`` unless stated, and a
      - column fan-out register, cycle 2; ``col_read`` is 1 for each slope of a taken frame; the bank in column k and k+4 share column k's register
    * - ``frame_end``, ``frame_taken``, ``frame_restart``, ``frame_overlong``, ``stray``
      - ``slope_pipe`` to ``frame_seq``
-     - one-cycle events in cycle 1
+     - one-cycle events in cycle 1, decoded from the west input register and the tracking state
    * - ``measurement[32]`` (24 bits)
      - ``coef_bank`` to ``kalman_lane``
      - measurement registers, valid from cycle 8 until the next frame's cycle 8
+   * - ``frame_start``
+     - ``slope_pipe`` to ``frame_seq``
+     - first slope of a taken frame, in cycle 2 (``col_first`` of column 0)
+   * - ``measurement_load``
+     - ``frame_seq`` to ``coef_bank``
+     - high in cycle 7 of a processed frame, so that only a processed frame loads the measurement registers
    * - ``frame_go``
      - ``frame_seq`` to ``kalman_mem`` and lanes
      - high in cycle 8 of a processed frame
@@ -276,7 +284,7 @@ The units meet at the following signals. All are on ``clk`` unless stated, and a
      - request level, held until ``host_done`` or withdrawn by the time-out
    * - ``host_grant``, ``host_done``, ``host_rdata`` (64 bits)
      - memory unit to ``csr``
-     - grant in the cycle that the SRAM is accessed; done two cycles later with the read data
+     - grant in the cycle that the SRAM is accessed; done two cycles later with the read data. A grant is binding: the access completes even if the request falls in the grant cycle.
 
 Floorplan
 ---------

@@ -1,0 +1,31 @@
+Integration notes
+=================
+
+``lqg_slice`` is placed eight times in a row, abutted east to west, with no routing between copies. Each copy's east slope and command pins lie at the same offsets, order and layer (Metal3) as its west pins, so the east pins of one copy touch the west pins of the next. The west pins of the first copy and the east pins of the last are the row's ends.
+
+Clocks
+------
+
+Every copy takes ``clk`` (8 ns) and ``axi_clk`` (16 ns) on its south edge. ``axi_clk`` is divided on the chip from the source of ``clk``, and its rising edges must coincide with every second rising edge of ``clk``. The copy times the crossing between the two clocks as synchronous, so the chip must hold the skew between the ``clk`` and ``axi_clk`` pins of each copy within 0.20 ns, either sign. The Liberty views are to carry this limit as a check between the two clock pins. They are not yet written.
+
+Each copy's clock tree has an insertion delay of 2.2 to 3.0 ns from its clock pins, with at most 0.6 ns of skew, so that neighbours agree on the arrival at their port registers. The chip's clock tree should deliver ``clk`` to all eight copies with a skew that keeps the abutted port paths inside their budgets (2.8 ns input and output delay on either side of the boundary, minimum 0).
+
+Power
+-----
+
+``VDD`` and ``VSS`` are TopMetal1 pins on the north edge. The chip joins them from its north supply trunk. The copy uses Metal1 to Metal5 for signals and Metal5 and TopMetal1 for its grid. TopMetal2 is free for the chip. The copy's own static drop is held to its share of the chip's 3% per rail, and the chip's drop from its pads to the north edge adds to it.
+
+Bring-up
+--------
+
+1. Release ``rst_n`` and ``axi_rst_n`` (each at least its minimum length, 4 ``clk`` cycles and 2 ``axi_clk`` cycles).
+2. Write the coefficient banks, the gain memory and the initial states and command history over AXI4-Lite, each 64-bit word as its low half then its high half.
+3. Set ``CTRL.ENABLE`` and wait for ``STATUS.READY``.
+4. Send frames. Frames whose last slopes lie at least 128 cycles apart are processed.
+
+To change states, clear ``CTRL.ENABLE``, wait for ``STATUS.ENABLED`` to fall, write the states and enable again. Gains can be written at any time and take effect at the next turnaround.
+
+Row behaviour
+-------------
+
+The head of the row is whichever enabled copy sees no command beat flagged first on its west pins in cycle 13 of its frame. A copy that is disabled, dropped a frame or is in reset passes the upstream stream on unchanged and adds nothing. A copy whose upstream stream breaks off gives up after a gap of 8 cycles, counts the frame in ``LATE`` and sends its own beats, and the copies east of it append to those beats as usual.
