@@ -1,0 +1,57 @@
+THREADS ?= 8
+BUILD_DIR ?= build
+DESIGN_TOP ?= lqg_slice
+DESIGN_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+
+SYNTH_DIR := $(BUILD_DIR)/synth
+FLOW_DIR := $(BUILD_DIR)/flow
+KIT_LIB := $(FLOW_HOME)/platforms/ihp-sg13g2/lib
+SLOW_LIBS := $(KIT_LIB)/sg13g2_stdcell_slow_1p08V_125C.lib \
+    $(foreach size,512x64 256x64 256x48,$(KIT_LIB)/RM_IHPSG13_1P_$(size)_c2_bm_bist_slow_1p08V_125C.lib)
+CONSTRAINTS := constraints/func.sdc constraints/shift.sdc constraints/common.sdc
+LAYPNR := FLOW_BUILD=$(BUILD_DIR) laypnr -threads $(THREADS) -exit
+
+# run a step into its log, and show the end of the log if it fails
+logged = $(1) > $(2) 2>&1 || (tail -40 $(2); exit 1)
+
+.PHONY: synth floorplan place eqcheck-synth
+
+synth: $(SYNTH_DIR)/$(DESIGN_TOP).v
+floorplan: $(FLOW_DIR)/2_floorplan.def
+place: $(FLOW_DIR)/3_place.def $(FLOW_DIR)/place.png
+
+$(SYNTH_DIR)/$(DESIGN_TOP).v: tools/synth.tcl $(CONSTRAINTS) $(DESIGN_FILES)
+	rm -rf $(SYNTH_DIR) && mkdir -p $(SYNTH_DIR)
+	$(call logged,THREADS=$(THREADS) gatesyn tools/synth.tcl $(DESIGN_TOP) $@ $(DESIGN_FILES),$(SYNTH_DIR)/synth.log)
+	grep -E "FLOW-040|^cells|^worst" $(SYNTH_DIR)/synth.log
+
+# The memories' Liberty gives the output load limit in farads in a library of
+# picofarads; the layout reads a copy with the limit in the library's unit.
+LAYOUT_LIBS := $(foreach size,512x64 256x64 256x48,$(BUILD_DIR)/kit/RM_IHPSG13_1P_$(size)_c2_bm_bist_slow_1p08V_125C.lib)
+
+$(BUILD_DIR)/kit/%.lib: $(KIT_LIB)/%.lib
+	mkdir -p $(@D)
+	sed 's/max_capacitance  *: *"6.4e-14"/max_capacitance : "0.064"/' $< > $@
+	grep -q 'max_capacitance : "0.064"' $@
+
+$(FLOW_DIR)/2_floorplan.def: $(SYNTH_DIR)/$(DESIGN_TOP).v $(LAYOUT_LIBS) $(CONSTRAINTS) flow/settings.tcl flow/floorplan.tcl \
+    flow/macros.tcl flow/pins.tcl flow/scan_swap.tcl flow/read_bands.tcl flow/pdn.tcl
+	mkdir -p $(FLOW_DIR)
+	$(call logged,$(LAYPNR) flow/floorplan.tcl,$(FLOW_DIR)/2_floorplan.log)
+	grep "^floorplan:" $(FLOW_DIR)/2_floorplan.log
+
+$(FLOW_DIR)/3_place.def: $(FLOW_DIR)/2_floorplan.def flow/place.tcl flow/scan_stitch.tcl
+	$(call logged,$(LAYPNR) flow/place.tcl,$(FLOW_DIR)/3_place.log)
+	cat $(FLOW_DIR)/3_place.rpt
+
+$(FLOW_DIR)/place.png: $(FLOW_DIR)/3_place.def flow/image.tcl
+	$(call logged,QT_QPA_PLATFORM=offscreen IMAGE_DEF=$< IMAGE_PNG=$@ openroad -no_splash -exit flow/image.tcl,$(FLOW_DIR)/place_image.log)
+
+# the checker refuses paths through links and inputs in its own folder, so it
+# runs in the real synthesis folder with its inputs one level down
+eqcheck-synth: $(SYNTH_DIR)/$(DESIGN_TOP).v
+	rm -rf $(SYNTH_DIR)/eq && mkdir -p $(SYNTH_DIR)/eq
+	$(call logged,gatesyn ref --top $(DESIGN_TOP) $(addprefix --lib ,$(SLOW_LIBS)) --remove-port scan_out \
+	    --findings $(SYNTH_DIR)/eq/findings.txt -o $(SYNTH_DIR)/eq/reference.v $(DESIGN_FILES),$(SYNTH_DIR)/eq/reference.log)
+	cd $(SYNTH_DIR) && python3 $(CURDIR)/tools/eqcheck_job.py $(DESIGN_TOP).v eq hints
+	cd $$(realpath $(SYNTH_DIR)) && eqcheck --config eq/job.yaml > eq/run.log 2>&1; status=$$?; tail -3 eq/run.log; exit $$status
