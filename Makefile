@@ -4,6 +4,8 @@ THREADS ?= 8
 SIGNOFF := signoff run signoff/lqg_slice.toml
 SIGNOFF_DIR := build/signoff
 
+.DEFAULT_GOAL := all
+
 include tools/flow.mk
 
 .PHONY: all test ci model-test cases bench bench-verilator signoff-quick mutants coverage early check-floorplan signoff

@@ -1,0 +1,17 @@
+# clocks
+create_clock -name clk -period 40.0 [get_ports clk]
+create_clock -name axi_clk -period 40.0 [get_ports axi_clk]
+
+# scan shift: every scan flop takes its chain input, clock gates are open and
+# the reset synchronizers are bypassed
+set_case_analysis 1 [get_ports scan_en]
+set_case_analysis 1 [get_ports test_mode]
+
+source [file join [file dirname [info script]] common.sdc]
+
+# loads
+set_load 0.020 [all_outputs]
+
+# every port
+port_budget clk 16.0 [concat $stream_inputs $core_test_inputs] [concat $stream_outputs $core_test_outputs]
+port_budget axi_clk 16.0 [concat $host_inputs $host_test_inputs] [concat $host_outputs $host_test_outputs]

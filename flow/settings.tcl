@@ -1,0 +1,72 @@
+# design
+set top lqg_slice
+set build_dir [expr {[info exists ::env(FLOW_BUILD)] ? $::env(FLOW_BUILD) : "build"}]
+set netlist $build_dir/synth/lqg_slice.v
+set flow_dir $build_dir/flow
+set flow_sdc constraints/func.sdc
+
+# kit
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set tech_lef $platform/lef/sg13g2_tech.lef
+set cell_lef $platform/lef/sg13g2_stdcell.lef
+set bank_master RM_IHPSG13_1P_512x64_c2_bm_bist
+set gain_master RM_IHPSG13_1P_256x64_c2_bm_bist
+set state_master RM_IHPSG13_1P_256x48_c2_bm_bist
+set macro_masters [list $bank_master $gain_master $state_master]
+set macro_lefs [lmap master $macro_masters { string cat $platform/lef/$master.lef }]
+set slow_libs $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+
+# the memories' views come from the build, with their load limit in the library's unit
+foreach master $macro_masters { lappend slow_libs $build_dir/kit/${master}_slow_1p08V_125C.lib }
+set rc_settings $platform/setRC.tcl
+set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+set site CoreSite
+set row_height 3.78
+set site_width 0.48
+
+# floorplan; bank k of the RTL has its index in the instance name
+set bank_index_pattern {bank[^0-9]*([0-9]+)}
+set target_utilization 0.62
+set aspect_ratio 1.6
+# ties, port buffers and repair, as measured at placement
+set placement_growth 0.035
+set core_margin 12.0
+set column_count 4
+set south_channel_width 200.0
+set bank_gap 10.0
+set centre_channel_height 160.0
+set macro_halo 10.0
+set macro_pin_halo 20.0
+# four rows in front of each memory's pins hold its read registers
+set read_band_depth 15.12
+set signal_layers Metal2-Metal5
+set track_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
+set track_x_pitch 0.48
+set track_y_pitch 0.42
+
+# pins
+set side_pin_layer Metal3
+set side_pin_pitch 1.68
+set south_pin_layer Metal4
+set south_pin_pitch 0.96
+
+# power grid
+set rail_width 0.44
+set top_strap_width 10.0
+set top_strap_pitch 140.0
+set sram_strap_width 3.0
+set sram_strap_pitch 20.0
+set supply_pin_length 10.0
+
+# scan
+set scan_chain_count 16
+set host_scan_chain 15
+set scan_flops {
+    sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+    sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+    sg13g2_dfrbp_1 sg13g2_sdfrbp_1
+    sg13g2_dfrbp_2 sg13g2_sdfrbp_2
+}
+
+# placement
+set place_density 0.72
