@@ -29,7 +29,7 @@
     "files": ["tb/lqg_bench_pkg.sv", "tb/lqg_slice_tb.sv"],
     "inc": ["tb"],
     "data": ["tests/cases"],
-    "seconds": 17,
+    "seconds": 20,
     "plusargs": ["+test=workload", "+test=frames128", "+test=host", "+test=core_reset", "+test=row", "+test=resets", "+test=malformed", "+test=staging", "+test=enable"]
   },
   "spec": "doc/spec.rst",

@@ -106,7 +106,7 @@ Ports
      - north
      - TopMetal1 pins
 
-Every AXI port is timed on ``axi_clk``. Every slope and command port is timed on ``clk``. The AXI4-Lite signals ``AWPROT`` and ``ARPROT`` are not present, and every access is treated as a data access. Response codes are OKAY (``2'b00``) and SLVERR (``2'b10``).
+Every AXI port is timed on ``axi_clk``. Every slope and command port is timed on ``clk``. The AXI4-Lite signals ``AWPROT`` and ``ARPROT`` are not present, and every access is treated as a data access. Response codes are OKAY (``2'b00``) and SLVERR (``2'b10``). ``BRESP`` and ``RRESP`` carry no other value in any cycle, and each changes only in the cycle in which its valid rises (or when ``axi_rst_n`` clears it to OKAY).
 
 Slope stream
 ------------

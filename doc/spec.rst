@@ -289,7 +289,7 @@ The units meet at the following signals. All are on ``clk`` unless stated, and a
 Floorplan
 ---------
 
-The outline is set from the first measured placed area at 62% utilization and 1.6:1, long east-west, and is fixed at RTL freeze. The plan's corrected estimate (117,000 cells, 5.1 mm2 as placed) gives a die of about 3,630 by 2,270 um. The measured figures are recorded in the run records and the README.
+The outline is set from the measured placed area at 1.6:1, long east-west, and is fixed at RTL freeze. Synthesis gives 151,441 cells (22,516 registers), which replaces the estimate of about 105,000 (117,000 after the review). Placement gives 2.792 mm2 of cells and 1.365 mm2 of SRAM. At 62% that would be a core of 6.70 mm2, or 3,287 by 2,054 um at 1.6:1, narrower than the four bank columns and the south channel (4 x 784.48 um + 200 um + margins, 3,358 um). The floorplan therefore sets the core width from the columns: a die of 3,381.6 by 2,113.0 um (7.15 mm2) with a core of 3,357.6 by 2,082.8 um, at 59.4% placed utilization. The 62% target is open.
 
 * The die is four columns of about 785 um, two on each side of a south channel of about 200 um. Column k has bank k against the north core edge (R0, pins facing south) and bank k+4 against the south core edge (MX, pins facing north).
 * Each bank's MAC lanes stand in front of its pins. The column's Kalman lane and its context fill the middle of the column, so every measurement reaches its lane within the column.
@@ -344,9 +344,9 @@ Budgets
      - 1.201
    * - 256x64 and 256x48 SRAMs
      - 0.164
-   * - standard cells as placed (plan estimate)
-     - 3.7
-   * - total as placed (plan estimate)
-     - 5.1
-   * - core at 62% (plan estimate)
-     - 8.2
+   * - standard cells as placed (measured)
+     - 2.792
+   * - total as placed (measured)
+     - 4.157
+   * - core (measured, 59.4%)
+     - 6.993

@@ -71,6 +71,7 @@ OP_WATCHDOG = 0x10
 OP_MEASURE = 0x11
 
 FLAG_EITHER = 1 << 5
+FLAG_REGISTER = 1 << 7
 
 RESP = {OKAY: 0, SLVERR: 2, 'ANY': 3}
 
@@ -245,9 +246,9 @@ class Case:
         self.host_cycles += 2 * TRANSFER_CYCLES
         return self.op(OP_TRIAL_WRITE, addr=addr, a=value)
 
-    def trial_read(self, addr, value):
-        self.host_cycles += 2 * TRANSFER_CYCLES
-        return self.op(OP_TRIAL_READ, addr=addr, a=value)
+    def trial_read(self, addr, value, register=False):
+        self.host_cycles += TRANSFER_CYCLES if register else 2 * TRANSFER_CYCLES
+        return self.op(OP_TRIAL_READ, flags=FLAG_REGISTER if register else 0, addr=addr, a=value)
 
     def trial_check(self, addr, new, old):
         self.host_cycles += 2 * TRANSFER_CYCLES
@@ -653,6 +654,24 @@ def host_contention():
     case.word_read(gain_address(21))
     case.read_counters()
     case.read_states()
+
+    # an AXI reset while a coefficient write waits for a free cycle: the core abandons the request,
+    # the word keeps its old value, and a register read right after the reset is answered
+    case.next_case()
+    addr = coefficient_address(5, 200)
+    case.begin()
+    case.at(100)
+    case.trial_write(addr, rng.getrandbits(64))
+    case.later(300, case.model.axi_reset)
+    case.at(304)
+    case.read(MODES_REG)
+    for _ in range(2):
+        for index, slope in enumerate(random_slopes(rng, 512)):
+            case.step(axi_rst_n=int(not 300 <= case.segment_cycle < 304),
+                      slope=(int(index == 0), int(index == 511), slope))
+    case.end()
+    case.word_read(addr)
+    case.read_counters()
     return case
 
 
@@ -817,6 +836,8 @@ def row():
         lambda: stream(12, list(range(12, 20)), last_at=19),
         # most negative commands, well formed
         lambda: {cycle: (int(cycle == 13), int(cycle == 20), 0x8000800080008000) for cycle in range(13, 21)},
+        # an upstream stream of one beat, flagged first and last
+        lambda: stream(13, [13], last_at=13),
     ]
     case.begin()
     for pattern in patterns:
@@ -841,6 +862,18 @@ def row():
         case.frame(slopes, cmd=lambda cycle: beats.get(cycle))
         while case.segment_cycle < last + 250:
             case.step(cmd=beats.get(case.segment_cycle))
+    case.end()
+
+    # one-slope frames 128 cycles apart whose upstream stops after its first beat: LATE passes 255
+    case.next_case()
+    case.begin()
+    slope = rng.getrandbits(16)
+    beat = (1, 0, rng.getrandbits(64))
+    for _ in range(260):
+        last = case.segment_cycle
+        case.frame([slope])
+        while case.segment_cycle < last + 128:
+            case.step(cmd=beat if case.segment_cycle == last + 13 else None)
     case.end()
 
     case.read_counters()
@@ -870,6 +903,7 @@ def host_resets(sweep):
     case.write(gain_address(200), rng.getrandbits(32))
     case.read(state_address(33))
 
+    # the word and both neighbours must have been loaded, because the memories power up unknown
     memories = ['coefficient', 'gain', 'state']
     for kind in ('core', 'axi', 'both'):
         for operation in ('write', 'read'):
@@ -880,9 +914,9 @@ def host_resets(sweep):
                     bank = rng.randrange(MODES // 4)
                     addr = coefficient_address(bank, rng.randrange(1, 63))
                 elif memory == 'gain':
-                    addr = gain_address(rng.randrange(1, 255))
+                    addr = gain_address(rng.randrange(1, 4 * MODES - 1))
                 else:
-                    addr = state_address(rng.randrange(1, 255))
+                    addr = state_address(rng.randrange(1, 4 * MODES - 1))
                 width = MASK48 if memory == 'state' else MASK64
                 old = case.model.read_word(addr)
                 new = rng.getrandbits(64) & width
@@ -905,6 +939,19 @@ def host_resets(sweep):
                 case.word_read(addr)
                 case.word_read(addr - 8)
                 case.word_read(addr + 8)
+
+    # register reads cut by a core reset, each followed by a read as soon as the reset ends
+    for offset in range(6):
+        case.next_case()
+        case.begin()
+        case.at(0)
+        case.trial_read(MODES_REG, MODES, register=True)
+        case.idle_steps(offset)
+        case.idle_steps(4, rst_n=0)
+        released = case.segment_cycle + case.segment_cycle % 2
+        case.at(released)
+        case.read(MODES_REG)
+        case.end()
     case.read_counters()
     return case
 
@@ -960,7 +1007,7 @@ def extreme_memories(rng):
     return words
 
 
-def malformed():
+def malformed(saturate):
     case = Case('malformed', 7)
     rng = case.rng
     case.begin()
@@ -1007,6 +1054,31 @@ def malformed():
     case.idle_steps(20)
     case.frame([rng.choice((-32768, 32767)) for _ in range(512)])
     case.idle_steps(150)
+
+    # 600 restarts in a row, each beat flagged first dropping the frame that the one before opened
+    case.next_case()
+    slope = rng.getrandbits(16)
+    read_at = case.segment_cycle + 620
+    case.at(read_at + read_at % 2)
+    case.read(DROPPED)
+    for _ in range(600):
+        case.step(slope=(1, 0, slope))
+    case.step(slope=(0, 1, slope))
+    case.idle_steps(150)
+
+    # 300 stray slopes
+    case.next_case()
+    for _ in range(300):
+        case.step(slope=(0, 0, slope))
+    case.idle_steps(20)
+
+    # restarts until DROPPED saturates
+    if saturate:
+        case.next_case()
+        for _ in range(MASK16 - case.model.dropped + 8):
+            case.step(slope=(1, 0, slope))
+        case.step(slope=(0, 1, slope))
+        case.idle_steps(150)
     case.end()
     case.read_counters()
     case.read_states()
@@ -1254,6 +1326,27 @@ def enable():
     case.end()
     case.read_counters()
     case.read_states()
+
+    # disabled and enabled again inside a taken frame: READY is back before the frame ends,
+    # but the frame is abandoned all the same; the next frame is processed
+    case.next_case()
+    case.enable()
+    case.begin()
+    case.at(20)
+    case.write(CTRL, 0)
+    case.at(40)
+    case.read(STATUS)
+    case.at(50)
+    case.write(CTRL, 1)
+    case.at(240)
+    case.read(STATUS)
+    case.frame(random_slopes(rng, 256))
+    case.idle_steps(150)
+    case.frame(random_slopes(rng, 256))
+    case.idle_steps(100)
+    case.end()
+    case.read_counters()
+    case.read_states()
     return case
 
 
@@ -1262,6 +1355,8 @@ def main():
     parser.add_argument('runs', nargs='*')
     parser.add_argument('--workload-frames', type=int, default=200)
     parser.add_argument('--reset-sweep', type=int, default=28)
+    parser.add_argument('--no-saturate', dest='saturate', action='store_false',
+                        help='leave out the restarts that saturate DROPPED')
     parser.add_argument('--events', action='store_true', help='list the frame outcomes of each run')
     arguments = parser.parse_args()
     builders = {
@@ -1271,7 +1366,7 @@ def main():
         'core_reset': core_reset,
         'row': row,
         'resets': lambda: host_resets(arguments.reset_sweep),
-        'malformed': malformed,
+        'malformed': lambda: malformed(arguments.saturate),
         'staging': staging,
         'enable': enable,
     }
