@@ -49,3 +49,7 @@ ci: model-test bench signoff-quick mutants place eqcheck-synth early check-floor
 # every check of the sign-off command on the latest layout
 signoff:
 	$(SIGNOFF) --out $(SIGNOFF_DIR)/lqg_slice
+
+# the small picture of the README
+runs/place.png: $(FLOW_DIR)/place.png
+	convert $< -resize 640x -colors 64 $@

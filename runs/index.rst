@@ -1,0 +1,47 @@
+Runs
+====
+
+Each row is a run of the flow at full size (``MODES`` = 32, ten SRAMs). Slacks are at the slow corner (1.08 V, 125 C) with 5% OCV, 0.25 ns setup uncertainty, scan flops and clock gates in, and ideal clocks until the clock tree is built. Area is standard-cell area as placed, without the 1.365 mm2 of SRAM.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 14 14 9 9 8 14 8 18
+
+   * - run
+     - RTL and flow
+     - stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - hold
+     - overflow
+     - DRC
+     - cell area (mm2), utilization
+   * - 1
+     - ``eb0726e``, first placement script
+     - placement
+     - -1.178
+     - -13.297
+     - not timed
+     - not routed
+     - not routed
+     - 2.793, 58.8%
+   * - 2
+     - ``88b8ca6``, read-register bands
+     - placement
+     - -0.518
+     - -1.547
+     - not timed
+     - not routed
+     - not routed
+     - 2.804, 59.6%
+   * - 3
+     - ``e156d70`` with the flow of ``47b4290``
+     - placement
+     - +0.433
+     - 0
+     - not timed
+     - 2 tracks in a trial global route
+     - not routed
+     - 2.793, 59.4%
+
+Records: synthesis (``synthesis.rst``), the placement runs (``placement.rst``). The picture ``place.png`` is run 3's placement, drawn by ``flow/image.tcl`` and scaled by ``make runs/place.png``.
