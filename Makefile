@@ -8,7 +8,7 @@ SIGNOFF_DIR := build/signoff
 
 include tools/flow.mk
 
-.PHONY: all test ci model-test cases bench bench-verilator signoff-quick mutants coverage early check-floorplan signoff
+.PHONY: all test ci model-test cases bench bench-verilator signoff-quick mutants coverage early check-floorplan check-supply signoff
 
 all: place
 
@@ -42,9 +42,14 @@ early: $(FLOW_DIR)/3_place.def
 check-floorplan: $(FLOW_DIR)/3_place.def
 	python3 scripts/check_floorplan.py $< flow/settings.tcl
 
+# every supply pin on its net and each grid joined
+check-supply: $(FLOW_DIR)/3_place.def
+	CHECK_DEF=$< openroad -no_splash -exit flow/check_supply.tcl > $(FLOW_DIR)/check_supply.log 2>&1 || (tail -20 $(FLOW_DIR)/check_supply.log; exit 1)
+	grep -E "supply pins without|PSM-0040" $(FLOW_DIR)/check_supply.log
+
 # what CI runs on every landing
 test: ci
-ci: model-test bench signoff-quick mutants place eqcheck-synth early check-floorplan
+ci: model-test bench signoff-quick mutants place eqcheck-synth early check-floorplan check-supply
 
 # every check of the sign-off command on the latest layout
 signoff:
