@@ -42,6 +42,19 @@ early: $(FLOW_DIR)/3_place.def
 check-floorplan: $(FLOW_DIR)/3_place.def
 	python3 scripts/check_floorplan.py $< flow/settings.tcl
 
+# scan shift through every chain, and no unknown control output after reset,
+# on the gate netlist of a placed or later DEF. The DEF is no prerequisite, so
+# these targets never rebuild the layout.
+.PHONY: scan-sim xcheck
+SCAN_DEF ?= $(FLOW_DIR)/3_place.def
+SCAN_THREADS ?= 4
+
+scan-sim:
+	THREADS=$(SCAN_THREADS) tests/scan/run_scan.sh shift $(SCAN_DEF)
+
+xcheck:
+	THREADS=$(SCAN_THREADS) tests/scan/run_scan.sh xcheck $(SCAN_DEF)
+
 # every supply pin on its net and each grid joined
 check-supply: $(FLOW_DIR)/3_place.def
 	CHECK_DEF=$< openroad -no_splash -exit flow/check_supply.tcl > $(FLOW_DIR)/check_supply.log 2>&1 || (tail -20 $(FLOW_DIR)/check_supply.log; exit 1)
@@ -49,7 +62,7 @@ check-supply: $(FLOW_DIR)/3_place.def
 
 # what CI runs on every landing
 test: ci
-ci: model-test bench signoff-quick mutants place eqcheck-synth early check-floorplan check-supply
+ci: model-test bench signoff-quick mutants place eqcheck-synth early check-floorplan check-supply scan-sim xcheck
 
 # every check of the sign-off command on the latest layout
 signoff:
