@@ -25,3 +25,9 @@ Each check that the project writes was run once on a bad input and failed there.
    * - the bench
      - sign-off's mutants (50 drawn, one change each in the RTL)
      - 49 caught; the survivor changes no output
+   * - ``tests/scan/run_scan.sh shift`` (``make scan-sim``)
+     - a netlist with the scan inputs of flop 100 of chains 3 and 15 swapped; chain 7's length given as 1,482 for 1,483; a DEF with one scan input cut
+     - exit 1: 46 and 651 mismatches; 44 mismatches; "chain 9: 0 scan loads after 767 flops"
+   * - ``tests/scan/run_scan.sh xcheck`` (``make xcheck``)
+     - an RTL copy without the reset of ``axi_bvalid``; both views with no AXI reset
+     - exit 1: ``axi_bvalid`` unknown from 72 ns and the readies from 120 ns; unknown outputs
