@@ -14,11 +14,14 @@ LAYPNR := FLOW_BUILD=$(BUILD_DIR) laypnr -threads $(THREADS) -exit
 # run a step into its log, and show the end of the log if it fails
 logged = $(1) > $(2) 2>&1 || (tail -40 $(2); exit 1)
 
-.PHONY: synth floorplan place eqcheck-synth
+.PHONY: synth floorplan place eqcheck-synth cts route final check-clock
 
 synth: $(SYNTH_DIR)/$(DESIGN_TOP).v
 floorplan: $(FLOW_DIR)/2_floorplan.def
 place: $(FLOW_DIR)/3_place.def $(FLOW_DIR)/place.png
+cts: $(FLOW_DIR)/4_cts.def
+route: $(FLOW_DIR)/5_2_route.def
+final: $(FLOW_DIR)/6_final.gds
 
 $(SYNTH_DIR)/$(DESIGN_TOP).v: tools/synth.tcl $(CONSTRAINTS) $(DESIGN_FILES)
 	rm -rf $(SYNTH_DIR) && mkdir -p $(SYNTH_DIR)
@@ -28,6 +31,7 @@ $(SYNTH_DIR)/$(DESIGN_TOP).v: tools/synth.tcl $(CONSTRAINTS) $(DESIGN_FILES)
 # The memories' Liberty gives the output load limit in farads in a library of
 # picofarads; the layout reads a copy with the limit in the library's unit.
 LAYOUT_LIBS := $(foreach size,512x64 256x64 256x48,$(BUILD_DIR)/kit/RM_IHPSG13_1P_$(size)_c2_bm_bist_slow_1p08V_125C.lib)
+FAST_LAYOUT_LIBS := $(foreach size,512x64 256x64 256x48,$(BUILD_DIR)/kit/RM_IHPSG13_1P_$(size)_c2_bm_bist_fast_1p32V_m55C.lib)
 
 $(BUILD_DIR)/kit/%.lib: $(KIT_LIB)/%.lib
 	mkdir -p $(@D)
@@ -55,3 +59,36 @@ eqcheck-synth: $(SYNTH_DIR)/$(DESIGN_TOP).v
 	    --findings $(SYNTH_DIR)/eq/findings.txt -o $(SYNTH_DIR)/eq/reference.v $(DESIGN_FILES),$(SYNTH_DIR)/eq/reference.log)
 	cd $(SYNTH_DIR) && python3 $(CURDIR)/tools/eqcheck_job.py $(DESIGN_TOP).v eq hints
 	cd $$(realpath $(SYNTH_DIR)) && eqcheck --config eq/job.yaml > eq/run.log 2>&1; status=$$?; tail -3 eq/run.log; exit $$status
+
+# clock trees, routing and the final layout, each from the saved stage before
+# it; the router and the repairs run on exactly 8 threads
+LAYOUT_THREADS := 8
+LAYPNR_PINNED := FLOW_BUILD=$(BUILD_DIR) laypnr -threads $(LAYOUT_THREADS) -exit
+STAGE_SCRIPTS := flow/settings.tcl flow/corners.tcl flow/stage_report.tcl
+
+$(FLOW_DIR)/4_cts.def: $(FLOW_DIR)/3_place.def $(FAST_LAYOUT_LIBS) $(STAGE_SCRIPTS) flow/cts.tcl
+	$(call logged,$(LAYPNR_PINNED) flow/cts.tcl,$(FLOW_DIR)/4_cts.log)
+	cat $(FLOW_DIR)/4_cts.rpt
+
+$(FLOW_DIR)/5_1_grt.odb: $(FLOW_DIR)/4_cts.def $(STAGE_SCRIPTS) flow/global_route.tcl
+	$(call logged,$(LAYPNR_PINNED) flow/global_route.tcl,$(FLOW_DIR)/5_1_grt.log)
+	cat $(FLOW_DIR)/5_1_grt.rpt
+
+$(FLOW_DIR)/5_2_route.def: $(FLOW_DIR)/5_1_grt.odb $(STAGE_SCRIPTS) flow/route.tcl
+	$(call logged,$(LAYPNR_PINNED) flow/route.tcl,$(FLOW_DIR)/5_2_route.log)
+	cat $(FLOW_DIR)/5_2_route.rpt
+
+$(FLOW_DIR)/6_final.def: $(FLOW_DIR)/5_2_route.def $(STAGE_SCRIPTS) flow/finish.tcl
+	$(call logged,$(LAYPNR_PINNED) flow/finish.tcl,$(FLOW_DIR)/6_final.log)
+	cat $(FLOW_DIR)/6_final.rpt
+
+$(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/6_final.def scripts/merge_gds.py
+	$(call logged,$(PYTHON_EXE) scripts/merge_gds.py $< $@,$(FLOW_DIR)/6_final_gds.log)
+
+# insertion delay and skew of both clocks at both corners, on the latest layout
+CLOCK_DEF ?= $(lastword $(wildcard $(FLOW_DIR)/4_cts.def $(FLOW_DIR)/5_2_route.def $(FLOW_DIR)/6_final.def))
+check-clock: $(FAST_LAYOUT_LIBS)
+	for corner in slow fast; do \
+	    CHECK_DEF=$(CLOCK_DEF) CHECK_SPEF=$(wildcard $(CLOCK_DEF:.def=.spef)) CHECK_CORNER=$$corner FLOW_BUILD=$(BUILD_DIR) \
+	        openroad -no_splash -exit scripts/check_clock.tcl || exit 1; \
+	done
