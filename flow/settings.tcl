@@ -70,3 +70,35 @@ set scan_flops {
 
 # placement
 set place_density 0.72
+
+# corners; the fast memory views come from the build like the slow ones
+set fast_libs $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+foreach master $macro_masters { lappend fast_libs $build_dir/kit/${master}_fast_1p32V_m55C.lib }
+set extraction_rules $platform/rcx_patterns.rules
+
+# clock tree
+set clock_ports {clk axi_clk}
+set cts_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set cts_root_buffer sg13g2_buf_16
+set cts_cluster_size 8
+set cts_max_skew 0.3
+set insertion_target 2.6
+# chain cells, coarse then fine, each with its delay at slow until measured
+set delay_chain_cells {sg13g2_dlygate4sd3_1 0.70 sg13g2_buf_2 0.12}
+set delay_chain_offset 30.0
+set delay_chain_pitch 8.0
+set hold_margin 0.1
+
+# global route; at 0.65 on Metal2 and 0.5 on Metal3 the centre channel
+# overflows eastward over 1,000 tracks, so the reserve is cut to what routes
+set layer_adjustments {Metal2 0.2 Metal3 0.1 Metal4 0.0 Metal5 0.0}
+set antenna_cell sg13g2_antennanp
+set antenna_ratio_margin 10
+set global_route_setup_floor -0.1
+# Beside the state memory's south-east corner the grid's via stacks under a
+# TopMetal1 strap leave one gcell edge a track short of its adjusted capacity,
+# with free tracks left; that one edge is let through.
+set global_route_overflow_edges 1
+
+# detailed route and fill
+set fill_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}

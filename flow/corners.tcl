@@ -1,0 +1,7 @@
+# slow and fast corners from the libraries; the layout read follows
+define_corners slow fast
+read_lef $tech_lef
+read_lef $cell_lef
+foreach lef $macro_lefs { read_lef $lef }
+foreach lib $slow_libs { read_liberty -corner slow $lib }
+foreach lib $fast_libs { read_liberty -corner fast $lib }

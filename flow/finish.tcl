@@ -1,0 +1,29 @@
+source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] stage_report.tcl]
+
+# design
+source [file join [file dirname [info script]] corners.tcl]
+read_db $flow_dir/5_2_route.odb
+set ::clock_tree_built 1
+read_sdc $flow_sdc
+set_propagated_clock [all_clocks]
+source $rc_settings
+set_extraction_rules_file $extraction_rules
+unset_case_analysis [get_ports scan_en]
+
+# Fillers only: the kit's decap cells break its Metal1 spacing rule.
+filler_placement $fill_cells
+global_connect
+check_placement
+write_db $flow_dir/6_final.odb
+write_def $flow_dir/6_final.def
+
+# extracted timing
+extract_parasitics -ext_model_file $extraction_rules
+write_spef $flow_dir/6_final.spef
+read_spef $flow_dir/6_final.spef
+stage_report $flow_dir/6_final.rpt flow/finish.tcl
+report_clock_latency
+report_checks -path_delay max -scenes slow -format end -group_path_count 10
+report_checks -path_delay min -scenes fast -format end -group_path_count 10
+report_checks -path_delay min -scenes slow -format end -group_path_count 10
