@@ -8,7 +8,7 @@ SIGNOFF_DIR := build/signoff
 
 include tools/flow.mk
 
-.PHONY: all test ci model-test cases bench bench-verilator signoff-quick mutants coverage early check-floorplan check-supply signoff
+.PHONY: all test ci model-test cases bench bench-verilator signoff-quick mutants coverage early check-floorplan check-supply signoff handoff
 
 all: place
 
@@ -64,10 +64,91 @@ check-supply: $(FLOW_DIR)/3_place.def
 test: ci
 ci: model-test bench signoff-quick mutants place eqcheck-synth early check-floorplan check-supply scan-sim xcheck
 
-# every check of the sign-off command on the latest layout
-signoff:
+# every check of the sign-off command on the routed layout, then the own
+# checks that the command does not make
+signoff: final
 	$(SIGNOFF) --out $(SIGNOFF_DIR)/lqg_slice
+	$(MAKE) check-clock scan-sim xcheck pair-check pin-check SCAN_DEF=$(FLOW_DIR)/6_final.def
+
+# what chip integration takes
+HANDOFF_DIR := $(BUILD_DIR)/handoff
+handoff: final views
+	rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)
+	cp $(FLOW_DIR)/6_final.gds $(FLOW_DIR)/6_final.spef $(HANDOFF_DIR)/
+	cp $(VIEWS_DIR)/$(DESIGN_TOP).lef $(VIEWS_DIR)/$(DESIGN_TOP).v $(VIEW_LIBS) $(HANDOFF_DIR)/
+	cp constraints/func.sdc constraints/shift.sdc constraints/common.sdc $(HANDOFF_DIR)/
 
 # the small picture of the README
 runs/place.png: $(FLOW_DIR)/place.png
 	convert $< -resize 640x -colors 64 $@
+
+# hand-off views of the routed macro and the checks of two abutted copies;
+# VIEWS_DB names another layout database (and VIEWS_DIR and PAIR_DIR other
+# folders) for an earlier stage. No layout stage is a prerequisite, so these
+# targets never rebuild one.
+include tools/views.mk
+VIEWS_DIR ?= $(BUILD_DIR)/views
+PAIR_DIR ?= $(BUILD_DIR)/pair
+VIEWS_DB ?= $(lastword $(wildcard $(FLOW_DIR)/5_2_route.odb $(FLOW_DIR)/6_final.odb))
+VIEWS_SPEF ?= $(wildcard $(VIEWS_DB:.odb=.spef))
+VIEW_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+VIEW_LIBS := $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN_TOP)_$(corner).lib)
+VIEW_KIT_LIBS := $(LAYOUT_LIBS) $(FAST_LAYOUT_LIBS) \
+    $(foreach size,512x64 256x64 256x48,$(BUILD_DIR)/kit/RM_IHPSG13_1P_$(size)_c2_bm_bist_typ_1p20V_25C.lib)
+VIEW_STEP = VIEWS_DB=$(VIEWS_DB) VIEWS_DIR=$(VIEWS_DIR) VIEWS_STEP=$(1) $(VIEW_SESSION) flow/views.tcl
+PAIR_STEP = PAIR_MODE=$(1) PAIR_CORNER=$(2) PAIR_DIR=$(3) PAIR_TOP=$(PAIR_DIR)/lqg_pair.v \
+    PAIR_NETLIST=$(VIEWS_DIR)/$(DESIGN_TOP).v PAIR_SPEF=$(VIEWS_DIR)/$(DESIGN_TOP).spef PAIR_VIEW=$(4) \
+    $(VIEW_SESSION) flow/pair.tcl
+PAIR_TABLES := $(foreach corner,slow fast,$(PAIR_DIR)/flat_$(corner).slack $(PAIR_DIR)/views_$(corner).slack)
+
+.PHONY: views pair-check pin-check
+
+views: $(VIEWS_DIR)/$(DESIGN_TOP).lef $(VIEW_LIBS)
+
+$(VIEWS_DIR)/$(DESIGN_TOP).lef: $(VIEWS_DB) $(LAYOUT_LIBS) flow/views.tcl
+	@test -n "$(VIEWS_DB)" || (echo "views: no routed database in $(FLOW_DIR), and no VIEWS_DB"; exit 1)
+	mkdir -p $(VIEWS_DIR)
+	$(call logged,VIEWS_SPEF=$(VIEWS_SPEF) $(call VIEW_STEP,abstract),$(VIEWS_DIR)/abstract.log)
+	cat $(VIEWS_DIR)/parasitics.txt
+
+$(VIEWS_DIR)/$(DESIGN_TOP)_%.lib: $(VIEWS_DIR)/$(DESIGN_TOP).lef $(VIEW_KIT_LIBS) flow/views.tcl constraints/func.sdc constraints/common.sdc
+	$(call logged,$(call VIEW_STEP,$(firstword $(subst _, ,$*))),$(VIEWS_DIR)/$*.log)
+	grep "^views:" $(VIEWS_DIR)/$*.log
+
+# each copy timed flat on its routed netlist and parasitics, then as its view,
+# at slow and fast; the comparison must then fail on a view with one
+# clock-to-output arc 200 ps late
+$(PAIR_DIR)/lqg_pair.v: $(VIEWS_DIR)/$(DESIGN_TOP).lef scripts/pair_netlist.py
+	mkdir -p $(PAIR_DIR)
+	python3 scripts/pair_netlist.py $(VIEWS_DIR)/$(DESIGN_TOP).v $@
+
+pair-check: $(PAIR_DIR)/lqg_pair.v $(VIEW_LIBS) $(VIEW_KIT_LIBS) constraints/pair.sdc flow/pair.tcl
+	rm -rf $(PAIR_DIR)/bad && mkdir -p $(PAIR_DIR)/bad
+	for name in slow_1p08V_125C fast_1p32V_m40C; do \
+	    corner=$${name%%_*}; \
+	    view=$(VIEWS_DIR)/$(DESIGN_TOP)_$$name.lib; \
+	    for mode in flat views; do \
+	        $(call PAIR_STEP,$$mode,$$corner,$(PAIR_DIR),$$view) > $(PAIR_DIR)/$${mode}_$$corner.log 2>&1 \
+	            || { tail -20 $(PAIR_DIR)/$${mode}_$$corner.log; exit 1; }; \
+	    done; \
+	done
+	python3 scripts/compare_pair.py $(PAIR_TABLES) > $(PAIR_DIR)/compare.txt; status=$$?; cat $(PAIR_DIR)/compare.txt; exit $$status
+	python3 scripts/pair_shift_arc.py $(VIEWS_DIR)/$(DESIGN_TOP)_slow_1p08V_125C.lib $(PAIR_DIR)/bad/view.lib slope_out_valid 0.2
+	cp $(PAIR_DIR)/clock_mean_slow.txt $(PAIR_DIR)/bad/
+	$(call logged,$(call PAIR_STEP,views,slow,$(PAIR_DIR)/bad,$(PAIR_DIR)/bad/view.lib),$(PAIR_DIR)/bad/views_slow.log)
+	if python3 scripts/compare_pair.py $(PAIR_DIR)/flat_slow.slack $(PAIR_DIR)/bad/views_slow.slack > $(PAIR_DIR)/bad/compare.txt; then \
+	    echo "pair-check: FAIL, a view 200 ps off passed"; exit 1; fi
+	grep "FAIL" $(PAIR_DIR)/bad/compare.txt
+	@echo "pair-check: pass, and a view with one arc 200 ps late fails as it must"
+
+# east pins against their west partners, then once on a copy of the abstract
+# with one east pin moved a track north, which must fail
+pin-check: $(VIEWS_DIR)/$(DESIGN_TOP).lef
+	python3 scripts/check_pins.py $<
+	mkdir -p $(VIEWS_DIR)/bad
+	awk '/PIN slope_out_data\[0\]$$/ { moved = 1 } moved && $$1 == "RECT" { $$3 += 0.42; $$5 += 0.42 } \
+	    /END slope_out_data\[0\]$$/ { moved = 0 } { print }' $< > $(VIEWS_DIR)/bad/moved_pin.lef
+	if python3 scripts/check_pins.py $(VIEWS_DIR)/bad/moved_pin.lef > $(VIEWS_DIR)/bad/check_pins.txt; then \
+	    echo "pin-check: FAIL, an abstract with a moved pin passed"; exit 1; fi
+	cat $(VIEWS_DIR)/bad/check_pins.txt
+	@echo "pin-check: pass, and an abstract with one pin moved fails as it must"

@@ -6,9 +6,18 @@ Integration notes
 Clocks
 ------
 
-Every copy takes ``clk`` (8 ns) and ``axi_clk`` (16 ns) on its south edge. ``axi_clk`` is divided on the chip from the source of ``clk``, and its rising edges must coincide with every second rising edge of ``clk``. The copy times the crossing between the two clocks as synchronous, so the chip must hold the skew between the ``clk`` and ``axi_clk`` pins of each copy within 0.20 ns, either sign. The Liberty views are to carry this limit as a check between the two clock pins. They are not yet written.
+Every copy takes ``clk`` (8 ns) and ``axi_clk`` (16 ns) on its south edge. ``axi_clk`` is divided on the chip from the source of ``clk``, and its rising edges must coincide with every second rising edge of ``clk``. The copy times the crossing between the two clocks as synchronous, so the chip must hold the skew between the ``clk`` and ``axi_clk`` pins of each copy within 0.20 ns, either sign. The view writer has no check between two clock pins, so the Liberty views do not carry this limit, and the chip's clock tree must be held to it from these notes.
 
 Each copy's clock tree has an insertion delay of 2.2 to 3.0 ns from its clock pins, with at most 0.6 ns of skew, so that neighbours agree on the arrival at their port registers. The chip's clock tree should deliver ``clk`` to all eight copies with a skew that keeps the abutted port paths inside their budgets (2.8 ns input and output delay on either side of the boundary, minimum 0).
+
+Views
+-----
+
+``make views`` writes the hand-off views of the routed macro into ``build/views/``: the LEF abstract ``lqg_slice.lef`` and one Liberty view for each corner (``lqg_slice_slow_1p08V_125C.lib``, ``lqg_slice_typ_1p20V_25C.lib`` and ``lqg_slice_fast_1p32V_m40C.lib``). The abstract has the stream pins on Metal3 at the west and east edges, the AXI4-Lite, clock, reset and scan pins on Metal4 at the south edge, and ``VDD`` and ``VSS`` on TopMetal1 at the north edge. It obstructs Metal1 to Metal5 and TopMetal1 over the whole die.
+
+Each view is written in a session of its own with only its corner's libraries loaded, from the functional constraints without their driving cell, with the routed parasitics and the 5% early and late derates. The chip must time the macro instances with unit derate, because the derates are already in the arcs. The views cover the functional mode only, so ``scan_en`` and ``test_mode`` carry no arcs.
+
+``make pair-check`` times two abutted copies flat (each copy's routed netlist with its own parasitics) and from the views, at the slow and fast corners, with one copy's port budgets at the pair's boundary. The worst slack through every pin of both copies and every port of the pair must agree within 100 ps. ``make pin-check`` checks that every east stream pin lies on its west partner's layer, width and offset, in the same order.
 
 Power
 -----

@@ -4,8 +4,8 @@ related_clocks = [["clk", "axi_clk"]]
 
 [files]
 synth = "build/synth/lqg_slice.v"
-def = "build/flow/final.def"
-gds = "build/flow/final.gds"
+def = "build/flow/6_final.def"
+gds = "build/flow/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -29,6 +29,11 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+[[allow]]
+what = "unread_input"
+names = ["axi_awaddr[0]", "axi_awaddr[1]", "axi_araddr[0]", "axi_araddr[1]"]
+reason = "every access is a 32-bit word, so the byte address bits 1 and 0 are ignored, as the interface document states"
 
 [[crossing]]
 scheme = "reset"
@@ -56,3 +61,11 @@ reason = "rounding adds 0 or 1 to a value of at least -2^23, so it never overflo
 module = "reset_sync"
 text = ["assign rst_n_sync = test_mode ? rst_n : sync_stage[1];"]
 reason = "the test_mode arm is the scan bypass of shift mode, and the functional bench holds test_mode at 0; a scan shift simulation is still to be written"
+
+[power]
+workload = "test=workload"
+from_ns = "workload_start_ns"
+to_ns = "workload_end_ns"
+
+[decks]
+extra_rules = false
