@@ -8,7 +8,7 @@ SIGNOFF_DIR := build/signoff
 
 include tools/flow.mk
 
-.PHONY: all test ci model-test cases bench bench-verilator signoff-quick mutants coverage early check-floorplan check-supply signoff handoff
+.PHONY: all test ci model-test cases bench bench-verilator signoff-quick mutants coverage early check-floorplan check-supply check-route signoff handoff
 
 all: place
 
@@ -55,6 +55,10 @@ scan-sim:
 xcheck:
 	THREADS=$(SCAN_THREADS) tests/scan/run_scan.sh xcheck $(SCAN_DEF)
 
+# router and antenna violations and slack of the routed layout
+check-route: final
+	python3 scripts/check_route.py $(FLOW_DIR)/5_2_route.rpt
+
 # every supply pin on its net and each grid joined
 check-supply: $(FLOW_DIR)/3_place.def
 	CHECK_DEF=$< openroad -no_splash -exit flow/check_supply.tcl > $(FLOW_DIR)/check_supply.log 2>&1 || (tail -20 $(FLOW_DIR)/check_supply.log; exit 1)
@@ -62,7 +66,7 @@ check-supply: $(FLOW_DIR)/3_place.def
 
 # what CI runs on every landing
 test: ci
-ci: model-test bench signoff-quick mutants place eqcheck-synth early check-floorplan check-supply scan-sim xcheck
+ci: model-test bench signoff-quick mutants place eqcheck-synth early check-floorplan check-supply scan-sim xcheck check-route
 
 # every check of the sign-off command on the routed layout, then the own
 # checks that the command does not make
