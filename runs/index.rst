@@ -1,7 +1,7 @@
 Runs
 ====
 
-Each row is a run of the flow at full size (``MODES`` = 32, ten SRAMs). Slacks are at the slow corner (1.08 V, 125 C) with 5% OCV, 0.25 ns setup uncertainty, scan flops and clock gates in, and ideal clocks until the clock tree is built. Area is standard-cell area as placed, without the 1.365 mm2 of SRAM.
+Each row is a run of the flow at full size (``MODES`` = 32, ten SRAMs). Slacks are at the slow corner (1.08 V, 125 C) with 5% OCV, 0.25 ns setup uncertainty, scan flops and clock gates in, and ideal clocks until the clock tree is built. From the clock tree on, the flow's extraction is read back for timing, and hold is at the slow and fast corners. Area is standard-cell area as placed, without the 1.365 mm2 of SRAM.
 
 .. list-table::
    :header-rows: 1
@@ -43,5 +43,14 @@ Each row is a run of the flow at full size (``MODES`` = 32, ten SRAMs). Slacks a
      - 2 tracks in a trial global route
      - not routed
      - 2.793, 59.4%
+   * - 4
+     - ``e156d70`` with the flow of ``dd95249``
+     - detailed routing, fill, GDS
+     - +0.408 (fast +3.203)
+     - 0
+     - +0.194 slow, +0.066 fast
+     - 1 global-route edge, 1 track
+     - 0 router, 0 antenna
+     - placement as run 3, 940 hold buffers
 
-Records: synthesis (``synthesis.rst``), the placement runs (``placement.rst``). The picture ``place.png`` is run 3's placement, drawn by ``flow/image.tcl`` and scaled by ``make runs/place.png``.
+Records: synthesis (``synthesis.rst``), the placement runs (``placement.rst``), the routed run (``routing.rst``) and the checks seen to fail (``checks.rst``). The picture ``place.png`` is run 3's placement, drawn by ``flow/image.tcl`` and scaled by ``make runs/place.png``.

@@ -1,0 +1,41 @@
+First full sign-off run
+=======================
+
+``signoff run signoff/lqg_slice.toml -j 8`` on run 4's routed layout (``6_final.def`` and ``.gds``), the synthesized netlist of ``e156d70`` and the bench of ``fb4c3a2``. The run was started before the byte address bits were allowed under ``[[allow]]``.
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed
+   PASS  design       14 of 14 items passed
+   PASS  bench        13 of 13 items passed
+   PASS  coverage     6 of 6 items passed
+   PASS  size         2 of 2 items passed
+   PASS  placement    3 of 3 items passed
+   FAIL  structure    5 of 6 items passed
+           fail unread_input: 4 unread inputs not listed under [[allow]] what = "unread_input":
+           axi_araddr[0], axi_araddr[1], axi_awaddr[0], axi_awaddr[1]
+   PASS  grid         7 of 7 items passed
+   PASS  antenna      1 of 1 items passed
+   FAIL  crossings    3 of 4 items passed
+           fail reset/rst_n: axi_rst_n to u_axi.req_wdata[10]: stage 1 of 2 (u_axi.req_wdata[10])
+           must feed one flip-flop of its own clock and nothing else, and feeds u_axi.req_wdata[10],
+           u_csr.host_wdata[10] ... and 12 more
+   PASS  equiv        6 of 6 items passed
+   PASS  parasitics   3 of 3 items passed
+   PASS  electrical   19 of 19 items passed
+   PASS  slack        42 of 42 items passed
+   PASS  corners      12 of 12 items passed
+   PASS  macros       15 of 15 items passed
+   PASS  gatesim      18 of 18 items passed
+   PASS  mutants      2 of 2 items passed
+   PASS  power        4 of 4 items passed
+   PASS  constrained  19 of 19 items passed
+   PASS  clocks       16 of 16 items passed
+   PASS  sdc          21 of 21 items passed
+   PASS  rtl          7 of 7 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  routing      6 of 6 items passed
+
+Figures read from the run: setup slack 0.373 ns and hold slack 0.028 ns (worst over modes and corners); static drop 16.0 mV on ``VDD`` (1.33%) and 14.7 mV on ``VSS`` (1.23%) with the supply fed at the north-edge pins only, against 3%.
+
+The structure miss is the byte address bits 1 and 0, which the interface ignores; they are now allowed with that reason. The crossings miss is listed in ``signoff/pending``: the check traces the raw ``axi_rst_n`` through 21 of the 64 host write-data registers on ``axi_clk`` (``u_axi.req_wdata``) to their loads in the core, as if each were the first stage of a reset synchronizer. In the RTL these registers are reset synchronously from the synchronized ``axi_rst_n``, and the raw reset reaches them only through the synchronizer's ``test_mode`` bypass, which is held at 0 in ``func``. Why the check sees a path in the final netlist is not yet found.
