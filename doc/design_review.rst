@@ -61,22 +61,22 @@ The plan was read against the requirements by reviewers who had no part in it, w
      - With port registers anywhere in the 0.6 ns skew window, the east output of one copy into the west input of the next can miss hold by 0.14 to 0.19 ns although each copy passes alone.
      - high
      - Minimum port delays are 0 on both sides, so outputs change no earlier than the mean clock arrival, and port registers hang on one balanced branch.
-     - sign-off port budgets and hold at slow and fast; flat timing of the routed pair (not yet run)
+     - sign-off port budgets and hold at slow and fast; ``make pair-check``: abutment hold 0.94 ns slow, 0.34 ns fast, flat
    * - R11
      - Liberty views written with 5% OCV on a 2.6 ns tree put the model 130 to 155 ps off flat timing at the slow corner, over the 100 ps limit.
      - medium
      - Views are written per corner, each in its own session, with the derates applied, and the pair is timed from them with unit derate on the macro instances.
-     - model check of the pair at slow and fast (not yet run)
+     - ``make pair-check``: worst difference 13.9 ps at slow and fast
    * - R12
      - SRAM data-input hold is 1.05 to 1.08 ns at the slow corner, so about 1,250 data pins need about 0.9 ns of delay each, some 2,500 uncounted cells.
      - medium
      - Budget 1.1 ns on data inputs, with delay on the write bus ahead of its fan-out, and count the cells.
-     - hold at slow and fast in sign-off; hold-buffer count in runs/ (not yet run)
+     - hold at slow and fast in sign-off (+0.200 and +0.028 ns); 940 hold buffers, ``runs/routing.rst``
    * - S1
      - The clock crossing was timed as if ``clk`` and ``axi_clk`` arrived together at the pins. With ``axi_clk`` 0.3 ns late on the chip, a crossing path that signed off with 20 ps of hold slack fails by 0.23 ns, and the Liberty views hide it.
      - high
      - The integration notes allow at most 0.20 ns of skew between the two clock pins, and the constraints add it to the setup and hold uncertainty of every crossing path.
-     - sign-off timing of the crossing paths; Liberty pin-to-pin check (not yet written)
+     - sign-off timing of the crossing paths with the allowance; the Liberty views can't carry a check between two clock pins, so the limit stands in the integration notes
    * - S2
      - A disable during the turnaround either let the write-back overwrite a host's new state, or stopped it with some modes from this frame and some from the last. In the last copy a disable could also remove own beats after the upstream last flag was cleared.
      - high
