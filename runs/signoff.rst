@@ -35,7 +35,19 @@ First full sign-off run
    PASS  rtl          7 of 7 items passed
    PASS  ir           2 of 2 items passed
    PASS  routing      6 of 6 items passed
+   PASS  lvs          12 of 12 items passed
+   PASS  drc          3 of 3 items passed
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        7 of 7 items passed
+   N/A   faults       no [[fault]] is listed for this run
+   ERROR record       0 of 1 items passed
+           error run: runs/signoff.csv has no row for lqg_slice: run once with --record, and commit it
+   SIGNOFF FAIL lqg_slice (not signed off): 27 passed; failed: structure, crossings, record
 
-Figures read from the run: setup slack 0.373 ns and hold slack 0.028 ns (worst over modes and corners); static drop 16.0 mV on ``VDD`` (1.33%) and 14.7 mV on ``VSS`` (1.23%) with the supply fed at the north-edge pins only, against 3%.
+Figures read from the run: setup slack 0.373 ns and hold slack 0.028 ns (worst over modes and corners); power 175.9 mW in the workload window; wire length 9.64 m; static drop 16.0 mV on ``VDD`` (1.33%) and 14.7 mV on ``VSS`` (1.23%) with the supply fed at the north-edge pins only, against 3%.
 
 The structure miss is the byte address bits 1 and 0, which the interface ignores; they are now allowed with that reason. The crossings miss is listed in ``signoff/pending``: the check traces the raw ``axi_rst_n`` through 21 of the 64 host write-data registers on ``axi_clk`` (``u_axi.req_wdata``) to their loads in the core, as if each were the first stage of a reset synchronizer. In the RTL these registers are reset synchronously from the synchronized ``axi_rst_n``, and the raw reset reaches them only through the synchronizer's ``test_mode`` bypass, which is held at 0 in ``func``. Why the check sees a path in the final netlist is not yet found.
+
+DRC ran the kit's main rules without the extra rules (``[decks] extra_rules = false``, as a release of a design this size does) and without the density rules; the SRAMs are black boxes to both decks. The run took about an hour at eight cores.
+
+The record check needs a row in ``runs/signoff.csv``. A partial run with ``--record`` (``--only size,placement,goals``) wrote the area and cell figures; the full run with ``--record`` that adds power and slack is still to be made, and the item is listed in ``signoff/pending``. ``runs/signoff.csv`` is written by the sign-off command's ``--record``.
