@@ -63,6 +63,7 @@ models=(
   "$sram/RM_IHPSG13_1P_256x64_c2_bm_bist.v"
   "$sram/RM_IHPSG13_1P_256x48_c2_bm_bist.v"
   tb/sg13g2_slgcp_1.sv
+  tb/sg13g2_mux2_1.sv
 )
 bench=(tb/lqg_bench_pkg.sv tb/lqg_slice_tb.sv)
 
