@@ -30,8 +30,10 @@ read_rtl -top $top {*}$sources
 link_design $top
 read_sdc -read_dir /opt/signoff constraints/func.sdc
 
-# an always-enabled clock gate would otherwise be removed
+# an always-enabled clock gate would otherwise be removed, and the reset
+# bypass would be merged into the logic that it resets
 set_dont_touch [get_cells -hierarchical * -filter "ref_name == sg13g2_slgcp_1"]
+set_dont_touch [get_cells -hierarchical * -filter "ref_name == sg13g2_mux2_1"]
 
 synthesize -stages $out_dir/stages
 report_results
