@@ -55,9 +55,9 @@ scan-sim:
 xcheck:
 	THREADS=$(SCAN_THREADS) tests/scan/run_scan.sh xcheck $(SCAN_DEF)
 
-# router and antenna violations and slack of the routed layout
+# router and antenna violations and slack of the routed layout after the ECO
 check-route: final
-	python3 scripts/check_route.py $(FLOW_DIR)/5_2_route.rpt
+	python3 scripts/check_route.py $(FLOW_DIR)/5_3_eco.rpt
 
 # every supply pin on its net and each grid joined
 check-supply: $(FLOW_DIR)/3_place.def
@@ -66,13 +66,18 @@ check-supply: $(FLOW_DIR)/3_place.def
 
 # what CI runs on every landing
 test: ci
-ci: model-test bench signoff-quick mutants place eqcheck-synth early check-floorplan check-supply scan-sim xcheck check-route
+ci: model-test bench signoff-quick mutants coverage place eqcheck-synth early check-floorplan check-supply scan-sim xcheck check-route eqcheck-route
 
 # every check of the sign-off command on the routed layout, then the own
-# checks that the command does not make
+# checks that the command does not make; the own checks run whatever the
+# verdict, and the target fails if either part fails. SIGNOFF_FLAGS=--record
+# renews runs/signoff.csv.
+SIGNOFF_FLAGS ?=
 signoff: final
-	$(SIGNOFF) --out $(SIGNOFF_DIR)/lqg_slice
-	$(MAKE) check-clock scan-sim xcheck pair-check pin-check SCAN_DEF=$(FLOW_DIR)/6_final.def
+	status=0; \
+	$(SIGNOFF) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/lqg_slice || status=1; \
+	$(MAKE) -k check-clock scan-sim xcheck pair-check pin-check SCAN_DEF=$(FLOW_DIR)/6_final.def || status=1; \
+	exit $$status
 
 # what chip integration takes
 HANDOFF_DIR := $(BUILD_DIR)/handoff
@@ -93,7 +98,7 @@ runs/place.png: $(FLOW_DIR)/place.png
 include tools/views.mk
 VIEWS_DIR ?= $(BUILD_DIR)/views
 PAIR_DIR ?= $(BUILD_DIR)/pair
-VIEWS_DB ?= $(lastword $(wildcard $(FLOW_DIR)/5_2_route.odb $(FLOW_DIR)/6_final.odb))
+VIEWS_DB ?= $(lastword $(wildcard $(FLOW_DIR)/5_2_route.odb $(FLOW_DIR)/5_3_eco.odb $(FLOW_DIR)/6_final.odb))
 VIEWS_SPEF ?= $(wildcard $(VIEWS_DB:.odb=.spef))
 VIEW_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 VIEW_LIBS := $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN_TOP)_$(corner).lib)

@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was read against the requirements by reviewers who had no part in it, working concrete cases through it. Each row gives the failing case they showed, its severity, the change made to the plan, and the test or run that covers it. Rows R1 to R12 come from the first reading and S1 to S4 from a second one. "Bench" names a run of the top-level testbench (``tb/lqg_slice_tb.sv``, plusarg ``+test=NAME``).
+The plan was read against the requirements by reviewers who had no part in it, working concrete cases through it. Each row gives the failing case they showed, its severity, the change made to the plan, and the test or run that covers it. Rows R1 to R12 come from the first reading, S1 to S4 from a second one, and F1 to F4 from a reading of the outline change that brought the south channel from 200 to 120 um for 62% starting utilization. "Bench" names a run of the top-level testbench (``tb/lqg_slice_tb.sv``, plusarg ``+test=NAME``).
 
 .. list-table::
    :header-rows: 1
@@ -92,5 +92,25 @@ The plan was read against the requirements by reviewers who had no part in it, w
      - medium
      - The wait ends after a gap of 8 cycles on the west command pins, longer than the 4-cycle passthrough, so the next copy sees the timed-out copy's beats and its last before its own limit. Own beats never take a cycle that a forwarded beat needs.
      - bench ``row`` (chain case generated from four modelled copies)
+   * - F1
+     - The outline was recomputed from the netlist's area in every run. About 0.11% more cell area (some 195 cells) would widen the die by one site, move four bank columns and the east pins by 0.48 um and change the hand-off LEF, with every check still passing.
+     - medium
+     - The frozen die (3,301.92 by 2,063.88 um) stands in the flow settings and is built whatever the area gives. The floorplan check compares the die with it.
+     - ``make check-floorplan``; seen to fail on a die 0.48 um wider
+   * - F2
+     - The pending list still held the 59.4% utilization miss of the wide outline, so the floorplan check would report a later placement at 60.5% as open, not as a miss.
+     - medium
+     - The entry is removed, with the figures in the specification and README.
+     - ``make check-floorplan`` (62.4% at placement, run 5)
+   * - F3
+     - The Metal1-to-TopMetal1 stacks under the two straps that cross the south pins were as wide as the straps (10 um) on Metal2 to Metal4 at every rail, so 32 south pins had no straight track north and the channel lost 44 of its 250 tracks on Metal2 and Metal4.
+     - low
+     - The stacks take four cuts a level (about 1.5 um), which frees the tracks under every strap, 13% more Metal2 and Metal4 capacity over the die.
+     - detailed route of run 5 with no violation at the south pins
+   * - F4
+     - The flow let one global-route overflow edge through with a reason tied to the state memory's corner, while the edge that overflowed on the new outline lay elsewhere, under a strap in column 1.
+     - low
+     - The cause (the wide stacks) is removed and the allowance is 0 edges.
+     - global route of run 5: 0 edges over capacity
 
-Checked and found sound by the first reading: SRAM sizes and timing against the kit files; the address map at 40 modes; the 40-bit accumulator at full scale; the number formats through the filter; passthrough of exactly four cycles; port budgets of 4.95 and 8.55 ns inside; pin counts on each edge; static drop with a north-only feed if TopMetal1 covers about 7% of the area per rail. The south channel was widened from 150 um to about 200 um to fit the south pins at more than a one-track pitch.
+Checked and found sound by the first reading: SRAM sizes and timing against the kit files; the address map at 40 modes; the 40-bit accumulator at full scale; the number formats through the filter; passthrough of exactly four cycles; port budgets of 4.95 and 8.55 ns inside; pin counts on each edge; static drop with a north-only feed if TopMetal1 covers about 7% of the area per rail. The south channel was widened from 150 um to about 200 um to fit the south pins at more than a one-track pitch; the outline change brought it to 120 um, where one- and two-track gaps alternate. The reading of that change also found sound the pin counts (152 south, 86 west and east pairs), the channel's routing capacity (about 160 nets against some 370 tracks), the AXI budget of 8.55 ns over at most 700 um, passthrough hops of about 1.1 mm, the clock insertion and the static drop, which scales with the strap length and stays near 1.3%.

@@ -289,13 +289,13 @@ The units meet at the following signals. All are on ``clk`` unless stated, and a
 Floorplan
 ---------
 
-The outline is set from the measured placed area at 1.6:1, long east-west, and is fixed at RTL freeze. Synthesis gives 151,441 cells (22,516 registers), which replaces the estimate of about 105,000 (117,000 after the review). Placement gives 2.792 mm2 of cells and 1.365 mm2 of SRAM. At 62% that would be a core of 6.70 mm2, or 3,287 by 2,054 um at 1.6:1, narrower than the four bank columns and the south channel (4 x 784.48 um + 200 um + margins, 3,358 um). The floorplan therefore sets the core width from the columns: a die of 3,381.6 by 2,113.0 um (7.15 mm2) with a core of 3,357.6 by 2,082.8 um, at 59.4% placed utilization. The 62% target is open.
+The outline is set from the measured placed area at 1.6:1, long east-west, at 62% starting utilization, and is fixed at RTL freeze. Synthesis gives 150,738 cells (22,516 registers), which replaces the estimate of about 105,000 (117,000 after the review). The floorplan takes the netlist's cell area, the growth of the scan flops and 3.5% of placement growth (ties, port buffers and repair, as measured) as the placed area, 2.779 mm2 of cells and 1.365 mm2 of SRAM, and sizes the core for 62% of it. That gives a die 3,301.2 um wide. The four bank columns need 3,137.9 um and two 10 um gaps, which leaves 119.2 um for the south channel, just under its floor of 120 um, so the floor sets the width. The height is the width over 1.6, rounded to whole rows. The frozen outline is a die of 3,301.92 by 2,063.88 um (6.815 mm2, 1.600:1) with a core of 3,277.92 by 2,033.64 um. Placement then measures 2.794 mm2 of cells, 62.4% of the core with the SRAMs.
 
-* The die is four columns of about 785 um, two on each side of a south channel of about 200 um. Column k has bank k against the north core edge (R0, pins facing south) and bank k+4 against the south core edge (MX, pins facing north).
+* The die is four columns of about 785 um, two on each side of a south channel of 120 um. Column k has bank k against the north core edge (R0, pins facing south) and bank k+4 against the south core edge (MX, pins facing north).
 * Each bank's MAC lanes stand in front of its pins. The column's Kalman lane and its context fill the middle of the column, so every measurement reaches its lane within the column.
 * The gain SRAM (R0) and the state SRAM (MX) stand at the middle of the die, above and below a centre-line channel of at least 150 um that stays free of macros.
 * The centre line carries the slope fan-out, the address registers and the passthrough registers. Each lane's commands go east to the output register in one cycle.
-* Every south pin enters through the south channel, with the host interface and the clock roots at its north end.
+* Every south pin enters through the south channel. The clock delay chains stand at the clock pins and the host interface at the channel's north end. The 152 south pins spread evenly over the 100 um between the halos of the middle banks, on the Metal4 tracks, so one-track (0.48 um) and two-track gaps alternate. Each pin's wire leaves north on its own track.
 * West and east pins are on Metal3, grouped about the centre line, every east pin at its west partner's offset. South pins are on Metal4. No signal pin is on the north edge.
 
 Power
@@ -345,8 +345,8 @@ Budgets
    * - 256x64 and 256x48 SRAMs
      - 0.164
    * - standard cells as placed (measured)
-     - 2.792
+     - 2.794
    * - total as placed (measured)
-     - 4.157
-   * - core (measured, 59.4%)
-     - 6.993
+     - 4.159
+   * - core (frozen, 62.4% at placement)
+     - 6.666

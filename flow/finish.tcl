@@ -3,7 +3,7 @@ source [file join [file dirname [info script]] stage_report.tcl]
 
 # design
 source [file join [file dirname [info script]] corners.tcl]
-read_db $flow_dir/5_2_route.odb
+read_db $flow_dir/5_3_eco.odb
 set ::clock_tree_built 1
 read_sdc $flow_sdc
 set_propagated_clock [all_clocks]

@@ -45,7 +45,8 @@ set die_width [expr {(-$b + sqrt($b * $b - 4.0 * $a * $c)) / (2.0 * $a)}]
 
 # the columns and the south channel set a floor on the width
 set bank_width [expr {[[$db findMaster $bank_master] getWidth] / double($dbu)}]
-set least_core_width [expr {$column_count * $bank_width + ($column_count - 2) * $bank_gap + $south_channel_width}]
+set columns_width [expr {$column_count * $bank_width + ($column_count - 2) * $bank_gap}]
+set least_core_width [expr {$columns_width + $least_south_channel_width}]
 set least_die_width [expr {$least_core_width + 2.0 * $core_margin}]
 if {$die_width < $least_die_width} {
     puts "floorplan: the cell area gives a die $die_width um wide, under the $least_die_width um that the columns need; the columns set the width"
@@ -54,9 +55,19 @@ if {$die_width < $least_die_width} {
 set margin_x [expr {ceil($core_margin / $site_width) * $site_width}]
 set margin_y [expr {ceil($core_margin / $row_height) * $row_height}]
 set core_width [expr {floor(($die_width - 2.0 * $margin_x) / $site_width) * $site_width}]
-set core_height [expr {floor(($die_width / $aspect_ratio - 2.0 * $margin_y) / $row_height) * $row_height}]
+set core_height [expr {round(($die_width / $aspect_ratio - 2.0 * $margin_y) / $row_height) * $row_height}]
 set die_width [expr {$core_width + 2.0 * $margin_x}]
 set die_height [expr {$core_height + 2.0 * $margin_y}]
+
+# The outline is frozen: a die from this computation that differs from it is
+# reported, and the frozen one is built.
+if {abs($die_width - [lindex $frozen_die 0]) > 0.001 || abs($die_height - [lindex $frozen_die 1]) > 0.001} {
+    puts [format "floorplan: the netlist now gives a die of %.2f x %.2f um; the frozen outline stands" $die_width $die_height]
+}
+lassign $frozen_die die_width die_height
+set core_width [expr {$die_width - 2.0 * $margin_x}]
+set core_height [expr {$die_height - 2.0 * $margin_y}]
+set south_channel_width [expr {$core_width - $columns_width}]
 
 puts "floorplan: standard cells in the netlist    [format %10.0f $cell_area] um2"
 puts "floorplan: scan flops, $flop_count swaps        [format %10.0f $scan_growth] um2"
@@ -65,6 +76,7 @@ puts "floorplan: cells as placed                  [format %10.0f $placed_area] u
 puts "floorplan: macros                           [format %10.0f $macro_area] um2"
 puts "floorplan: core at [format %.0f [expr {100 * $target_utilization}]]%                   [format %10.0f $core_area] um2"
 puts "floorplan: core [format %.2f $core_width] x [format %.2f $core_height] um, die [format %.2f $die_width] x [format %.2f $die_height] um, aspect [format %.3f [expr {$die_width / $die_height}]]"
+puts "floorplan: south channel [format %.2f $south_channel_width] um between the middle columns"
 puts "floorplan: utilization expected at placement [format %.1f [expr {100 * ($placed_area + $macro_area) / ($core_width * $core_height)}]]%"
 
 initialize_floorplan -site $site \

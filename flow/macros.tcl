@@ -93,3 +93,16 @@ foreach inst [concat $banks $gain $state] {
         create_blockage -region [list $left [micron [$box yMax]] $right $top]
     }
 }
+
+# The middle memories stand in the open, and wires from the lanes turn round
+# their ends to reach the pins on the channel side. With only the common halo
+# the corners overflowed in global routing, so their ends keep wider strips.
+foreach inst [concat $gain $state] {
+    set box [$inst getBBox]
+    set bottom [expr {[micron [$box yMin]] - $macro_pin_halo}]
+    set top [expr {[micron [$box yMax]] + $macro_pin_halo}]
+    set left [micron [$box xMin]]
+    set right [micron [$box xMax]]
+    create_blockage -region [list [expr {$left - $memory_end_halo}] $bottom [expr {$left - $macro_halo}] $top]
+    create_blockage -region [list [expr {$right + $macro_halo}] $bottom [expr {$right + $memory_end_halo}] $top]
+}

@@ -16,7 +16,10 @@ define_pdn_grid -name core -voltage_domains CORE -starts_with POWER
 add_pdn_stripe -grid core -layer Metal1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer TopMetal1 -width $top_strap_width -pitch $top_strap_pitch \
     -offset [expr {$top_strap_pitch / 4.0}] -extend_to_boundary
-add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+# Each rail takes a few microamperes from a strap, so four cuts a level
+# serve. A stack as wide as the strap took every Metal2 and Metal4 track
+# under it, 14% of both layers, and global routing overflowed there.
+add_pdn_connect -grid core -layers {Metal1 TopMetal1} -max_columns $rail_stack_cuts
 
 # memories: Metal5 straps cross their Metal4 supply pins
 define_pdn_grid -name memories -macro -cells {RM_IHPSG13_.*} -grid_over_boundary -halo $macro_halo

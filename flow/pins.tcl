@@ -43,10 +43,21 @@ set south_ports [port_bits {
 for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
     lappend south_ports "scan_in\[$chain\]" "scan_out\[$chain\]"
 }
-set first_x [expr {$centre_x - ([llength $south_ports] - 1) * $south_pin_pitch / 2.0}]
+# The pins spread evenly between the halos of the middle banks, on the tracks.
+# At the channel's width that mixes one- and two-track gaps.
+set south_span [expr {$south_channel_width - 2.0 * $macro_halo}]
+set south_step [expr {$south_span / ([llength $south_ports] - 1)}]
+if {$south_step < $track_x_pitch} {
+    error "pins: [llength $south_ports] south pins do not fit $south_span um at one per track"
+}
+set first_x [expr {$centre_x - $south_span / 2.0}]
+set last_x -1
 foreach port $south_ports {
-    place_pin -pin_name $port -layer $south_pin_layer -location [list [snap $first_x $track_x_pitch] 0] -force_to_die_boundary
-    set first_x [expr {$first_x + $south_pin_pitch}]
+    set x [snap $first_x $track_x_pitch]
+    if {$x <= $last_x} { set x [expr {$last_x + $track_x_pitch}] }
+    place_pin -pin_name $port -layer $south_pin_layer -location [list $x 0] -force_to_die_boundary
+    set last_x $x
+    set first_x [expr {$first_x + $south_step}]
 }
 
 # every signal port has its side, so the north edge is left to the supply

@@ -27,16 +27,20 @@ set site_width 0.48
 # floorplan; bank k of the RTL has its index in the instance name
 set bank_index_pattern {bank[^0-9]*([0-9]+)}
 set target_utilization 0.62
+# die width and height fixed at RTL freeze, from the computation below at 62%
+set frozen_die {3301.92 2063.88}
 set aspect_ratio 1.6
 # ties, port buffers and repair, as measured at placement
 set placement_growth 0.035
 set core_margin 12.0
 set column_count 4
-set south_channel_width 200.0
+# the south channel takes the width that the area leaves over the columns
+set least_south_channel_width 120.0
 set bank_gap 10.0
 set centre_channel_height 160.0
 set macro_halo 10.0
 set macro_pin_halo 20.0
+set memory_end_halo 30.0
 # four rows in front of each memory's pins hold its read registers
 set read_band_depth 15.12
 set signal_layers Metal2-Metal5
@@ -48,10 +52,10 @@ set track_y_pitch 0.42
 set side_pin_layer Metal3
 set side_pin_pitch 1.68
 set south_pin_layer Metal4
-set south_pin_pitch 0.96
 
 # power grid
 set rail_width 0.44
+set rail_stack_cuts 4
 set top_strap_width 10.0
 set top_strap_pitch 140.0
 set sram_strap_width 3.0
@@ -69,7 +73,10 @@ set scan_flops {
 }
 
 # placement
-set place_density 0.72
+# The core is 62% full with the memories, so only about 53% of the rows hold
+# cells. At a target of 0.72 the multiplier groups of the lanes packed tight
+# enough to overflow a global-route edge among them.
+set place_density 0.66
 
 # corners; the fast memory views come from the build like the slow ones
 set fast_libs $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
@@ -95,10 +102,13 @@ set layer_adjustments {Metal2 0.2 Metal3 0.1 Metal4 0.0 Metal5 0.0}
 set antenna_cell sg13g2_antennanp
 set antenna_ratio_margin 10
 set global_route_setup_floor -0.1
-# Beside the state memory's south-east corner the grid's via stacks under a
-# TopMetal1 strap leave one gcell edge a track short of its adjusted capacity,
-# with free tracks left; that one edge is let through.
-set global_route_overflow_edges 1
+set global_route_overflow_edges 0
 
 # detailed route and fill
 set fill_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
+
+# eco
+# Sign-off's extraction reads hold at the fast corner about 0.04 ns under the
+# flow's (0.028 against 0.066 ns on the layout of run 4), so the ECO pads
+# every endpoint that the flow puts under 0.05 ns.
+set eco_hold_margin 0.05

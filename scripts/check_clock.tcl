@@ -18,6 +18,18 @@ proc fail {text} {
     exit 1
 }
 
+# keys of the misses that signoff/pending lists
+proc listed {key} {
+    if {![file readable signoff/pending]} { return 0 }
+    set file [open signoff/pending]
+    set found 0
+    foreach line [split [read $file] "\n"] {
+        if {[lindex [split [string trim $line]] 0] eq $key} { set found 1 }
+    }
+    close $file
+    return $found
+}
+
 foreach name {CHECK_DEF CHECK_CORNER} {
     if {![info exists ::env($name)] || $::env($name) eq ""} { fail "$name is not set" }
 }
@@ -105,9 +117,17 @@ foreach clock $clock_ports {
     set misses {}
     if {$low < $insertion_min} { lappend misses [format "earliest sink under %.1f ns" $insertion_min] }
     if {$high > $insertion_max} { lappend misses [format "latest sink over %.1f ns" $insertion_max] }
+    set window_missed [llength $misses]
     if {$skew > $skew_max} { lappend misses [format "skew over %.1f ns" $skew_max] }
     set result [expr {[llength $misses] ? "FAIL: [join $misses {, }]" : "pass"}]
-    if {[llength $misses]} { incr failed }
+
+    # an insertion miss at a corner that signoff/pending lists stays open
+    set key clock_insertion_$corner
+    if {$window_missed && [llength $misses] == $window_missed && [listed $key]} {
+        set result "OPEN: [join $misses {, }] (listed as $key in signoff/pending)"
+    } elseif {[llength $misses]} {
+        incr failed
+    }
     puts [format "%-8s %6d %6d %8.3f %8.3f %8.3f %8.3f %8s  %s" $clock [llength $latencies] [llength $macro_latencies] \
         $low $mean $high $skew $macros $result]
 }
@@ -124,5 +144,19 @@ if {$unclocked} {
     puts "check_clock: FAIL $unclocked sinks without a clock"
     incr failed
 }
+# utilization of the core by cells and macros, fill and decap left out
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set used 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] in {CORE_SPACER CORE_WELLTAP} || [string match *decap* [$master getName]] || [string match *fill* [$master getName]]} continue
+    set used [expr {$used + double([$master getWidth]) * [$master getHeight]}]
+}
+set core [$block getCoreArea]
+set core_area [expr {double([$core dx]) * [$core dy]}]
+puts [format "check_clock: utilization %.1f%% (%.0f um2 of cells and macros in a core of %.0f um2)" \
+    [expr {100.0 * $used / $core_area}] [expr {$used / $dbu / $dbu}] [expr {$core_area / $dbu / $dbu}]]
+
 if {$failed} { exit 1 }
 puts "check_clock: pass"

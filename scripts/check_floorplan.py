@@ -14,8 +14,6 @@ UTILIZATION_TOLERANCE = 0.01
 PENDING = "signoff/pending"
 ASPECT_TOLERANCE = 0.01
 CENTRE_CHANNEL_MIN = 150.0
-SOUTH_CHANNEL_MIN = 190.0
-SOUTH_CHANNEL_MAX = 230.0
 CENTRE_LINE_TOLERANCE = 20.0
 LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2"]
 SIGNAL_TOP = "Metal5"
@@ -181,6 +179,11 @@ def check_outline(design, masters, settings, macros, cells):
     print(f"die {die_width:.2f} x {die_height:.2f} um, aspect {aspect:.3f}")
     if abs(aspect / target_aspect - 1) > ASPECT_TOLERANCE:
         miss(f"aspect ratio {aspect:.3f}, target {target_aspect}")
+    frozen = [float(value) for value in settings.get("frozen_die", "").split()]
+    if len(frozen) != 2:
+        miss("the settings give no frozen_die of two numbers")
+    elif abs(die_width - frozen[0]) > 0.001 or abs(die_height - frozen[1]) > 0.001:
+        miss(f"die {die_width:.2f} x {die_height:.2f} um, not the frozen {frozen[0]:.2f} x {frozen[1]:.2f} um")
     core_area = (core[2] - core[0]) * (core[3] - core[1])
     cell_area = sum(masters[design["components"][name][0]]["size"][0] * masters[design["components"][name][0]]["size"][1]
                     for name in cells)
@@ -263,8 +266,9 @@ def check_macros(design, masters, settings, core, macros, cells):
     south_channel = (south[middle - 1][2], core[1], south[middle][0], south[middle][3])
     width = south_channel[2] - south_channel[0]
     print(f"south channel {width:.1f} um")
-    if not SOUTH_CHANNEL_MIN <= width <= SOUTH_CHANNEL_MAX:
-        miss(f"south channel {width:.1f} um, not about {number(settings, 'south_channel_width'):.0f}")
+    least = number(settings, "least_south_channel_width")
+    if width < least:
+        miss(f"south channel {width:.1f} um, under {least:.0f}")
 
     # halos, wider in front of the pins
     keep_outs = []
