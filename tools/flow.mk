@@ -14,13 +14,14 @@ LAYPNR := FLOW_BUILD=$(BUILD_DIR) laypnr -threads $(THREADS) -exit
 # run a step into its log, and show the end of the log if it fails
 logged = $(1) > $(2) 2>&1 || (tail -40 $(2); exit 1)
 
-.PHONY: synth floorplan place eqcheck-synth cts route final check-clock
+.PHONY: synth floorplan place eqcheck-synth cts route eco final check-clock eqcheck-route
 
 synth: $(SYNTH_DIR)/$(DESIGN_TOP).v
 floorplan: $(FLOW_DIR)/2_floorplan.def
 place: $(FLOW_DIR)/3_place.def $(FLOW_DIR)/place.png
 cts: $(FLOW_DIR)/4_cts.def
 route: $(FLOW_DIR)/5_2_route.def
+eco: $(FLOW_DIR)/5_3_eco.def
 final: $(FLOW_DIR)/6_final.gds
 
 $(SYNTH_DIR)/$(DESIGN_TOP).v: tools/synth.tcl $(CONSTRAINTS) $(DESIGN_FILES)
@@ -78,7 +79,11 @@ $(FLOW_DIR)/5_2_route.def: $(FLOW_DIR)/5_1_grt.odb $(STAGE_SCRIPTS) flow/route.t
 	$(call logged,$(LAYPNR_PINNED) flow/route.tcl,$(FLOW_DIR)/5_2_route.log)
 	cat $(FLOW_DIR)/5_2_route.rpt
 
-$(FLOW_DIR)/6_final.def: $(FLOW_DIR)/5_2_route.def $(STAGE_SCRIPTS) flow/finish.tcl
+$(FLOW_DIR)/5_3_eco.def: $(FLOW_DIR)/5_2_route.def $(STAGE_SCRIPTS) flow/eco.tcl
+	$(call logged,$(LAYPNR_PINNED) flow/eco.tcl,$(FLOW_DIR)/5_3_eco.log)
+	cat $(FLOW_DIR)/5_3_eco.rpt
+
+$(FLOW_DIR)/6_final.def: $(FLOW_DIR)/5_3_eco.def $(STAGE_SCRIPTS) flow/finish.tcl
 	$(call logged,$(LAYPNR_PINNED) flow/finish.tcl,$(FLOW_DIR)/6_final.log)
 	cat $(FLOW_DIR)/6_final.rpt
 
@@ -86,9 +91,26 @@ $(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/6_final.def scripts/merge_gds.py
 	$(call logged,$(PYTHON_EXE) scripts/merge_gds.py $< $@,$(FLOW_DIR)/6_final_gds.log)
 
 # insertion delay and skew of both clocks at both corners, on the latest layout
-CLOCK_DEF ?= $(lastword $(wildcard $(FLOW_DIR)/4_cts.def $(FLOW_DIR)/5_2_route.def $(FLOW_DIR)/6_final.def))
+CLOCK_DEF ?= $(lastword $(wildcard $(FLOW_DIR)/4_cts.def $(FLOW_DIR)/5_2_route.def $(FLOW_DIR)/5_3_eco.def $(FLOW_DIR)/6_final.def))
 check-clock: $(FAST_LAYOUT_LIBS)
 	for corner in slow fast; do \
 	    CHECK_DEF=$(CLOCK_DEF) CHECK_SPEF=$(wildcard $(CLOCK_DEF:.def=.spef)) CHECK_CORNER=$$corner FLOW_BUILD=$(BUILD_DIR) \
 	        openroad -no_splash -exit scripts/check_clock.tcl || exit 1; \
 	done
+
+# the routed netlist against the RTL, in a folder of its own; the DEF is no
+# prerequisite, so this target never rebuilds the layout
+EQROUTE_DEF ?= $(FLOW_DIR)/6_final.def
+EQROUTE_DIR := $(BUILD_DIR)/eqroute
+
+eqcheck-route:
+	@test -f $(EQROUTE_DEF) || (echo "eqcheck-route: $(EQROUTE_DEF) not found"; exit 1)
+	rm -rf $(EQROUTE_DIR) && mkdir -p $(EQROUTE_DIR)/eq
+	$(call logged,NETLIST_DEF=$(EQROUTE_DEF) NETLIST_VERILOG=$(EQROUTE_DIR)/routed.v \
+	    openroad -no_splash -threads $(THREADS) -exit scripts/netlist_from_def.tcl,$(EQROUTE_DIR)/netlist.log)
+	grep "^netlist:" $(EQROUTE_DIR)/netlist.log
+	$(call logged,gatesyn ref --top $(DESIGN_TOP) $(addprefix --lib ,$(SLOW_LIBS)) --remove-port scan_out \
+	    --findings $(EQROUTE_DIR)/eq/findings.txt -o $(EQROUTE_DIR)/eq/reference.v $(DESIGN_FILES),$(EQROUTE_DIR)/eq/reference.log)
+	cd $(EQROUTE_DIR) && THREADS=$(THREADS) python3 $(CURDIR)/tools/eqcheck_job.py routed.v eq
+	cd $$(realpath $(EQROUTE_DIR)) && eqcheck --config eq/job.yaml > eq/run.log 2>&1; status=$$?; \
+	    grep -E "points that differ|Verdict" eq/run.log || tail -3 eq/run.log; exit $$status
