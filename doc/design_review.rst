@@ -101,16 +101,16 @@ The plan was read against the requirements by reviewers who had no part in it, w
      - The pending list still held the 59.4% utilization miss of the wide outline, so the floorplan check would report a later placement at 60.5% as open, not as a miss.
      - medium
      - The entry is removed, with the figures in the specification and README.
-     - ``make check-floorplan`` (62.4% at placement, run 5)
+     - ``make check-floorplan`` (62.4% at placement, run 7)
    * - F3
      - The Metal1-to-TopMetal1 stacks under the two straps that cross the south pins were as wide as the straps (10 um) on Metal2 to Metal4 at every rail, so 32 south pins had no straight track north and the channel lost 44 of its 250 tracks on Metal2 and Metal4.
      - low
      - The stacks take four cuts a level (about 1.5 um), which frees the tracks under every strap, 13% more Metal2 and Metal4 capacity over the die.
-     - detailed route of run 5 with no violation at the south pins
+     - detailed route of run 7 with no violation at the south pins
    * - F4
      - The flow let one global-route overflow edge through with a reason tied to the state memory's corner, while the edge that overflowed on the new outline lay elsewhere, under a strap in column 1.
      - low
      - The cause (the wide stacks) is removed and the allowance is 0 edges.
-     - global route of run 5: 0 edges over capacity
+     - global route of run 7: 0 edges over capacity
 
 Checked and found sound by the first reading: SRAM sizes and timing against the kit files; the address map at 40 modes; the 40-bit accumulator at full scale; the number formats through the filter; passthrough of exactly four cycles; port budgets of 4.95 and 8.55 ns inside; pin counts on each edge; static drop with a north-only feed if TopMetal1 covers about 7% of the area per rail. The south channel was widened from 150 um to about 200 um to fit the south pins at more than a one-track pitch; the outline change brought it to 120 um, where one- and two-track gaps alternate. The reading of that change also found sound the pin counts (152 south, 86 west and east pairs), the channel's routing capacity (about 160 nets against some 370 tracks), the AXI budget of 8.55 ns over at most 700 um, passthrough hops of about 1.1 mm, the clock insertion and the static drop, which scales with the strap length and stays near 1.3%.

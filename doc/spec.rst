@@ -301,7 +301,7 @@ The outline is set from the measured placed area at 1.6:1, long east-west, at 62
 Power
 -----
 
-``VDD`` and ``VSS`` enter from the north edge on TopMetal1 pins, since the row's supply trunk lies north, and the static drop is computed with the supply fed there only. TopMetal1 straps run north to south over the die, Metal5 straps run east to west, and the cells' Metal1 rails join them. Over each SRAM, Metal5 straps cross its Metal4 supply pins (``VDD!`` and ``VDDARRAY!`` to ``VDD``, ``VSS!`` to ``VSS``). The drop limit is 3% per rail (36 mV at 1.2 V). Signals use Metal1 to Metal5 and nothing above. TopMetal2 belongs to the chip.
+``VDD`` and ``VSS`` enter from the north edge on TopMetal1 pins, since the row's supply trunk lies north, and the static drop is computed with the supply fed there only. TopMetal1 straps 10 um wide run north to south over the die, one of each net every 140 um, and every Metal1 rail joins each strap of its net through a stack of four cuts a level. The core has no Metal5 straps. Running east to west, they would lie parallel to the rails and join them only through the same stacks, while taking Metal5 signal tracks, and the drop with the north feed alone stays near 1.3% without them. Over each SRAM, Metal5 straps cross its Metal4 supply pins (``VDD!`` and ``VDDARRAY!`` to ``VDD``, ``VSS!`` to ``VSS``). The drop limit is 3% per rail (36 mV at 1.2 V). Signals use Metal1 to Metal5 and nothing above. TopMetal2 belongs to the chip.
 
 Clock tree and scan
 -------------------

@@ -52,5 +52,32 @@ Each row is a run of the flow at full size (``MODES`` = 32, ten SRAMs). Slacks a
      - 1 global-route edge, 1 track
      - 0 router, 0 antenna
      - placement as run 3, 940 hold buffers
+   * - 5
+     - ``4d031b7`` with the 120 um south channel
+     - global route, stopped
+     - +0.440 placed
+     - 0
+     - not timed
+     - 4 global-route edges
+     - not routed
+     - 2.790, 62.3%
+   * - 6
+     - as run 5, memory end strips, density 0.66
+     - global route, stopped
+     - +0.384 at global route
+     - 0
+     - +0.231 slow, +0.100 fast
+     - 1 global-route edge
+     - not routed
+     - 2.797, 62.4%
+   * - 7
+     - ``4d031b7`` with the flow of ``e8be2aa``: four-cut grid stacks, ECO stage
+     - detailed routing, ECO, fill, GDS
+     - +0.281 (fast +3.022)
+     - 0
+     - +0.246 slow, +0.104 fast
+     - 0
+     - 0 router, 0 antenna
+     - 2.794, 62.4%; 899 hold buffers in the flow and 767 in the ECO
 
-Records: synthesis (``synthesis.rst``), the placement runs (``placement.rst``), the routed run (``routing.rst``) and the checks seen to fail (``checks.rst``). The picture ``place.png`` is run 3's placement, drawn by ``flow/image.tcl`` and scaled by ``make runs/place.png``.
+Records: synthesis (``synthesis.rst``), the placement runs (``placement.rst``), the first routed run (``routing.rst``), the outline at 62% (``outline.rst``, runs 5 to 7), the sign-off runs (``signoff.rst``) and the checks seen to fail (``checks.rst``). The picture ``place.png`` is run 7's placement, drawn by ``flow/image.tcl`` and scaled by ``make runs/place.png``.
