@@ -57,11 +57,6 @@ module = "mac_lane"
 text = ["assign measurement_next = rounded_overflow ? (rounded[24] ? MEASUREMENT_MIN : MEASUREMENT_MAX)"]
 reason = "rounding adds 0 or 1 to a value of at least -2^23, so it never overflows below the 24-bit range"
 
-[[coverage.exclude]]
-module = "reset_sync"
-text = ["assign rst_n_sync = test_mode ? rst_n : sync_stage[1];"]
-reason = "the test_mode arm is the scan bypass of shift mode, and the functional bench holds test_mode at 0; a scan shift simulation is still to be written"
-
 [power]
 workload = "test=workload"
 from_ns = "workload_start_ns"
