@@ -8,7 +8,7 @@ Clocks
 
 Every copy takes ``clk`` (8 ns) and ``axi_clk`` (16 ns) on its south edge. ``axi_clk`` is divided on the chip from the source of ``clk``, and its rising edges must coincide with every second rising edge of ``clk``. The copy times the crossing between the two clocks as synchronous, so the chip must hold the skew between the ``clk`` and ``axi_clk`` pins of each copy within 0.20 ns, either sign. The view writer has no check between two clock pins, so the Liberty views do not carry this limit, and the chip's clock tree must be held to it from these notes.
 
-Each copy's clock tree has an insertion delay of 2.2 to 3.0 ns from its clock pins, with at most 0.6 ns of skew, so that neighbours agree on the arrival at their port registers. The chip's clock tree should deliver ``clk`` to all eight copies with a skew that keeps the abutted port paths inside their budgets (2.8 ns input and output delay on either side of the boundary, minimum 0).
+Each copy's clock tree has an insertion delay of 2.2 to 3.0 ns from its clock pins at the slow corner, with at most 0.6 ns of skew, so that neighbours agree on the arrival at their port registers. Run 7 gives 2.29 to 2.65 ns on ``clk`` (skew 0.36 ns) and 2.57 to 2.62 ns on ``axi_clk``. At the fast corner the same trees give 1.01 to 1.22 and 1.11 to 1.13 ns, since every copy is equally faster there. The chip's clock tree should deliver ``clk`` to all eight copies with a skew that keeps the abutted port paths inside their budgets (2.8 ns input and output delay on either side of the boundary, minimum 0).
 
 Views
 -----
@@ -22,7 +22,7 @@ Each view is written in a session of its own with only its corner's libraries lo
 Power
 -----
 
-``VDD`` and ``VSS`` are TopMetal1 pins on the north edge. The chip joins them from its north supply trunk. The copy uses Metal1 to Metal5 for signals and Metal5 and TopMetal1 for its grid. TopMetal2 is free for the chip. The copy's own static drop is held to its share of the chip's 3% per rail, and the chip's drop from its pads to the north edge adds to it.
+``VDD`` and ``VSS`` are TopMetal1 pins on the north edge. The chip joins them from its north supply trunk. The copy uses Metal1 to Metal5 for signals and Metal5 and TopMetal1 for its grid. TopMetal2 is free for the chip. The copy's own static drop, fed at the north pins only, is 1.80% on ``VDD`` and 1.49% on ``VSS`` (second full sign-off run in ``runs/signoff.rst``). The chip's drop from its pads to the north pins adds to it, so it must stay under 1.2% on ``VDD`` and 1.5% on ``VSS`` to keep the 3% per rail.
 
 Bring-up
 --------

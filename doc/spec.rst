@@ -298,6 +298,11 @@ The outline is set from the measured placed area at 1.6:1, long east-west, at 62
 * Every south pin enters through the south channel. The clock delay chains stand at the clock pins and the host interface at the channel's north end. The 152 south pins spread evenly over the 100 um between the halos of the middle banks, on the Metal4 tracks, so one-track (0.48 um) and two-track gaps alternate. Each pin's wire leaves north on its own track.
 * West and east pins are on Metal3, grouped about the centre line, every east pin at its west partner's offset. South pins are on Metal4. No signal pin is on the north edge.
 
+RTL freeze
+----------
+
+The RTL is frozen at ``07bf234``, with the outline above (die 3,301.92 by 2,063.88 um, core 3,277.92 by 2,033.64 um). The flow builds that die whatever the netlist's area gives. A later change to the RTL needs a reason from a report, a review finding or a failing test.
+
 Power
 -----
 

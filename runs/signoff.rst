@@ -1,5 +1,8 @@
-First full sign-off run
-=======================
+Sign-off runs
+=============
+
+First full run
+--------------
 
 ``signoff run signoff/lqg_slice.toml -j 8`` on run 4's routed layout (``6_final.def`` and ``.gds``), the synthesized netlist of ``e156d70`` and the bench of ``fb4c3a2``. The run was started before the byte address bits were allowed under ``[[allow]]``.
 
@@ -51,3 +54,57 @@ The structure miss is the byte address bits 1 and 0, which the interface ignores
 DRC ran the kit's main rules without the extra rules (``[decks] extra_rules = false``, as a release of a design this size does) and without the density rules; the SRAMs are black boxes to both decks. The run took about an hour at eight cores.
 
 The record check needs a row in ``runs/signoff.csv``. A partial run with ``--record`` (``--only size,placement,goals``) wrote the area and cell figures; the full run with ``--record`` that adds power and slack is still to be made, and the item is listed in ``signoff/pending``. ``runs/signoff.csv`` is written by the sign-off command's ``--record``.
+
+Second full run
+---------------
+
+``signoff run signoff/lqg_slice.toml --record -j 8`` on run 7 (RTL ``07bf234``, flow ``e8be2aa``), 01:25 to 02:30.
+
+.. code-block:: text
+
+   FAIL  coverage     5 of 6 items passed
+           fail exclude/reset_sync/assign_rst_n_sync_=_test_mode_?_rst_n_:_sync_stage[1];: this exclusion matches 0 points
+   PASS  structure    7 of 7 items passed
+   FAIL  crossings    4 of 5 items passed
+           fail pending/reset/rst_n: nothing fails under the pending row lqg_slice:crossings:reset/rst_n: remove the row
+   PASS  slack        42 of 42 items passed
+   PASS  ir           2 of 2 items passed
+           ir drop/VDD pass 1.8019 % (at most 3), 21.6 mV at clkbuf_8_13_0_clk (1694.84, 199.887)
+           ir drop/VSS pass 1.4935 % (at most 3), 17.9 mV at rebuffer28429 (3012.93, 234.572)
+   PASS  lvs          12 of 12 items passed
+           lvs top/lqg_slice pass compared 398674 instances, 175404 nets and 326 ports
+   PASS  drc          3 of 3 items passed
+   FAIL  record       0 of 1 items passed
+           fail pending/*: nothing fails under the pending row lqg_slice:record: remove the row
+   SIGNOFF FAIL lqg_slice (not signed off): 27 passed; failed: coverage, crossings, record
+
+Every check of the design passed. The three misses are the project's own bookkeeping: a coverage exclusion of the old bypass line, which the kit cell replaced, and the pending rows of the crossings and record misses that this run closed. All three are removed (``961c36a`` and ``92167a5``), and a third run from a clean checkout (``make signoff``) is the one that gives the verdict.
+
+Worst slack by mode and corner, from the run's timing tables:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode, corner
+     - setup (ns)
+     - hold (ns)
+   * - func, slow
+     - +0.178 (``u_bank3.dout[48]`` to a MAC partial product)
+     - +0.251 (state memory ``A_DIN[18]``)
+   * - func, typical
+     - +2.793
+     - +0.145
+   * - func, fast
+     - +3.681
+     - +0.049 (scan data input of ``u_kalman.gain_read_done``)
+   * - shift, slow
+     - +15.052
+     - +0.251
+   * - shift, typical
+     - +18.410
+     - +0.145
+   * - shift, fast
+     - +20.265
+     - +0.049
+
+Power is 175.6 mW in the workload window at the typical corner, and wire length 9.70 m. The static drop rose from 1.33% to 1.80% on ``VDD``: its worst point is now a clock buffer in the south channel, whose rails between the two middle banks reach the grid over a narrower channel than before.
