@@ -31,3 +31,18 @@ Each check that the project writes was run once on a bad input and failed there.
    * - ``tests/scan/run_scan.sh xcheck`` (``make xcheck``)
      - an RTL copy without the reset of ``axi_bvalid``; both views with no AXI reset
      - exit 1: ``axi_bvalid`` unknown from 72 ns and the readies from 120 ns; unknown outputs
+   * - ``scripts/check_floorplan.py``
+     - run 7's floorplan DEF with the die 0.48 um wider than the frozen one
+     - exit 1: "die 3302.40 x 2063.88 um, not the frozen 3301.92 x 2063.88 um"
+   * - ``scripts/check_clock.tcl`` (``make check-clock``)
+     - run 7's final DEF at the fast corner, with no pending row for the fast insertion delay
+     - exit 1: ``clk`` and ``axi_clk`` "earliest sink under 2.2 ns"
+   * - ``make eqcheck-route``
+     - the first routed DEF with one ``nand2`` in a MAC accumulator changed to a ``nor2``
+     - exit 2 after six minutes, no answer (the checker gives no counterexample)
+   * - ``make pair-check``
+     - the slow view with the late arc of ``slope_out_valid`` shifted by 0.2 ns (every run of the target)
+     - "compare_pair: FAIL, 8 misses against 100 ps"
+   * - ``make pin-check``
+     - the LEF with ``slope_out_data[0]`` moved 0.42 um (every run of the target)
+     - "check_pins: FAIL 1 misses among 86 east and 86 west pins"
