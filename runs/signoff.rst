@@ -108,3 +108,28 @@ Worst slack by mode and corner, from the run's timing tables:
      - +0.049
 
 Power is 175.6 mW in the workload window at the typical corner, and wire length 9.70 m. The static drop rose from 1.33% to 1.80% on ``VDD``: its worst point is now a clock buffer in the south channel, whose rails between the two middle banks reach the grid over a narrower channel than before.
+
+Clean-checkout run
+------------------
+
+``make signoff`` in a fresh clone of ``86fdfd6`` with an empty home folder rebuilt synthesis, the flow through the ECO, fill and the GDS, ran the sign-off command and then the own checks, in 83 minutes at eight threads. The layout's figures equal those of run 7, and the record check compares them with ``runs/signoff.csv``.
+
+.. code-block:: text
+
+   PASS  coverage     5 of 5 items passed, 37 s
+   PASS  crossings    4 of 4 items passed, 654 s
+   PASS  slack        42 of 42 items passed, 1062 s
+   PASS  ir           2 of 2 items passed, 2413 s
+   PASS  lvs          12 of 12 items passed, 3372 s
+   PASS  drc          3 of 3 items passed, 3672 s
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS lqg_slice: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+
+   check_clock: pass                 (slow; fast open as clock_insertion_fast)
+   shift PASS in 4.7 s               (16 chains)
+   gate PASS, rtl PASS               (four-state reset check)
+   compare_pair: pass, every slack within 100 ps
+   pair-check: pass, and a view with one arc 200 ps late fails as it must
+   pin-check: pass, and an abstract with one pin moved fails as it must
+
+The lock check is not applicable in a clone that has no copy of the locked limits beside it; in the working checkout it passes. DRC ran the kit's main rules without the extra and density rules (``[decks] extra_rules = false``), with the SRAMs as black boxes to DRC and LVS.
