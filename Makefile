@@ -20,7 +20,7 @@ cases:
 	python3 tests/gen_cases.py
 
 bench:
-	SIM_HOOK=tools/poppy_bench.sh tests/run_bench.sh
+	SIM_HOOK=$(BENCH_HOOK) tests/run_bench.sh
 
 bench-verilator:
 	tests/run_bench.sh
@@ -50,10 +50,10 @@ SCAN_DEF ?= $(FLOW_DIR)/3_place.def
 SCAN_THREADS ?= 4
 
 scan-sim:
-	THREADS=$(SCAN_THREADS) tests/scan/run_scan.sh shift $(SCAN_DEF)
+	SIM_HOOK=$(SCAN_HOOK) THREADS=$(SCAN_THREADS) tests/scan/run_scan.sh shift $(SCAN_DEF)
 
 xcheck:
-	THREADS=$(SCAN_THREADS) tests/scan/run_scan.sh xcheck $(SCAN_DEF)
+	SIM_HOOK=$(SCAN_HOOK) THREADS=$(SCAN_THREADS) tests/scan/run_scan.sh xcheck $(SCAN_DEF)
 
 # router and antenna violations and slack of the routed layout after the ECO
 check-route: final
@@ -66,7 +66,7 @@ check-supply: $(FLOW_DIR)/3_place.def
 
 # what CI runs on every landing
 test: ci
-ci: model-test bench signoff-quick mutants coverage place eqcheck-synth early check-floorplan check-supply scan-sim xcheck check-route eqcheck-route
+ci: model-test bench signoff-quick mutants coverage place equiv-synth early check-floorplan check-supply scan-sim xcheck check-route equiv-route
 
 # every check of the sign-off command on the routed layout, then the own
 # checks that the command does not make; the own checks run whatever the

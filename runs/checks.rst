@@ -37,7 +37,7 @@ Each check that the project writes was run once on a bad input and failed there.
    * - ``scripts/check_clock.tcl`` (``make check-clock``)
      - run 7's final DEF at the fast corner, with no pending row for the fast insertion delay
      - exit 1: ``clk`` and ``axi_clk`` "earliest sink under 2.2 ns"
-   * - ``make eqcheck-route``
+   * - ``make equiv-route``
      - the first routed DEF with one ``nand2`` in a MAC accumulator changed to a ``nor2``
      - exit 2 after six minutes, no answer (the checker gives no counterexample)
    * - ``make pair-check``

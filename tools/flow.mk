@@ -11,10 +11,14 @@ SLOW_LIBS := $(KIT_LIB)/sg13g2_stdcell_slow_1p08V_125C.lib \
 CONSTRAINTS := constraints/func.sdc constraints/shift.sdc constraints/common.sdc
 LAYPNR := FLOW_BUILD=$(BUILD_DIR) laypnr -threads $(THREADS) -exit
 
+# simulator hooks of the bench and the gate-level scan and reset runs
+BENCH_HOOK := tools/poppy_bench.sh
+SCAN_HOOK := tools/poppy_scan.sh
+
 # run a step into its log, and show the end of the log if it fails
 logged = $(1) > $(2) 2>&1 || (tail -40 $(2); exit 1)
 
-.PHONY: synth floorplan place eqcheck-synth cts route eco final check-clock eqcheck-route
+.PHONY: synth floorplan place equiv-synth cts route eco final check-clock equiv-route
 
 synth: $(SYNTH_DIR)/$(DESIGN_TOP).v
 floorplan: $(FLOW_DIR)/2_floorplan.def
@@ -54,7 +58,7 @@ $(FLOW_DIR)/place.png: $(FLOW_DIR)/3_place.def flow/image.tcl
 
 # the checker refuses paths through links and inputs in its own folder, so it
 # runs in the real synthesis folder with its inputs one level down
-eqcheck-synth: $(SYNTH_DIR)/$(DESIGN_TOP).v
+equiv-synth: $(SYNTH_DIR)/$(DESIGN_TOP).v
 	rm -rf $(SYNTH_DIR)/eq && mkdir -p $(SYNTH_DIR)/eq
 	$(call logged,gatesyn ref --top $(DESIGN_TOP) $(addprefix --lib ,$(SLOW_LIBS)) --remove-port scan_out \
 	    --findings $(SYNTH_DIR)/eq/findings.txt -o $(SYNTH_DIR)/eq/reference.v $(DESIGN_FILES),$(SYNTH_DIR)/eq/reference.log)
@@ -103,8 +107,8 @@ check-clock: $(FAST_LAYOUT_LIBS)
 EQROUTE_DEF ?= $(FLOW_DIR)/6_final.def
 EQROUTE_DIR := $(BUILD_DIR)/eqroute
 
-eqcheck-route:
-	@test -f $(EQROUTE_DEF) || (echo "eqcheck-route: $(EQROUTE_DEF) not found"; exit 1)
+equiv-route:
+	@test -f $(EQROUTE_DEF) || (echo "equiv-route: $(EQROUTE_DEF) not found"; exit 1)
 	rm -rf $(EQROUTE_DIR) && mkdir -p $(EQROUTE_DIR)/eq
 	$(call logged,NETLIST_DEF=$(EQROUTE_DEF) NETLIST_VERILOG=$(EQROUTE_DIR)/routed.v \
 	    openroad -no_splash -threads $(THREADS) -exit scripts/netlist_from_def.tcl,$(EQROUTE_DIR)/netlist.log)
