@@ -286,10 +286,49 @@ The units meet at the following signals. All are on ``clk`` unless stated, and a
      - memory unit to ``csr``
      - grant in the cycle that the SRAM is accessed; done two cycles later with the read data. A grant is binding: the access completes even if the request falls in the grant cycle.
 
+Size
+----
+
+The first synthesis corrects the planned size. At ``MODES`` = 32 it gives about 151,000 cells against the requirement's estimate of about 105,000 and the plan's 117,000. ``MODES`` stays 32, since it alone gives the row its 256 modes and the slice its ten SRAMs. The counts below are those of the synthesis of the frozen RTL (150,738 cells, 22,516 registers).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 16 16
+
+   * - unit
+     - planned
+     - synthesized
+   * - Kalman engine (four lanes, memory control)
+     - 58,000
+     - 91,334
+   * - coefficient banks with their MAC lanes (8)
+     - 52,800
+     - 54,688
+   * - host interface (slave and registers)
+     - 3,000
+     - 2,522
+   * - command path
+     - 2,000
+     - 1,506
+   * - slope path
+     - 1,000
+     - 289
+   * - frame sequencer
+     - 500
+     - 374
+   * - reset synchronizers and top
+     - 
+     - 25
+   * - total
+     - 117,000
+     - 150,738
+
+The Kalman lanes make the difference. Each has about 22,200 cells against the 14,000 planned. About half of a lane is the context of its eight modes (prior states, prediction, command history and gains, 2,240 flops), and about 28% is its eight 16x24 multipliers. The specification's limit of 210,000 cells is a ceiling at twice the requirement's estimate, and not the estimate itself.
+
 Floorplan
 ---------
 
-The outline is set from the measured placed area at 1.6:1, long east-west, at 62% starting utilization, and is fixed at RTL freeze. Synthesis gives 150,738 cells (22,516 registers), which replaces the estimate of about 105,000 (117,000 after the review). The floorplan takes the netlist's cell area, the growth of the scan flops and 3.5% of placement growth (ties, port buffers and repair, as measured) as the placed area, 2.779 mm2 of cells and 1.365 mm2 of SRAM, and sizes the core for 62% of it. That gives a die 3,301.2 um wide. The four bank columns need 3,137.9 um and two 10 um gaps, which leaves 119.2 um for the south channel, just under its floor of 120 um, so the floor sets the width. The height is the width over 1.6, rounded to whole rows. The frozen outline is a die of 3,301.92 by 2,063.88 um (6.815 mm2, 1.600:1) with a core of 3,277.92 by 2,033.64 um. Placement then measures 2.794 mm2 of cells, 62.4% of the core with the SRAMs.
+The outline is set from the measured placed area at 1.6:1, long east-west, at 62% starting utilization, and is fixed at RTL freeze. The floorplan takes the netlist's cell area, the growth of the scan flops and 3.5% of placement growth (ties, port buffers and repair, as measured) as the placed area, 2.779 mm2 of cells and 1.365 mm2 of SRAM, and sizes the core for 62% of it. That gives a die 3,301.2 um wide. The four bank columns need 3,137.9 um and two 10 um gaps, which leaves 119.2 um for the south channel, just under its floor of 120 um, so the floor sets the width. The height is the width over 1.6, rounded to whole rows. The frozen outline is a die of 3,301.92 by 2,063.88 um (6.815 mm2, 1.600:1) with a core of 3,277.92 by 2,033.64 um. Placement then measures 2.794 mm2 of cells, 62.4% of the core with the SRAMs.
 
 * The die is four columns of about 785 um, two on each side of a south channel of 120 um. Column k has bank k against the north core edge (R0, pins facing south) and bank k+4 against the south core edge (MX, pins facing north).
 * Each bank's MAC lanes stand in front of its pins. The column's Kalman lane and its context fill the middle of the column, so every measurement reaches its lane within the column.
