@@ -79,13 +79,21 @@ signoff: final
 	$(MAKE) -k check-clock scan-sim xcheck pair-check pin-check SCAN_DEF=$(FLOW_DIR)/6_final.def || status=1; \
 	exit $$status
 
-# what chip integration takes
+# what chip integration takes, with a manifest of every file
 HANDOFF_DIR := $(BUILD_DIR)/handoff
-handoff: final views
-	rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)
-	cp $(FLOW_DIR)/6_final.gds $(FLOW_DIR)/6_final.spef $(HANDOFF_DIR)/
-	cp $(VIEWS_DIR)/$(DESIGN_TOP).lef $(VIEWS_DIR)/$(DESIGN_TOP).v $(VIEW_LIBS) $(HANDOFF_DIR)/
-	cp constraints/func.sdc constraints/shift.sdc constraints/common.sdc $(HANDOFF_DIR)/
+HANDOFF_SDC := $(foreach mode,func shift,$(VIEWS_DIR)/$(DESIGN_TOP)_$(mode).sdc)
+handoff: final
+	$(MAKE) views $(HANDOFF_SDC) VIEWS_DB=$(FLOW_DIR)/6_final.odb
+	rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)/rtl $(HANDOFF_DIR)/constraints
+	cp $(DESIGN_FILES) $(HANDOFF_DIR)/rtl/
+	cp $(FLOW_DIR)/6_final.gds $(HANDOFF_DIR)/$(DESIGN_TOP).gds
+	cp $(VIEWS_DIR)/$(DESIGN_TOP).lef $(VIEWS_DIR)/$(DESIGN_TOP).v $(VIEWS_DIR)/$(DESIGN_TOP)_power.v $(VIEW_LIBS) $(HANDOFF_DIR)/
+	for corner in $(VIEW_CORNERS); do \
+	    cp $(FLOW_DIR)/6_final_$${corner%%_*}.spef $(HANDOFF_DIR)/$(DESIGN_TOP)_$$corner.spef || exit 1; \
+	done
+	cp $(HANDOFF_SDC) $(HANDOFF_DIR)/
+	cp $(CONSTRAINTS) $(HANDOFF_DIR)/constraints/
+	python3 scripts/write_manifest.py $(HANDOFF_DIR)
 
 # the small picture of the README
 runs/place.png: $(FLOW_DIR)/place.png
@@ -99,14 +107,14 @@ include tools/views.mk
 VIEWS_DIR ?= $(BUILD_DIR)/views
 PAIR_DIR ?= $(BUILD_DIR)/pair
 VIEWS_DB ?= $(lastword $(wildcard $(FLOW_DIR)/5_2_route.odb $(FLOW_DIR)/5_3_eco.odb $(FLOW_DIR)/6_final.odb))
-VIEWS_SPEF ?= $(wildcard $(VIEWS_DB:.odb=.spef))
+VIEWS_SPEF_STEM ?= $(if $(wildcard $(VIEWS_DB:.odb=_typ.spef)),$(VIEWS_DB:.odb=))
 VIEW_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 VIEW_LIBS := $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN_TOP)_$(corner).lib)
 VIEW_KIT_LIBS := $(LAYOUT_LIBS) $(FAST_LAYOUT_LIBS) \
     $(foreach size,512x64 256x64 256x48,$(BUILD_DIR)/kit/RM_IHPSG13_1P_$(size)_c2_bm_bist_typ_1p20V_25C.lib)
 VIEW_STEP = VIEWS_DB=$(VIEWS_DB) VIEWS_DIR=$(VIEWS_DIR) VIEWS_STEP=$(1) $(VIEW_SESSION) flow/views.tcl
 PAIR_STEP = PAIR_MODE=$(1) PAIR_CORNER=$(2) PAIR_DIR=$(3) PAIR_TOP=$(PAIR_DIR)/lqg_pair.v \
-    PAIR_NETLIST=$(VIEWS_DIR)/$(DESIGN_TOP).v PAIR_SPEF=$(VIEWS_DIR)/$(DESIGN_TOP).spef PAIR_VIEW=$(4) \
+    PAIR_NETLIST=$(VIEWS_DIR)/$(DESIGN_TOP).v PAIR_SPEF=$(VIEWS_DIR)/$(DESIGN_TOP)_$(2).spef PAIR_VIEW=$(4) \
     $(VIEW_SESSION) flow/pair.tcl
 PAIR_TABLES := $(foreach corner,slow fast,$(PAIR_DIR)/flat_$(corner).slack $(PAIR_DIR)/views_$(corner).slack)
 
@@ -117,8 +125,12 @@ views: $(VIEWS_DIR)/$(DESIGN_TOP).lef $(VIEW_LIBS)
 $(VIEWS_DIR)/$(DESIGN_TOP).lef: $(VIEWS_DB) $(LAYOUT_LIBS) flow/views.tcl
 	@test -n "$(VIEWS_DB)" || (echo "views: no routed database in $(FLOW_DIR), and no VIEWS_DB"; exit 1)
 	mkdir -p $(VIEWS_DIR)
-	$(call logged,VIEWS_SPEF=$(VIEWS_SPEF) $(call VIEW_STEP,abstract),$(VIEWS_DIR)/abstract.log)
+	$(call logged,VIEWS_SPEF_STEM=$(VIEWS_SPEF_STEM) $(call VIEW_STEP,abstract),$(VIEWS_DIR)/abstract.log)
 	cat $(VIEWS_DIR)/parasitics.txt
+
+$(VIEWS_DIR)/$(DESIGN_TOP)_%.sdc: $(VIEWS_DIR)/$(DESIGN_TOP).lef $(VIEW_KIT_LIBS) flow/views.tcl $(CONSTRAINTS)
+	$(call logged,$(call VIEW_STEP,$*),$(VIEWS_DIR)/$*_sdc.log)
+	grep "^views:" $(VIEWS_DIR)/$*_sdc.log
 
 $(VIEWS_DIR)/$(DESIGN_TOP)_%.lib: $(VIEWS_DIR)/$(DESIGN_TOP).lef $(VIEW_KIT_LIBS) flow/views.tcl constraints/func.sdc constraints/common.sdc
 	$(call logged,$(call VIEW_STEP,$(firstword $(subst _, ,$*))),$(VIEWS_DIR)/$*.log)

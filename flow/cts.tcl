@@ -20,33 +20,35 @@ estimate_parasitics -placement
 
 # Each clock gets a chain at its pin, in the south channel, between the pin
 # and the root buffer: delay cells while a whole one fits under the target,
-# then buffers to within half a buffer of it. The mean arrival at the slow
-# corner sets it.
-proc mean_latency {clock} {
+# then buffers to within half a buffer of it. The chain centres the earliest
+# and latest sink at slow in the window, less the clock's offset between this
+# estimate and sign-off's extraction.
+proc sink_midpoint {clock} {
     set latencies [clock_sink_latencies $clock slow]
-    expr {[tcl::mathop::+ {*}$latencies] / [llength $latencies]}
+    expr {([tcl::mathfunc::min {*}$latencies] + [tcl::mathfunc::max {*}$latencies]) / 2.0}
 }
 foreach clock $clock_ports {
     set pin [[$block findBTerm $clock] getBBox]
     set x [expr {([$pin xMin] + [$pin xMax]) / 2.0 / $dbu}]
     set y [expr {[$pin yMax] / double($dbu) + $delay_chain_offset}]
+    set target [expr {$insertion_target - [dict get $insertion_offsets $clock]}]
     set chain {}
-    set mean [mean_latency $clock]
-    set tree_mean $mean
+    set midpoint [sink_midpoint $clock]
+    set tree_midpoint $midpoint
     foreach {cell step} $delay_chain_cells {
         set limit [expr {$cell eq [lindex $delay_chain_cells 0] ? 1.0 : 0.5}]
-        while {$insertion_target - $mean >= $limit * $step} {
+        while {$target - $midpoint >= $limit * $step} {
             set location [list $x [expr {$y + [llength $chain] * $delay_chain_pitch}]]
             lappend chain [insert_buffer -buffer_cell $cell -net $clock \
                 -buffer_name ${clock}_delay -net_name ${clock}_delay -location $location]
             estimate_parasitics -placement
-            set before $mean
-            set mean [mean_latency $clock]
-            set step [expr {$mean - $before}]
+            set before $midpoint
+            set midpoint [sink_midpoint $clock]
+            set step [expr {$midpoint - $before}]
         }
     }
-    puts [format "cts: %s tree %.3f ns, chain of %d cells, mean arrival %.3f ns at slow" \
-        $clock $tree_mean [llength $chain] $mean]
+    puts [format "cts: %s tree %.3f ns, chain of %d cells, midpoint %.3f ns at slow against %.3f" \
+        $clock $tree_midpoint [llength $chain] $midpoint $target]
     foreach inst $chain {
         set_dont_touch $inst
         set_dont_touch [get_nets -of_objects [get_pins -of_objects $inst -filter "direction == output"]]

@@ -1,5 +1,6 @@
 source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] stage_report.tcl]
+source [file join [file dirname [info script]] parasitics.tcl]
 
 # design
 source [file join [file dirname [info script]] corners.tcl]
@@ -13,7 +14,6 @@ set_dont_use $dont_use_cells
 unset_case_analysis [get_ports scan_en]
 set_routing_layers -signal $signal_layers
 set block [ord::get_db_block]
-set corners {slow fast}
 
 proc report_violations {stage} {
     foreach {corner kind side} {slow setup max slow hold min fast hold min} {
@@ -26,7 +26,7 @@ proc report_violations {stage} {
 }
 
 # routed timing
-foreach corner $corners { read_spef -corner $corner $flow_dir/5_2_route.spef }
+read_corner_spefs $flow_dir/5_2_route
 report_violations "routed"
 report_checks -path_delay max -scenes slow -format end -group_path_count 10
 report_checks -path_delay min -scenes fast -format end -group_path_count 10
@@ -54,7 +54,18 @@ foreach net [$block getNets] {
 global_route -start_incremental
 repair_design
 repair_timing -setup
-repair_timing -hold -hold_margin $eco_hold_margin
+
+# A hold margin below zero keeps the repair from padding endpoints that
+# already meet hold, so the margin goes into the hold uncertainty instead
+# and cells go only where the corner's parasitics leave hold short of it.
+set file [open constraints/common.sdc]
+if {![regexp {set_clock_uncertainty -hold ([0-9.]+) \[all_clocks\]} [read $file] -> hold_uncertainty]} {
+    error "eco: no hold uncertainty of all clocks in constraints/common.sdc"
+}
+close $file
+set_clock_uncertainty -hold [expr {$hold_uncertainty + $eco_hold_margin}] [all_clocks]
+repair_timing -hold -hold_margin -0.001
+set_clock_uncertainty -hold $hold_uncertainty [all_clocks]
 
 # Cells that the repair left alone are locked while the new and resized ones
 # are legalized, so the routed placement around them stays as it was.
@@ -123,9 +134,8 @@ write_db $flow_dir/5_3_eco.odb
 write_def $flow_dir/5_3_eco.def
 
 # extracted timing
-extract_parasitics -ext_model_file $extraction_rules
-write_spef $flow_dir/5_3_eco.spef
-foreach corner $corners { read_spef -corner $corner $flow_dir/5_3_eco.spef }
+write_corner_spefs $flow_dir/5_3_eco
+read_corner_spefs $flow_dir/5_3_eco
 report_violations "after the eco"
 stage_report $flow_dir/5_3_eco.rpt flow/eco.tcl
 set file [open $flow_dir/5_3_eco_drc.rpt]

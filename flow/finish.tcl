@@ -1,5 +1,6 @@
 source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] stage_report.tcl]
+source [file join [file dirname [info script]] parasitics.tcl]
 
 # design
 source [file join [file dirname [info script]] corners.tcl]
@@ -19,9 +20,8 @@ write_db $flow_dir/6_final.odb
 write_def $flow_dir/6_final.def
 
 # extracted timing
-extract_parasitics -ext_model_file $extraction_rules
-write_spef $flow_dir/6_final.spef
-read_spef $flow_dir/6_final.spef
+write_corner_spefs $flow_dir/6_final
+read_corner_spefs $flow_dir/6_final
 stage_report $flow_dir/6_final.rpt flow/finish.tcl
 report_clock_latency
 report_checks -path_delay max -scenes slow -format end -group_path_count 10

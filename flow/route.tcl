@@ -1,5 +1,6 @@
 source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] stage_report.tcl]
+source [file join [file dirname [info script]] parasitics.tcl]
 
 # design
 source [file join [file dirname [info script]] corners.tcl]
@@ -20,9 +21,8 @@ write_db $flow_dir/5_2_route.odb
 write_def $flow_dir/5_2_route.def
 
 # extracted timing
-extract_parasitics -ext_model_file $extraction_rules
-write_spef $flow_dir/5_2_route.spef
-read_spef $flow_dir/5_2_route.spef
+write_corner_spefs $flow_dir/5_2_route
+read_corner_spefs $flow_dir/5_2_route
 stage_report $flow_dir/5_2_route.rpt flow/route.tcl
 set file [open $flow_dir/5_2_route_drc.rpt]
 set violations [regexp -all -line {^violation type:} [read $file]]

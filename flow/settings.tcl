@@ -82,6 +82,10 @@ set place_density 0.66
 set fast_libs $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
 foreach master $macro_masters { lappend fast_libs $build_dir/kit/${master}_fast_1p32V_m55C.lib }
 set extraction_rules $platform/rcx_patterns.rules
+# extraction as sign-off makes it: the technology LEF's resistance per cut,
+# and the capacitance scaled for max RC at slow and min RC at fast
+set cut_resistances {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2}
+set rc_corner_scales {slow 1.12 fast 0.88}
 
 # clock tree
 set clock_ports {clk axi_clk}
@@ -90,6 +94,10 @@ set cts_root_buffer sg13g2_buf_16
 set cts_cluster_size 8
 set cts_max_skew 0.3
 set insertion_target 2.6
+# Sign-off's max-RC extraction puts the midpoint of the earliest and latest
+# sink later than the placement estimate that sizes the chain, by 0.28 ns on
+# clk and 0.04 ns on axi_clk in run 7; the clk tree has far more wire.
+set insertion_offsets {clk 0.28 axi_clk 0.04}
 # chain cells, coarse then fine, each with its delay at slow until measured
 set delay_chain_cells {sg13g2_dlygate4sd3_1 0.70 sg13g2_buf_2 0.12}
 set delay_chain_offset 30.0
@@ -108,7 +116,6 @@ set global_route_overflow_edges 0
 set fill_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
 
 # eco
-# Sign-off's extraction reads hold at the fast corner about 0.04 ns under the
-# flow's (0.028 against 0.066 ns on the layout of run 4), so the ECO pads
-# every endpoint that the flow puts under 0.05 ns.
-set eco_hold_margin 0.05
+# On run 8 the flow read the worst fast hold 4.4 ps above sign-off, on the
+# same endpoint and the same min-RC parasitics, so the ECO keeps 10 ps.
+set eco_hold_margin 0.01

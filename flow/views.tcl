@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] parasitics.tcl]
 
 proc fail {text} {
     puts "views: FAIL $text"
@@ -17,7 +18,7 @@ file mkdir $views_dir
 # corners of the hand-off; the memories' views come from the build copies
 set stdcell_corners {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C}
 set memory_corners {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C}
-set corner [expr {$step eq "abstract" ? "slow" : $step}]
+set corner [expr {$step in {abstract func shift} ? "slow" : $step}]
 if {![dict exists $stdcell_corners $corner]} { fail "no corner $corner" }
 set corner_name [dict get $stdcell_corners $corner]
 set libs [list $platform/lib/sg13g2_stdcell_${corner_name}.lib]
@@ -41,42 +42,65 @@ if {$step eq "abstract"} {
     # nothing through the macro and only reaches its pins from outside.
     write_abstract_lef -bloat_occupied_layers $views_dir/$top.lef
     write_verilog $views_dir/$top.v
+    write_verilog -include_pwr_gnd $views_dir/${top}_power.v
 
-    # parasitics: the flow's extraction when given, else extracted here from
-    # the routed wires, else estimated from the global routes or placement
-    set spef $views_dir/$top.spef
-    file delete $spef
-    set given [expr {[info exists ::env(VIEWS_SPEF)] ? $::env(VIEWS_SPEF) : ""}]
+    # parasitics of each corner: the flow's extraction when given, else
+    # extracted here from the routed wires, else estimated from the global
+    # routes or placement
+    set stem $views_dir/$top
+    foreach spef_corner {slow typ fast} { file delete ${stem}_$spef_corner.spef }
+    set given [expr {[info exists ::env(VIEWS_SPEF_STEM)] ? $::env(VIEWS_SPEF_STEM) : ""}]
     set routed 0
     foreach net [$block getNets] {
         if {[$net getWire] ne "NULL"} { set routed 1; break }
     }
     if {$given ne ""} {
-        if {![file readable $given]} { fail "can't read $given" }
-        file link -symbolic $spef [file normalize $given]
-        set source "given ($given)"
+        foreach spef_corner {slow typ fast} {
+            if {![file readable ${given}_$spef_corner.spef]} { fail "can't read ${given}_$spef_corner.spef" }
+            file link -symbolic ${stem}_$spef_corner.spef [file normalize ${given}_$spef_corner.spef]
+        }
+        set source "given (${given}_*.spef)"
     } elseif {$routed} {
-        extract_parasitics -ext_model_file $extraction_rules
-        write_spef $spef
+        write_corner_spefs $stem
         set source "extracted from the routed wires"
     } else {
         source $rc_settings
         set guides [file rootname $database].guide
         if {[file readable $guides]} {
             read_guides $guides
-            estimate_parasitics -global_routing -spef_file $spef
-            set source "estimated from the global routes"
+            estimate_parasitics -global_routing -spef_file ${stem}_typ.spef
+            set source "estimated from the global routes, the same at every corner"
         } else {
-            estimate_parasitics -placement -spef_file $spef
-            set source "estimated from the placement"
+            estimate_parasitics -placement -spef_file ${stem}_typ.spef
+            set source "estimated from the placement, the same at every corner"
         }
+        file copy ${stem}_typ.spef ${stem}_slow.spef
+        file copy ${stem}_typ.spef ${stem}_fast.spef
     }
-    if {![file exists $spef] || [file size $spef] == 0} { fail "no parasitics written to $spef" }
+    foreach spef_corner {slow typ fast} {
+        set spef ${stem}_$spef_corner.spef
+        if {![file exists $spef] || [file size $spef] == 0} { fail "no parasitics written to $spef" }
+    }
     set record [open $views_dir/parasitics.txt w]
     puts $record "database $database"
     puts $record "parasitics $source"
     close $record
     puts "views: abstract, netlist and parasitics ($source) of $database"
+    exit 0
+}
+
+# Constraints of a mode as read on the routed layout, with the port budgets'
+# reference pins resolved, so that the chip can time the macro without the
+# sign-off helper that the committed constraints source.
+if {$step in {func shift}} {
+    set ::clock_tree_built 1
+    read_sdc constraints/$step.sdc
+    set_propagated_clock [all_clocks]
+    read_spef $views_dir/${top}_slow.spef
+    set written $views_dir/${top}_$step.sdc
+    write_sdc -no_timestamp $written
+    if {![file exists $written] || [file size $written] == 0} { fail "no constraints written to $written" }
+    puts "views: constraints of $step written to $written"
     exit 0
 }
 
@@ -98,7 +122,7 @@ set sdc_text [join [lmap name {func.sdc common.sdc} { set file [open $sdc_dir/$n
 if {[regexp {set_driving_cell} [regsub -all {#[^\n]*} $sdc_text ""]]} { fail "a driving cell is left in $sdc_dir" }
 
 # constraints and parasitics
-set spef [expr {[info exists ::env(VIEWS_SPEF)] && $::env(VIEWS_SPEF) ne "" ? $::env(VIEWS_SPEF) : "$views_dir/$top.spef"}]
+set spef $views_dir/${top}_$corner.spef
 if {![file readable $spef]} { fail "can't read $spef" }
 set ::clock_tree_built 1
 read_sdc $sdc_dir/func.sdc

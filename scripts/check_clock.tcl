@@ -1,7 +1,9 @@
-# CHECK_DEF=build/flow/6_final.def CHECK_SPEF=build/flow/6_final.spef CHECK_CORNER=slow \
+# CHECK_DEF=build/flow/6_final.def CHECK_SPEF=build/flow/6_final_slow.spef CHECK_CORNER=slow \
 #     openroad -exit scripts/check_clock.tcl
 # Sinks are the register and memory clock pins, timed from the clock pin with
-# each clock alone. It exits 1 on a miss and on anything that it can't time.
+# each clock alone. The insertion window is a slow-corner target; the skew
+# limit holds at both corners, and the fast insertion is printed only. It
+# exits 1 on a miss and on anything that it can't time.
 
 # the specification's limits, in ns
 set insertion_min 2.2
@@ -16,18 +18,6 @@ source [file join [file dirname [info script]] .. flow settings.tcl]
 proc fail {text} {
     puts "check_clock: FAIL $text"
     exit 1
-}
-
-# keys of the misses that signoff/pending lists
-proc listed {key} {
-    if {![file readable signoff/pending]} { return 0 }
-    set file [open signoff/pending]
-    set found 0
-    foreach line [split [read $file] "\n"] {
-        if {[lindex [split [string trim $line]] 0] eq $key} { set found 1 }
-    }
-    close $file
-    return $found
 }
 
 foreach name {CHECK_DEF CHECK_CORNER} {
@@ -115,18 +105,18 @@ foreach clock $clock_ports {
         set macros [format "%.3f-%.3f" [tcl::mathfunc::min {*}$macro_latencies] [tcl::mathfunc::max {*}$macro_latencies]]
     }
     set misses {}
-    if {$low < $insertion_min} { lappend misses [format "earliest sink under %.1f ns" $insertion_min] }
-    if {$high > $insertion_max} { lappend misses [format "latest sink over %.1f ns" $insertion_max] }
-    set window_missed [llength $misses]
+    if {$corner eq "slow"} {
+        if {$low < $insertion_min} { lappend misses [format "earliest sink under %.1f ns" $insertion_min] }
+        if {$high > $insertion_max} { lappend misses [format "latest sink over %.1f ns" $insertion_max] }
+    }
     if {$skew > $skew_max} { lappend misses [format "skew over %.1f ns" $skew_max] }
-    set result [expr {[llength $misses] ? "FAIL: [join $misses {, }]" : "pass"}]
-
-    # an insertion miss at a corner that signoff/pending lists stays open
-    set key clock_insertion_$corner
-    if {$window_missed && [llength $misses] == $window_missed && [listed $key]} {
-        set result "OPEN: [join $misses {, }] (listed as $key in signoff/pending)"
-    } elseif {[llength $misses]} {
+    if {[llength $misses]} {
+        set result "FAIL: [join $misses {, }]"
         incr failed
+    } elseif {$corner eq "slow"} {
+        set result "pass"
+    } else {
+        set result "pass (skew; insertion is a figure here)"
     }
     puts [format "%-8s %6d %6d %8.3f %8.3f %8.3f %8.3f %8s  %s" $clock [llength $latencies] [llength $macro_latencies] \
         $low $mean $high $skew $macros $result]
