@@ -94,13 +94,25 @@ $(FLOW_DIR)/6_final.def: $(FLOW_DIR)/5_3_eco.def $(STAGE_SCRIPTS) flow/finish.tc
 $(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/6_final.def scripts/merge_gds.py
 	$(call logged,$(PYTHON_EXE) scripts/merge_gds.py $< $@,$(FLOW_DIR)/6_final_gds.log)
 
-# insertion delay and skew of both clocks at both corners, on the latest layout
+# insertion delay and skew of both clocks, each corner on its own parasitics,
+# on the latest layout; then once on the slow corner with three times the
+# capacitance, which puts the tree over the window and must fail
 CLOCK_DEF ?= $(lastword $(wildcard $(FLOW_DIR)/4_cts.def $(FLOW_DIR)/5_2_route.def $(FLOW_DIR)/5_3_eco.def $(FLOW_DIR)/6_final.def))
+CLOCK_CHECK_DIR := $(BUILD_DIR)/clock_check
+CLOCK_STEP = CHECK_DEF=$(CLOCK_DEF) CHECK_SPEF=$(1) CHECK_CORNER=$(2) FLOW_BUILD=$(BUILD_DIR) \
+    openroad -no_splash -exit scripts/check_clock.tcl
 check-clock: $(FAST_LAYOUT_LIBS)
 	for corner in slow fast; do \
-	    CHECK_DEF=$(CLOCK_DEF) CHECK_SPEF=$(wildcard $(CLOCK_DEF:.def=.spef)) CHECK_CORNER=$$corner FLOW_BUILD=$(BUILD_DIR) \
-	        openroad -no_splash -exit scripts/check_clock.tcl || exit 1; \
+	    spef=$(CLOCK_DEF:.def=)_$$corner.spef; test -f $$spef || spef=; \
+	    $(call CLOCK_STEP,$$spef,$$corner) || exit 1; \
 	done
+	@test -f $(CLOCK_DEF:.def=)_slow.spef || (echo "check-clock: no extracted slow corner for the failing case"; exit 1)
+	mkdir -p $(CLOCK_CHECK_DIR)
+	sed '0,/^\*C_UNIT /s/^\*C_UNIT .*/*C_UNIT 3.36 PF/' $(CLOCK_DEF:.def=)_slow.spef > $(CLOCK_CHECK_DIR)/heavy_slow.spef
+	if $(call CLOCK_STEP,$(CLOCK_CHECK_DIR)/heavy_slow.spef,slow) > $(CLOCK_CHECK_DIR)/heavy_slow.log 2>&1; then \
+	    echo "check-clock: FAIL, a tree over the window passed"; exit 1; fi
+	grep -E "^clk .*FAIL" $(CLOCK_CHECK_DIR)/heavy_slow.log
+	@echo "check-clock: pass, and a tree over the window fails as it must"
 
 # the routed netlist against the RTL, in a folder of its own; the DEF is no
 # prerequisite, so this target never rebuilds the layout
