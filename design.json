@@ -30,7 +30,8 @@
     "inc": ["tb"],
     "data": ["tests/cases"],
     "seconds": 20,
-    "plusargs": ["+test=workload", "+test=frames128", "+test=host", "+test=core_reset", "+test=row", "+test=resets", "+test=malformed", "+test=staging", "+test=enable"]
+    "plusargs": ["+test=workload", "+test=frames128", "+test=host", "+test=core_reset", "+test=row", "+test=resets", "+test=malformed", "+test=staging", "+test=enable",
+                  "+test=reset_start +verilator+rand+reset+2 +verilator+seed+22"]
   },
   "spec": "doc/spec.rst",
   "model": "model/lqg_model.py",

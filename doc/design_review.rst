@@ -51,12 +51,12 @@ The plan was read against the requirements by reviewers who had no part in it, w
      - A core reset alone left the enable set over a cleared context: the next frame gives zero commands and writes zero states back.
      - high
      - Enable and counters are core registers cleared by ``rst_n``. A frame that ends before the context is loaded is dropped and counted, with no write-back.
-     - bench ``core_reset`` and ``enable``
+     - bench ``core_reset``, ``enable`` and ``reset_start`` (from random register contents)
    * - R9
      - Asynchronous reset on registers that feed the other clock domain lets that domain sample a half-cleared request, so a pending write can land at a wrong address.
      - medium
      - Registers that feed the other domain take a synchronous reset from their own domain's synchronizer. The crossing is a four-phase handshake that a reset on either side ends cleanly.
-     - bench ``resets``
+     - bench ``resets``, and ``reset_start`` with each reset at its minimum length from random register contents
    * - R10
      - With port registers anywhere in the 0.6 ns skew window, the east output of one copy into the west input of the next can miss hold by 0.14 to 0.19 ns although each copy passes alone.
      - high

@@ -64,3 +64,17 @@ to_ns = "workload_end_ns"
 
 [decks]
 extra_rules = false
+
+# measurement_load one cycle early: the sign-off bench fails on the commands, and the project's own
+# runner fails first on its measurement load check, which stands behind the surviving mutant of
+# last_stage[7] & measurement_load in coef_bank
+[[fault]]
+name = "early_measurement_load"
+patch = "tests/faults/early_measurement_load.patch"
+fails = "bench"
+
+[[fault]]
+name = "early_measurement_load_check"
+patch = "tests/faults/early_measurement_load.patch"
+command = "tests/run_bench.sh frames128"
+says = "BENCH FAIL: measurement_load is 1 at bank 0 while its last_stage[7] is 0"

@@ -148,6 +148,7 @@ class Case:
         self.host_cycles = 0
         self.quiet = 0
         self.segment_starts = []
+        self.released_start = False
 
     # host program
 
@@ -479,7 +480,7 @@ class Case:
         write('host.hex', (self.pack(entry) for entry in self.ops))
         write('counts.hex', (f'{value:08x}' for value in (
             len(self.stream), len(self.slopes), len(self.commands), len(self.expected),
-            len(self.ops), len(self.init_words), 0, 0)))
+            len(self.ops), len(self.init_words), int(self.released_start), 0)))
         return self.cycles + self.host_cycles
 
     def events(self):
@@ -1350,6 +1351,124 @@ def enable():
     return case
 
 
+def beats_after_core_reset(case, rng, slopes=32):
+    """Beats flagged first in the two cycles that ignore them, then a frame and a command stream."""
+    case.step(slope=(1, 1, rng.getrandbits(16)), cmd=(1, 1, rng.getrandbits(64)))
+    case.step(slope=(1, 0, rng.getrandbits(16)), cmd=(1, 0, rng.getrandbits(64)))
+    beats = {case.segment_cycle + beat: (int(beat == 0), int(beat == 7), rng.getrandbits(64)) for beat in range(8)}
+    case.frame(random_slopes(rng, slopes), cmd=lambda cycle: beats.get(cycle))
+
+
+def reset_start():
+    case = Case('reset_start', 10)
+    rng = case.rng
+
+    # The bench holds both resets released until the first segment, so the first reset acts on the
+    # random register contents that the simulator gives. Every reset here lasts exactly its minimum:
+    # 4 clk cycles, which are 2 axi_clk cycles.
+    case.released_start = True
+
+    # both resets from the random start, a read in the first cycle after them
+    case.next_case()
+    case.begin()
+    case.idle_steps(4, rst_n=0, axi_rst_n=0)
+    case.at(4)
+    case.read(CTRL)
+    case.read(STATUS)
+    beats_after_core_reset(case, rng)
+    case.idle_steps(20)
+    case.end()
+    case.read_counters()
+
+    # the core reset alone, cutting a frame and a command stream, with a write in the first cycle after
+    case.next_case()
+    coefficient = coefficient_address(rng.randrange(MODES // 4), rng.randrange(512))
+    case.begin()
+    reset_at = 20
+    case.at(reset_at + 4)
+    case.word_write(coefficient, rng.getrandbits(64))
+    slopes = random_slopes(rng, reset_at + 4)
+    beats = {16 + beat: (int(beat == 0), int(beat == 7), rng.getrandbits(64)) for beat in range(8)}
+    for index, slope in enumerate(slopes):
+        rst_n = 0 if reset_at <= case.segment_cycle < reset_at + 4 else 1
+        case.step(rst_n=rst_n, slope=(int(index == 0), int(index == len(slopes) - 1), slope),
+                  cmd=beats.get(case.segment_cycle))
+    beats_after_core_reset(case, rng)
+    case.idle_steps(20)
+    case.end()
+    case.word_read(coefficient)
+    case.read_counters()
+
+    # the AXI reset alone while a frame passes: it clears the staging register, so the high half
+    # written in the first cycle after it gets SLVERR and the word keeps its value
+    case.next_case()
+    coefficient = coefficient_address(rng.randrange(MODES // 4), rng.randrange(512))
+    case.word_write(coefficient, rng.getrandbits(64))
+    case.write(coefficient, rng.getrandbits(32))
+    case.begin()
+    reset_at = 10
+    case.later(reset_at, case.model.axi_reset)
+    case.at(reset_at + 4)
+    case.write(coefficient + 4, rng.getrandbits(32))
+    slopes = random_slopes(rng, 32)
+    for index, slope in enumerate(slopes):
+        axi_rst_n = 0 if reset_at <= case.segment_cycle < reset_at + 4 else 1
+        case.step(axi_rst_n=axi_rst_n, slope=(int(index == 0), int(index == len(slopes) - 1), slope),
+                  cmd=(1, 1, rng.getrandbits(64)) if index == 12 else None)
+    case.idle_steps(20)
+    case.end()
+    case.word_read(coefficient)
+
+    # first processed frames after the random start, on loaded memories
+    case.next_case()
+    case.load(random_coefficients(rng, 64) + random_gains(rng) + random_states(rng))
+    case.enable()
+    case.begin()
+    for _ in range(3):
+        case.frame(random_slopes(rng, 64))
+        case.idle_steps(150)
+
+    # the AXI reset alone while a frame is processed, a read in the first cycle after it
+    case.next_case()
+    reset_at = case.segment_cycle + 30 + case.segment_cycle % 2
+    case.later(reset_at, case.model.axi_reset)
+    case.at(reset_at + 4)
+    case.read(MODES_REG)
+    case.read(CTRL)
+    slopes = random_slopes(rng, 64)
+    for index, slope in enumerate(slopes):
+        axi_rst_n = 0 if reset_at <= case.segment_cycle < reset_at + 4 else 1
+        case.step(axi_rst_n=axi_rst_n, slope=(int(index == 0), int(index == len(slopes) - 1), slope))
+    case.idle_steps(150)
+
+    # both resets while own beats leave, a read in the first cycle after them
+    case.next_case()
+    case.frame(random_slopes(rng, 64))
+    case.idle_steps(19)
+    reset_at = case.segment_cycle + case.segment_cycle % 2
+    case.idle_steps(reset_at - case.segment_cycle)
+    case.later(reset_at, case.model.axi_reset)
+    case.at(reset_at + 4)
+    case.read(CTRL)
+    case.idle_steps(4, rst_n=0, axi_rst_n=0)
+    beats_after_core_reset(case, rng)
+    case.idle_steps(20)
+    case.end()
+    case.read_counters()
+
+    # enabled again, frames from the states that the processed frames wrote back
+    case.next_case()
+    case.enable()
+    case.begin()
+    for _ in range(2):
+        case.frame(random_slopes(rng, 64))
+        case.idle_steps(150)
+    case.end()
+    case.read_counters()
+    case.read_states()
+    return case
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument('runs', nargs='*')
@@ -1369,6 +1488,7 @@ def main():
         'malformed': lambda: malformed(arguments.saturate),
         'staging': staging,
         'enable': enable,
+        'reset_start': reset_start,
     }
     for name, builder in builders.items():
         if arguments.runs and name not in arguments.runs:

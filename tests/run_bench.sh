@@ -1,12 +1,12 @@
 #!/usr/bin/env bash
-# usage: tests/run_bench.sh [run ...], with DESIGN and THREADS in place of design.json and 4 build threads,
-# and SIM_HOOK naming a script that defines bench_build and bench_run for another simulator
+# usage: tests/run_bench.sh [run ...], with DESIGN, THREADS and BENCH_BUILD in place of design.json, 4 build
+# threads and build/bench, and SIM_HOOK naming a script that defines bench_build and bench_run for another simulator
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
 design=${DESIGN:-design.json}
 threads=${THREADS:-4}
-build=build/bench
+build=${BENCH_BUILD:-build/bench}
 sram=${PDK_ROOT:?PDK_ROOT is not set}/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 default_runs=(
   "+test=workload"
@@ -18,6 +18,7 @@ default_runs=(
   "+test=malformed"
   "+test=staging"
   "+test=enable"
+  "+test=reset_start +verilator+rand+reset+2 +verilator+seed+22"
 )
 
 if [[ ! -f $design ]]; then
@@ -65,11 +66,12 @@ models=(
   tb/sg13g2_slgcp_1.sv
   tb/sg13g2_mux2_1.sv
 )
-bench=(tb/lqg_bench_pkg.sv tb/lqg_slice_tb.sv)
+# the measurement load check is bound into the RTL's banks, so it is built here and not by sign-off
+bench=(tb/lqg_bench_pkg.sv tb/bank_load_check.sv tb/lqg_slice_tb.sv)
 
 # the simulator: Verilator here, or the functions of the hook named by SIM_HOOK
 bench_build() {
-  if ! verilator --binary --timing -j "$threads" --top-module lqg_slice_tb \
+  if ! verilator --binary --timing -j "$threads" --top-module lqg_slice_tb --x-initial unique \
       -Wno-fatal -Wno-lint -Wno-style +define+FUNCTIONAL -Itb \
       "${rtl[@]}" "${models[@]}" "${bench[@]}" \
       --Mdir "$build/obj" -o lqg_slice_tb >"$build/verilator.log" 2>&1; then
@@ -107,6 +109,11 @@ for run in "${runs[@]}"; do
   last=$(grep -v '^- ' "$log" | tail -n 1)
   result=PASS
   if [[ $last != "BENCH PASS" ]] || grep -qE 'BENCH FAIL|%Error|%Fatal|Assertion failed' "$log" || [[ $status -ne 0 ]]; then
+    result=FAIL
+    failed=1
+  fi
+  if [[ $result == PASS ]] && ! grep -qE '^FIGURE load_check_cycles [1-9]' "$log"; then
+    echo "run_bench: the measurement load check did not run" >>"$log"
     result=FAIL
     failed=1
   fi
