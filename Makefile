@@ -95,7 +95,14 @@ handoff: final
 	cp $(CONSTRAINTS) $(HANDOFF_DIR)/constraints/
 	python3 scripts/write_manifest.py $(HANDOFF_DIR)
 
-# the small picture of the README
+# the small picture of the README: the routed macro
+$(FLOW_DIR)/final.png: $(FLOW_DIR)/6_final.def flow/image.tcl
+	$(call logged,QT_QPA_PLATFORM=offscreen IMAGE_DEF=$< IMAGE_PNG=$@ openroad -no_splash -exit flow/image.tcl,$(FLOW_DIR)/final_image.log)
+
+runs/layout.png: $(FLOW_DIR)/final.png
+	convert $< -resize 640x -colors 64 $@
+
+# the placement picture of runs/
 runs/place.png: $(FLOW_DIR)/place.png
 	convert $< -resize 640x -colors 64 $@
 

@@ -1,40 +1,172 @@
 Integration notes
 =================
 
-``lqg_slice`` is placed eight times in a row, abutted east to west, with no routing between copies. Each copy's east slope and command pins lie at the same offsets, order and layer (Metal3) as its west pins, so the east pins of one copy touch the west pins of the next. The west pins of the first copy and the east pins of the last are the row's ends.
+``lqg_slice`` is placed eight times in a row, abutted east to west, with no routing between copies. Each copy's east slope and command pins lie at the same offsets, order and layer (Metal3) as its west pins, so the east pins of one copy touch the west pins of the next. The figures below come from the sign-off run recorded in ``runs/signoff.rst`` and the layout of the same commit.
+
+Hand-off set
+------------
+
+``make handoff`` builds every file of the set from a clean checkout into ``build/handoff/`` and writes ``MANIFEST.txt`` there, with the size and SHA-256 checksum of each file and the commit that it was built from. None of these files is committed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 42 58
+
+   * - file
+     - contents
+   * - ``rtl/*.sv``
+     - the frozen RTL, one module per file
+   * - ``lqg_slice.v``
+     - gate-level netlist of the routed macro without supply pins; it lists every instance, filler and antenna cells included
+   * - ``lqg_slice_power.v``
+     - the same netlist with ``VDD`` and ``VSS`` connected on every cell and memory, for the chip's LVS
+   * - ``lqg_slice.gds``
+     - merged layout with the kit's cell and memory layouts
+   * - ``lqg_slice.lef``
+     - abstract: pins, size and obstructions
+   * - ``lqg_slice_slow_1p08V_125C.lib``, ``lqg_slice_typ_1p20V_25C.lib``, ``lqg_slice_fast_1p32V_m40C.lib``
+     - Liberty views of the functional mode, one for each corner
+   * - ``lqg_slice_slow_1p08V_125C.spef``, ``lqg_slice_typ_1p20V_25C.spef``, ``lqg_slice_fast_1p32V_m40C.spef``
+     - parasitics of the routed macro at max RC, nominal and min RC, as sign-off extracts them
+   * - ``lqg_slice_func.sdc``, ``lqg_slice_shift.sdc``
+     - constraints of each mode as read on the routed macro, with every port budget's reference pin written out
+   * - ``constraints/*.sdc``
+     - the committed constraints; they source the sign-off command's helper for the port budgets, so outside this machine the written SDC above stands in for them
+
+The views and the SPEF files belong together: a chip timing run that reads the netlist and SPEF of one copy (flat timing) must use the same corner's SPEF as its libraries.
+
+Ends of the row
+---------------
+
+The first copy's west inputs and the last copy's east outputs are the row's ends.
+
+* The first copy's ``slope_in_*`` inputs take the front end's slope stream, and its ``cmd_in_valid`` must be held at 0 (``cmd_in_first``, ``cmd_in_last`` and ``cmd_in_data`` may be tied to 0). That copy then heads the command stream in every frame.
+* Every west input of the first copy must meet the same budget as an abutted neighbour gives: valid from 2.8 ns after the mean clock arrival at most, and held until the mean arrival of the next edge (minimum delay 0), on ``clk``.
+* The last copy's ``slope_out_*`` and ``cmd_out_*`` outputs carry the forwarded slopes and the row's whole command stream, valid 2.8 ns before the next ``clk`` edge at the mean arrival. Each output drives 10 fF in the constraints; a longer route to the consumer needs its own buffer next to the pins.
 
 Clocks
 ------
 
-Every copy takes ``clk`` (8 ns) and ``axi_clk`` (16 ns) on its south edge. ``axi_clk`` is divided on the chip from the source of ``clk``, and its rising edges must coincide with every second rising edge of ``clk``. The copy times the crossing between the two clocks as synchronous, so the chip must hold the skew between the ``clk`` and ``axi_clk`` pins of each copy within 0.20 ns, either sign. The view writer has no check between two clock pins, so the Liberty views do not carry this limit, and the chip's clock tree must be held to it from these notes.
+Every copy takes ``clk`` (8 ns) and ``axi_clk`` (16 ns) on its south edge. ``axi_clk`` is divided on the chip from the source of ``clk``, and its rising edges must coincide with every second rising edge of ``clk``: the divider's output must rise on the same ``clk`` edge as the one that the chip's phase reference marks as even, in every copy. The copy times the crossing between the two clocks as synchronous. The chip must therefore hold the skew between the ``clk`` and ``axi_clk`` pins of each copy within 0.20 ns, either sign. This limit is in the constraints of the copy as extra uncertainty on every crossing path, but the Liberty views can't carry a check between two clock pins, so the chip's clock tree must be held to it from these notes alone.
 
-Each copy's clock tree has an insertion delay of 2.2 to 3.0 ns from its clock pins at the slow corner, with at most 0.6 ns of skew, so that neighbours agree on the arrival at their port registers. Run 7 gives 2.29 to 2.65 ns on ``clk`` (skew 0.36 ns) and 2.57 to 2.62 ns on ``axi_clk``. At the fast corner the same trees give 1.01 to 1.22 and 1.11 to 1.13 ns, since every copy is equally faster there. The chip's clock tree should deliver ``clk`` to all eight copies with a skew that keeps the abutted port paths inside their budgets (2.8 ns input and output delay on either side of the boundary, minimum 0).
+Each copy's tree starts with a delay chain at each clock pin and is balanced below it. Insertion delay and skew at the register and memory clock pins, from ``make check-clock`` on the hand-off SPEF of each corner (slow with max RC, fast with min RC, extracted as sign-off extracts them). On sign-off's own extraction of the same layout every figure lies within 16 ps of these (``runs/corners.rst``).
 
-Views
------
+.. list-table::
+   :header-rows: 1
 
-``make views`` writes the hand-off views of the routed macro into ``build/views/``: the LEF abstract ``lqg_slice.lef`` and one Liberty view for each corner (``lqg_slice_slow_1p08V_125C.lib``, ``lqg_slice_typ_1p20V_25C.lib`` and ``lqg_slice_fast_1p32V_m40C.lib``). The abstract has the stream pins on Metal3 at the west and east edges, the AXI4-Lite, clock, reset and scan pins on Metal4 at the south edge, and ``VDD`` and ``VSS`` on TopMetal1 at the north edge. It obstructs Metal1 to Metal5 and TopMetal1 over the whole die.
+   * - clock
+     - corner
+     - earliest (ns)
+     - mean (ns)
+     - latest (ns)
+     - skew (ns)
+   * - ``clk``
+     - slow
+     - 2.402
+     - 2.706
+     - 2.834
+     - 0.432
+   * - ``axi_clk``
+     - slow
+     - 2.608
+     - 2.630
+     - 2.664
+     - 0.056
+   * - ``clk``
+     - fast
+     - 1.053
+     - 1.201
+     - 1.305
+     - 0.252
+   * - ``axi_clk``
+     - fast
+     - 1.106
+     - 1.119
+     - 1.127
+     - 0.021
 
-Each view is written in a session of its own with only its corner's libraries loaded, from the functional constraints without their driving cell, with the routed parasitics and the 5% early and late derates. The chip must time the macro instances with unit derate, because the derates are already in the arcs. The views cover the functional mode only, so ``scan_en`` and ``test_mode`` carry no arcs.
-
-``make pair-check`` times two abutted copies flat (each copy's routed netlist with its own parasitics) and from the views, at the slow and fast corners, with one copy's port budgets at the pair's boundary. The worst slack through every pin of both copies and every port of the pair must agree within 100 ps. ``make pin-check`` checks that every east stream pin lies on its west partner's layer, width and offset, in the same order.
+The specification's window of 2.2 to 3.0 ns, with at most 0.6 ns of skew, is a slow-corner target, so that neighbours agree on the arrival at their port registers. At the fast corner every copy is equally faster. The Liberty views carry these latencies in their arcs. The chip's tree should deliver ``clk`` to the eight copies with a skew that keeps the abutted port paths inside their budgets (2.8 ns input and output delay on either side of each boundary, minimum 0); two copies timed flat have 0.365 ns of hold slack at the boundary at the fast corner with no skew between them.
 
 Power
 -----
 
-``VDD`` and ``VSS`` are TopMetal1 pins on the north edge. The chip joins them from its north supply trunk. The copy uses Metal1 to Metal5 for signals and Metal5 and TopMetal1 for its grid. TopMetal2 is free for the chip. The copy's own static drop, fed at the north pins only, is 1.80% on ``VDD`` and 1.49% on ``VSS`` (second full sign-off run in ``runs/signoff.rst``). The chip's drop from its pads to the north pins adds to it, so it must stay under 1.2% on ``VDD`` and 1.5% on ``VSS`` to keep the 3% per rail.
+``VDD`` and ``VSS`` are TopMetal1 pins on the north edge, and the chip joins them from its north supply trunk. The copy uses Metal1 to Metal5 for signals and Metal5 and TopMetal1 for its grid. TopMetal2 is free for the chip over the whole copy. The abstract obstructs Metal1 to Metal5 and TopMetal1 over the whole die, so the chip routes nothing through the copy on those layers, and reaches its pins only from outside the edge.
+
+The copy's own static drop, fed at the north pins only, is 1.79% on ``VDD`` and 1.48% on ``VSS`` at 175.7 mW (sign-off's workload run). The chip's drop from its pads to the north pins adds to it, so the chip's share is at most 1.2% on ``VDD`` and 1.5% on ``VSS`` to keep the 3% per rail.
+
+Scan
+----
+
+Scan is full: every flop is a scan flop and every clock gate has its test enable on ``scan_en``. The 16 chains run from ``scan_in[i]`` to ``scan_out[i]``, each within one clock domain and stitched by location:
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - clock
+     - flops in each
+   * - 0 to 14
+     - ``clk``
+     - 1,482 or 1,483 (22,235 in all)
+   * - 15
+     - ``axi_clk``
+     - 281
+
+In shift mode ``scan_en`` and ``test_mode`` are 1 and both clocks run at 25 MHz (40 ns). ``test_mode`` bypasses the two reset synchronizers, so ``rst_n`` and ``axi_rst_n`` act directly from the pins and must be held at 1 while shifting. In functional mode both are 0. The constraints time these two modes. Capture, with ``scan_en`` at 0 and ``test_mode`` at 1, is not timed as a mode of its own. ``make scan-sim`` shifts a pattern through every chain of the routed netlist.
+
+Resets
+------
+
+``rst_n`` (core) and ``axi_rst_n`` (host interface) are asserted asynchronously and released through a two-flop synchronizer in their own domain.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - minimum length
+   * - ``rst_n``
+     - 4 ``clk`` cycles
+   * - ``axi_rst_n``
+     - 2 ``axi_clk`` cycles
+
+Either may be asserted alone. What each reset clears and what the other domain sees during it is given in the interface document (*Interface of lqg_slice*, Resets). The memories keep their contents through both.
 
 Bring-up
 --------
 
-1. Release ``rst_n`` and ``axi_rst_n`` (each at least its minimum length, 4 ``clk`` cycles and 2 ``axi_clk`` cycles).
+1. Release ``rst_n`` and ``axi_rst_n``, each after at least its minimum length.
 2. Write the coefficient banks, the gain memory and the initial states and command history over AXI4-Lite, each 64-bit word as its low half then its high half.
 3. Set ``CTRL.ENABLE`` and wait for ``STATUS.READY``.
 4. Send frames. Frames whose last slopes lie at least 128 cycles apart are processed.
 
 To change states, clear ``CTRL.ENABLE``, wait for ``STATUS.ENABLED`` to fall, write the states and enable again. Gains can be written at any time and take effect at the next turnaround.
 
+The SRAMs' BIST ports are tied off inside the copy (BIST inputs to 0, ``A_DLY`` to 1, bit masks to ones). Memory test goes through the AXI4-Lite path, which reads and writes every word.
+
 Row behaviour
 -------------
 
 The head of the row is whichever enabled copy sees no command beat flagged first on its west pins in cycle 13 of its frame. A copy that is disabled, dropped a frame or is in reset passes the upstream stream on unchanged and adds nothing. A copy whose upstream stream breaks off gives up after a gap of 8 cycles, counts the frame in ``LATE`` and sends its own beats, and the copies east of it append to those beats as usual.
+
+Views and the abutted pair
+--------------------------
+
+Each Liberty view is written in a session of its own with only its corner's libraries loaded, from the functional constraints without their driving cell, with that corner's parasitics and the 5% early and late derates. The chip must time the copies with unit derate, because the derates are already in the arcs. The views cover the functional mode only, so ``scan_en`` and ``test_mode`` carry no arcs.
+
+``make pair-check`` times two abutted copies flat (each copy's routed netlist with its own parasitics) and from the views, at the slow and fast corners. The worst difference through every pin of both copies and every port of the pair is 10.8 ps at slow and 5.7 ps at fast, against the limit of 100 ps. ``make pin-check`` checks that every east stream pin lies on its west partner's layer, width and offset, in the same order.
+
+Metal fill and density
+----------------------
+
+The macro has no metal or active fill: the flow draws filler cells in the rows and nothing else, and the chip's fill is expected to cover the macro as it covers the rest of the die. Sign-off's DRC ran the kit's main rules without the density rules. The kit's density check (its density deck through ``run_drc.py --density_only``, unchanged) was run on the unfilled GDS of run 7, whose placement and grid the release layout shares (``runs/density.rst``). Every maximum-density rule passes, the highest window being under 40% against limits of 55 to 75%, so fill added by the chip must stay under those limits. Every minimum-density rule fails, as expected without fill: Activ 34.3% against 35%, Metal1 29.1% against 35%, Metal2 to Metal5 13 to 17% globally and 6 to 21% in each 800 um window against 25%, TopMetal1 14.3% against 25%, and TopMetal2, which the macro leaves to the chip, 0%. The kit's fill script fills only inside a seal ring, which a macro has none of, and it ran out of memory on a copy of the full GDS, so no filled copy was checked.
+
+Checks not run on the hand-off views
+------------------------------------
+
+The sign-off command checks the routed layout (DRC with the kit's main rules, LVS, antennas, timing, IR drop) and not the hand-off files themselves. The following were not run:
+
+* the kit's DRC and LVS on ``lqg_slice.gds`` inside a chip, and the chip's LVS against ``lqg_slice_power.v``;
+* a timing run of the chip with the three views, beyond the two-copy pair check at slow and fast (the typical view is written the same way but not compared);
+* any check of the written SDC files beyond reading them back; sign-off times the committed constraints;
+* the kit's extra DRC rules and its density rules (see above);
+* timing of shift mode from the views, which cover the functional mode only.

@@ -382,4 +382,4 @@ Timing at the ports
    * - ``clk`` to ``axi_clk`` at the pins
      - at most 0.20 ns of skew between the two pins, either sign; the crossing paths are closed with this allowance
    * - clock insertion delay
-     - 2.2 to 3.0 ns, skew at most 0.6 ns
+     - 2.2 to 3.0 ns at the slow corner, skew at most 0.6 ns at the slow and fast corners

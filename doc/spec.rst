@@ -350,7 +350,7 @@ Power
 Clock tree and scan
 -------------------
 
-Both clocks enter through the south channel. A delay chain at each root sets the insertion delay near 2.6 ns (2.2 to 3.0 ns required), and the tree is balanced below it to a skew of at most 0.6 ns. The west input and east output registers hang near the mean arrival. The ``axi_clk`` tree gets the same insertion delay, since the crossing is timed as synchronous. Register groups with an enable are gated through ``clock_gate`` (sg13g2_slgcp_1, its test enable driven by ``scan_en``), and synthesis gates the remaining enabled registers with the same cell. Scan is full: flops are replaced by scan flops after the floorplan and stitched by location after global placement into 16 chains, each within one clock domain, with a buffer tree on ``scan_en``.
+Both clocks enter through the south channel. A delay chain at each root centres the earliest and latest sink at the slow corner near 2.6 ns (2.2 to 3.0 ns required at the slow corner), and the tree is balanced below it to a skew of at most 0.6 ns. The chain is sized on the placement's wire estimate, less each clock's measured offset to sign-off's max-RC extraction (0.28 ns on ``clk``, 0.04 ns on ``axi_clk``). The west input and east output registers hang near the mean arrival. The ``axi_clk`` tree gets the same insertion delay, since the crossing is timed as synchronous. Register groups with an enable are gated through ``clock_gate`` (sg13g2_slgcp_1, its test enable driven by ``scan_en``), and synthesis gates the remaining enabled registers with the same cell. Scan is full: flops are replaced by scan flops after the floorplan and stitched by location after global placement into 16 chains, each within one clock domain, with a buffer tree on ``scan_en``.
 
 Budgets
 -------

@@ -35,8 +35,23 @@ Each check that the project writes was run once on a bad input and failed there.
      - run 7's floorplan DEF with the die 0.48 um wider than the frozen one
      - exit 1: "die 3302.40 x 2063.88 um, not the frozen 3301.92 x 2063.88 um"
    * - ``scripts/check_clock.tcl`` (``make check-clock``)
-     - run 7's final DEF at the fast corner, with no pending row for the fast insertion delay
+     - run 7's final DEF at the fast corner, with no pending row for the fast insertion delay (before the window became a slow-corner check)
      - exit 1: ``clk`` and ``axi_clk`` "earliest sink under 2.2 ns"
+   * - ``scripts/check_clock.tcl`` (``make check-clock``)
+     - run 8's final DEF with its slow SPEF at three times the capacitance (every run of the target)
+     - exit 1: ``clk`` 4.033 to 4.889 ns, "latest sink over 3.0 ns, skew over 0.6 ns"
+   * - measurement load check of ``tests/run_bench.sh``
+     - ``tests/faults/early_measurement_load.patch`` (the load one cycle early), on a copy of the tree; also planted by sign-off's faults check
+     - 9 of 10 runs fail, first on "measurement_load is 1 at bank 0 while its last_stage[7] is 0" (``staging`` processes no frame)
+   * - measurement load check of ``tests/run_bench.sh``
+     - a copy of the RTL with the load pulse widened to two cycles, which leaves every output unchanged
+     - every run that processes a frame fails on the check; without the checker every run passes
+   * - bench run ``reset_start``
+     - a copy of the RTL without the reset of the ``LATE`` counter
+     - only ``reset_start`` fails: "read b014 expected 00000000 got 0000b6f1"
+   * - run guard of ``tests/run_bench.sh``
+     - a build without the measurement load checker
+     - the run fails: "the measurement load check did not run"
    * - ``make equiv-route``
      - the first routed DEF with one ``nand2`` in a MAC accumulator changed to a ``nor2``
      - exit 2 after six minutes, no answer (the checker gives no counterexample)

@@ -79,5 +79,25 @@ Each row is a run of the flow at full size (``MODES`` = 32, ten SRAMs). Slacks a
      - 0
      - 0 router, 0 antenna
      - 2.794, 62.4%; 899 hold buffers in the flow and 767 in the ECO
+   * - 8
+     - ``07bf234`` with the flow of ``6a59a4b``, ECO margin 20 ps: sign-off's RC corners, centred delay chains, ECO hold repair without padding
+     - detailed routing, ECO, fill, GDS
+     - +0.259 (fast +2.989)
+     - 0
+     - +0.233 slow, +0.046 fast
+     - 0
+     - 0 router, 0 antenna
+     - 2.794, 62.4%; 856 hold buffers in the flow and 1 cell in the ECO
+   * - 9
+     - ``07bf234`` with the flow of ``6a59a4b`` (ECO margin 10 ps)
+     - detailed routing, ECO, fill, GDS
+     - as run 8
+     - 0
+     - as run 8
+     - 0
+     - 0 router, 0 antenna
+     - the final DEF equals run 8's
 
-Records: synthesis (``synthesis.rst``), the placement runs (``placement.rst``), the first routed run (``routing.rst``), the outline at 62% (``outline.rst``, runs 5 to 7), the sign-off runs (``signoff.rst``) and the checks seen to fail (``checks.rst``). The picture ``place.png`` is run 7's placement, drawn by ``flow/image.tcl`` and scaled by ``make runs/place.png``.
+From run 8 on, the routed stages read sign-off's RC corners (slow with max RC, fast with min RC), so their slacks and the hold column are on the parasitics that sign-off times.
+
+Records: synthesis (``synthesis.rst``), the placement runs (``placement.rst``), the first routed run (``routing.rst``), the outline at 62% (``outline.rst``, runs 5 to 7), the flow on sign-off's RC corners with its correlation table (``corners.rst``, runs 7 to 9), the sign-off runs (``signoff.rst``) and the checks seen to fail (``checks.rst``). The picture ``place.png`` is run 7's placement, drawn by ``flow/image.tcl`` and scaled by ``make runs/place.png``; ``layout.png`` is run 9's routed macro, drawn the same way and scaled by ``make runs/layout.png``.

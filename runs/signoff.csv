@@ -6,15 +6,15 @@ lqg_slice,bench_loop_latency,24
 lqg_slice,bench_slope_latency,4
 lqg_slice,bench_workload_end_ns,1.44728e+06
 lqg_slice,bench_workload_start_ns,627892
-lqg_slice,cell_area_um2,2.88837e+06
+lqg_slice,cell_area_um2,2.89091e+06
 lqg_slice,core_area_um2,6.66611e+06
 lqg_slice,die_area_um2,6.81477e+06
 lqg_slice,excepted_endpoints,0
 lqg_slice,exceptions,4
-lqg_slice,hold_slack_ns,0.049137
+lqg_slice,hold_slack_ns,0.041577
 lqg_slice,period_ns,8
-lqg_slice,power_mw,175.592
-lqg_slice,setup_slack_ns,0.178205
+lqg_slice,power_mw,175.68
+lqg_slice,setup_slack_ns,0.346269
 lqg_slice,synth_cells,150728
 lqg_slice,timed_endpoints,94238
-lqg_slice,wire_length_um,9.6988e+06
+lqg_slice,wire_length_um,9.66793e+06

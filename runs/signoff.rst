@@ -133,3 +133,71 @@ Clean-checkout run
    pin-check: pass, and an abstract with one pin moved fails as it must
 
 The lock check is not applicable in a clone that has no copy of the locked limits beside it; in the working checkout it passes. DRC ran the kit's main rules without the extra and density rules (``[decks] extra_rules = false``), with the SRAMs as black boxes to DRC and LVS.
+
+Fourth full run
+---------------
+
+``make signoff SIGNOFF_FLAGS="--record -j 8"`` in the working checkout on run 9 (RTL ``07bf234``, flow ``6a59a4b``, bench ``c88ae0c``), 06:05 to 07:20. The flow now extracts at sign-off's RC corners, the ECO adds no hold padding, and the bench has the measurement load check and the ``reset_start`` run (``corners.rst``).
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  bench        14 of 14 items passed, 29 s
+   PASS  coverage     5 of 5 items passed, 51 s
+   PASS  crossings    4 of 4 items passed, 488 s
+   PASS  slack        42 of 42 items passed, 952 s
+   PASS  corners      12 of 12 items passed, 954 s
+           note: IHP_rcx_patterns.rules is nominal only: max and min RC are its capacitance times 1.12 and 0.88
+   PASS  clocks       16 of 16 items passed, 1747 s
+   PASS  gatesim      20 of 20 items passed, 1968 s
+   PASS  power        4 of 4 items passed, 2174 s
+   PASS  mutants      2 of 2 items passed, 2622 s
+           note: survivor 92 (control): rtl/coef_bank.sv:140: u_bank2.last_stage[7] stuck at 1 in
+           'last_stage[7] & measurement_load', in the logic of u_bank2.lane[2].u_mac.measurement_load
+   PASS  ir           2 of 2 items passed, 3027 s
+           ir drop/VDD pass 1.7946 % (at most 3), 21.5 mV at clkbuf_8_13_0_clk (1694.84, 199.887)
+           ir drop/VSS pass 1.4796 % (at most 3), 17.8 mV at rebuffer28429 (3012.93, 234.572)
+   PASS  lvs          12 of 12 items passed, 3228 s
+   PASS  drc          3 of 3 items passed, 3505 s
+   PASS  goals        8 of 8 items passed, 0 s
+   PASS  faults       2 of 2 items passed, 61 s
+   N/A   record       19 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS lqg_slice: 30 passed; not applicable: frozen, rebuilt, levels, record
+
+   check-clock: pass, and a tree over the window fails as it must
+   shift PASS in 4.2 s               (16 chains)
+   gate PASS in 1.1 s, rtl PASS      (four-state reset check)
+   compare_pair: pass, every slack within 100 ps
+   pair-check: pass, and a view with one arc 200 ps late fails as it must
+   pin-check: pass, and an abstract with one pin moved fails as it must
+
+The lock check applies here (the locked limits are beside the checkout) and passes, with the die area among the goals. The faults check planted ``tests/faults/early_measurement_load.patch`` in two copies: sign-off's bench caught it on wrong commands, and ``tests/run_bench.sh frames128`` on its measurement load check. The record check writes rather than compares under ``--record``.
+
+Worst slack by mode and corner, from the run's timing tables:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode, corner
+     - setup (ns)
+     - hold (ns)
+   * - func, slow
+     - +0.346 (``u_bank6.dout[50]`` to a MAC partial product)
+     - +0.221
+   * - func, typical
+     - +2.839
+     - +0.120
+   * - func, fast
+     - +3.711
+     - +0.042 (scan data input of ``u_kalman.gain_select``)
+   * - shift, slow
+     - +16.027
+     - +0.221
+   * - shift, typical
+     - +18.988
+     - +0.121
+   * - shift, fast
+     - +20.639
+     - +0.042
+
+Against the clean-checkout run of run 7, worst setup rose from +0.178 to +0.346 ns and fast hold fell from +0.049 to +0.042 ns. The layout has 1,569 fewer ``buf_1`` hold cells (-11,387 um2), yet cell area rose from 2.888 to 2.891 mm2, since the other cells add 13,922 um2. The placement is the same, and on the new clock tree the clock-tree stage's setup repair sized 5,709 cells up against 5,018 and added 1,990 buffers against 1,932. Why the repair chose so was not traced. Power is 175.7 mW (175.6 before) and wire length 9.67 m (9.70). The port registers of ``clk`` lie within 0.09 ns of the mean arrival at slow (limit 0.5).
