@@ -81,7 +81,7 @@ signoff: final
 
 # what chip integration takes, with a manifest of every file
 HANDOFF_DIR := $(BUILD_DIR)/handoff
-HANDOFF_SDC := $(foreach mode,func shift,$(VIEWS_DIR)/$(DESIGN_TOP)_$(mode).sdc)
+HANDOFF_SDC = $(foreach mode,func shift,$(VIEWS_DIR)/$(DESIGN_TOP)_$(mode).sdc)
 handoff: final
 	$(MAKE) views $(HANDOFF_SDC) VIEWS_DB=$(FLOW_DIR)/6_final.odb
 	rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)/rtl $(HANDOFF_DIR)/constraints

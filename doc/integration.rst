@@ -151,14 +151,14 @@ The head of the row is whichever enabled copy sees no command beat flagged first
 Views and the abutted pair
 --------------------------
 
-Each Liberty view is written in a session of its own with only its corner's libraries loaded, from the functional constraints without their driving cell, with that corner's parasitics and the 5% early and late derates. The chip must time the copies with unit derate, because the derates are already in the arcs. The views cover the functional mode only, so ``scan_en`` and ``test_mode`` carry no arcs.
+Each Liberty view is written in a session of its own with only its corner's libraries loaded, from the functional constraints without their driving cell, with that corner's parasitics and the 5% early and late derates. The chip must time the copies with unit derate, because the derates are already in the arcs. Each view carries the setup and hold arcs of every clocked input, the clock-to-output arcs of every output, the pin capacitances, the transition and capacitance limits, the minimum period and pulse width of both clocks, and the insertion delay of both trees (``max_clock_tree_path`` and ``min_clock_tree_path``). It carries no check between the ``clk`` and ``axi_clk`` pins, so the 0.20 ns limit above must be held from these notes alone. The views cover the functional mode only, so ``scan_en`` and ``test_mode`` carry no arcs.
 
 ``make pair-check`` times two abutted copies flat (each copy's routed netlist with its own parasitics) and from the views, at the slow and fast corners. The worst difference through every pin of both copies and every port of the pair is 10.8 ps at slow and 5.7 ps at fast, against the limit of 100 ps. ``make pin-check`` checks that every east stream pin lies on its west partner's layer, width and offset, in the same order.
 
 Metal fill and density
 ----------------------
 
-The macro has no metal or active fill: the flow draws filler cells in the rows and nothing else, and the chip's fill is expected to cover the macro as it covers the rest of the die. Sign-off's DRC ran the kit's main rules without the density rules. The kit's density check (its density deck through ``run_drc.py --density_only``, unchanged) was run on the unfilled GDS of run 7, whose placement and grid the release layout shares (``runs/density.rst``). Every maximum-density rule passes, the highest window being under 40% against limits of 55 to 75%, so fill added by the chip must stay under those limits. Every minimum-density rule fails, as expected without fill: Activ 34.3% against 35%, Metal1 29.1% against 35%, Metal2 to Metal5 13 to 17% globally and 6 to 21% in each 800 um window against 25%, TopMetal1 14.3% against 25%, and TopMetal2, which the macro leaves to the chip, 0%. The kit's fill script fills only inside a seal ring, which a macro has none of, and it ran out of memory on a copy of the full GDS, so no filled copy was checked.
+The macro has no metal or active fill: the flow draws filler cells in the rows and nothing else, and the chip's fill is expected to cover the macro as it covers the rest of the die. Sign-off's DRC ran the kit's main rules without the density rules. The kit's density check (its density deck through ``run_drc.py --density_only``, unchanged) was run on the unfilled GDS of the release layout (``runs/density.rst``). Every maximum-density rule passes, on the whole layout and in every window (limits of 55 to 75%), and fill added by the chip must keep them. Every minimum-density rule fails, as expected without fill: Activ 34.3% against 35%, Metal1 29.1% against 35%, Metal2 to Metal5 13 to 17% globally against 35%, with every 800 um window under its 25%, TopMetal1 14.3% against 25%, and TopMetal2, which the macro leaves to the chip, 0%. The kit's fill script fills only inside a seal ring, which a macro has none of, and it ran out of memory on a copy of the full GDS, so no filled copy was checked.
 
 Checks not run on the hand-off views
 ------------------------------------

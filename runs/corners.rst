@@ -107,3 +107,14 @@ Before and after
    * - pair check, worst difference at slow and fast (ps)
      - 10.0, 2.9
      - 10.8, 5.7
+   * - cells in the final layout, fillers left out
+     - 174,612
+     - 174,287
+   * - cell area in sign-off (mm2)
+     - 2.888
+     - 2.891
+   * - power in sign-off's workload window (mW)
+     - 175.6
+     - 175.7
+
+Sign-off's figures of run 8 come from its slack check and those of run 9 from the fourth full run (``signoff.rst``); run 9's layout equals run 8's. The hold cells fell by 809 in all (1,666 to 857), but cell area rose by 0.09%, because the clock-tree stage's setup repair on the new tree sized more cells up (``signoff.rst``, fourth full run).

@@ -201,3 +201,26 @@ Worst slack by mode and corner, from the run's timing tables:
      - +0.042
 
 Against the clean-checkout run of run 7, worst setup rose from +0.178 to +0.346 ns and fast hold fell from +0.049 to +0.042 ns. The layout has 1,569 fewer ``buf_1`` hold cells (-11,387 um2), yet cell area rose from 2.888 to 2.891 mm2, since the other cells add 13,922 um2. The placement is the same, and on the new clock tree the clock-tree stage's setup repair sized 5,709 cells up against 5,018 and added 1,990 buffers against 1,932. Why the repair chose so was not traced. Power is 175.7 mW (175.6 before) and wire length 9.67 m (9.70). The port registers of ``clk`` lie within 0.09 ns of the mean arrival at slow (limit 0.5).
+
+Clean checkout of the release candidate
+---------------------------------------
+
+``make signoff SIGNOFF_FLAGS="--record -j 8"`` in a fresh clone of ``5f85032`` beside the locked limits, with an empty home folder, rebuilt synthesis, the flow, fill and the GDS, and ran the sign-off command and the own checks in 87 minutes. The final DEF equals run 9's, and the record it wrote equals the committed ``runs/signoff.csv`` in every figure.
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  slack        42 of 42 items passed, 1165 s
+   PASS  ir           2 of 2 items passed, 2669 s
+   PASS  lvs          12 of 12 items passed, 3271 s
+   PASS  drc          3 of 3 items passed, 3573 s
+   PASS  faults       2 of 2 items passed, 60 s
+   SIGNOFF PASS lqg_slice: 30 passed; not applicable: frozen, rebuilt, levels, record
+
+   check-clock: pass, and a tree over the window fails as it must
+   shift PASS in 4.7 s
+   gate PASS in 1.1 s, rtl PASS
+   pair-check: pass, and a view with one arc 200 ps late fails as it must
+   pin-check: pass, and an abstract with one pin moved fails as it must
+
+``make handoff`` then failed in that clone: the list of written SDC files was expanded before the views folder was named (``No rule to make target '/lqg_slice_func.sdc'``). With the list expanded on use, the target built the set of 30 files and its manifest in the same clone. The release commit carries that fix, and its own clean-checkout run follows.
