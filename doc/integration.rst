@@ -47,7 +47,7 @@ The first copy's west inputs and the last copy's east outputs are the row's ends
 Clocks
 ------
 
-Every copy takes ``clk`` (8 ns) and ``axi_clk`` (16 ns) on its south edge. ``axi_clk`` is divided on the chip from the source of ``clk``, and its rising edges must coincide with every second rising edge of ``clk``: the divider's output must rise on the same ``clk`` edge as the one that the chip's phase reference marks as even, in every copy. The copy times the crossing between the two clocks as synchronous. The chip must therefore hold the skew between the ``clk`` and ``axi_clk`` pins of each copy within 0.20 ns, either sign. This limit is in the constraints of the copy as extra uncertainty on every crossing path, but the Liberty views can't carry a check between two clock pins, so the chip's clock tree must be held to it from these notes alone.
+Every copy takes ``clk`` (8 ns) and ``axi_clk`` (16 ns) on its south edge. ``axi_clk`` is divided on the chip from the source of ``clk``, and its rising edges must coincide with every second rising edge of ``clk`` at the copy's pins. Either phase of the divider serves the copy, since it times every crossing against the nearest edges of the two clocks, but the AXI4-Lite interconnect that drives the copy's host ports must run on the same ``axi_clk`` and phase. The copy times the crossing between the two clocks as synchronous. The chip must therefore hold the skew between the ``clk`` and ``axi_clk`` pins of each copy within 0.20 ns, either sign. This limit is in the constraints of the copy as extra uncertainty on every crossing path, but the Liberty views can't carry a check between two clock pins, so the chip's clock tree must be held to it from these notes alone.
 
 Each copy's tree starts with a delay chain at each clock pin and is balanced below it. Insertion delay and skew at the register and memory clock pins, from ``make check-clock`` on the hand-off SPEF of each corner (slow with max RC, fast with min RC, extracted as sign-off extracts them). On sign-off's own extraction of the same layout every figure lies within 16 ps of these (``runs/corners.rst``).
 

@@ -224,3 +224,24 @@ Clean checkout of the release candidate
    pin-check: pass, and an abstract with one pin moved fails as it must
 
 ``make handoff`` then failed in that clone: the list of written SDC files was expanded before the views folder was named (``No rule to make target '/lqg_slice_func.sdc'``). With the list expanded on use, the target built the set of 30 files and its manifest in the same clone. The release commit carries that fix, and its own clean-checkout run follows.
+
+Release run
+-----------
+
+``make signoff SIGNOFF_FLAGS="--record -j 8"`` and then ``make handoff`` in a fresh clone of ``debe722`` (release 1.0) beside the locked limits, with an empty home folder: 93 minutes for the sign-off and its own checks, 25 seconds for the hand-off set. The record equals the committed ``runs/signoff.csv``.
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  slack        42 of 42 items passed, 1041 s
+   PASS  ir           2 of 2 items passed, 3132 s
+   PASS  lvs          12 of 12 items passed, 3299 s
+   PASS  faults       2 of 2 items passed, 58 s
+   SIGNOFF PASS lqg_slice: 30 passed; not applicable: frozen, rebuilt, levels, record
+
+   check-clock: pass, and a tree over the window fails as it must
+   shift PASS in 4.4 s
+   gate PASS in 1.2 s, rtl PASS
+   pair-check: pass, and a view with one arc 200 ps late fails as it must
+   pin-check: pass, and an abstract with one pin moved fails as it must
+   write_manifest: 30 files in build/handoff/MANIFEST.txt, commit debe722
