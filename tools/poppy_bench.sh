@@ -2,7 +2,7 @@
 bench_build() {
   {
     echo "+define+FUNCTIONAL"
-    echo "+incdir+tb"
+    echo "+incdir+$bench_dir"
     printf '%s\n' "${rtl[@]}" "${models[@]}" "${bench[@]}"
   } >"$build/files.f"
 }
