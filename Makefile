@@ -66,7 +66,8 @@ check-supply: $(FLOW_DIR)/3_place.def
 
 # what CI runs on every landing
 test: ci
-ci: model-test bench signoff-quick mutants coverage place equiv-synth early check-floorplan check-supply scan-sim xcheck check-route equiv-route
+ci: model-test bench signoff-quick mutants coverage place equiv-synth early check-floorplan check-supply scan-sim xcheck check-route equiv-route \
+    eco1-model-test eco1-bench eco1-quick eco1-route equiv-eco1
 
 # every check of the sign-off command on the routed layout, then the own
 # checks that the command does not make; the own checks run whatever the
@@ -180,3 +181,75 @@ pin-check: $(VIEWS_DIR)/$(DESIGN_TOP).lef
 	    echo "pin-check: FAIL, an abstract with a moved pin passed"; exit 1; fi
 	cat $(VIEWS_DIR)/bad/check_pins.txt
 	@echo "pin-check: pass, and an abstract with one pin moved fails as it must"
+
+# Release 1.1: the patched copy of the frozen sources under build/eco1, its
+# vectors and bench; each patch in eco/ applies to the copy, never to the
+# sources of release 1.0
+ECO1_DIR := $(BUILD_DIR)/eco1
+ECO1_DESIGN := eco/design.json
+ECO1_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO1_SOURCES := $(ECO1_DIR)/sources.done
+ECO1_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO1_DESIGN)"))["files"]))')
+
+.PHONY: eco1-sources eco1-model-test eco1-bench eco1-bench-verilator
+
+eco1-sources: $(ECO1_SOURCES)
+
+$(ECO1_SOURCES): $(ECO1_PATCHES) $(shell find rtl tb model tests/gen_cases.py tests/test_model.py -type f)
+	rm -rf $(ECO1_DIR)/rtl $(ECO1_DIR)/tb $(ECO1_DIR)/model $(ECO1_DIR)/tests
+	mkdir -p $(ECO1_DIR)/tests
+	cp -r rtl tb model $(ECO1_DIR)/
+	cp tests/gen_cases.py tests/test_model.py $(ECO1_DIR)/tests/
+	for patch in $(ECO1_PATCHES); do patch -s -p1 -d $(ECO1_DIR) < $$patch || exit 1; done
+	python3 $(ECO1_DIR)/tests/gen_cases.py
+	touch $@
+
+eco1-model-test: $(ECO1_SOURCES)
+	python3 -m pytest -q $(ECO1_DIR)/tests/test_model.py
+
+eco1-bench: $(ECO1_SOURCES)
+	DESIGN=$(ECO1_DESIGN) BENCH_BUILD=$(ECO1_DIR)/bench SIM_HOOK=$(BENCH_HOOK) tests/run_bench.sh
+
+eco1-bench-verilator: $(ECO1_SOURCES)
+	DESIGN=$(ECO1_DESIGN) BENCH_BUILD=$(ECO1_DIR)/bench tests/run_bench.sh
+
+include tools/eco.mk
+
+# sign-off of release 1.1 and the own checks on its layout
+ECO1_SIGNOFF := signoff run signoff/lqg_slice_eco1.toml
+ECO1_DEF := $(ECO1_FLOW)/6_final.def
+ECO1_CHECKS = CLOCK_DEF=$(ECO1_DEF) SCAN_DEF=$(ECO1_DEF) DESIGN=$(ECO1_DESIGN) \
+    VIEWS_DB=$(ECO1_FLOW)/6_final.odb VIEWS_DIR=$(ECO1_DIR)/views PAIR_DIR=$(ECO1_DIR)/pair
+
+.PHONY: eco1-quick eco1-route eco1-checks eco1-signoff eco1-handoff
+
+# the ECO through detailed routing, held to the flow's bars
+eco1-route: $(ECO1_DEF)
+	python3 scripts/check_route.py $(ECO1_FLOW)/6_final.rpt
+
+eco1-quick: $(ECO1_SOURCES)
+	$(ECO1_SIGNOFF) --only lock,design,bench --out $(SIGNOFF_DIR)/eco1_quick
+
+eco1-checks:
+	$(MAKE) -k check-clock scan-sim xcheck pair-check pin-check $(ECO1_CHECKS)
+
+eco1-signoff: eco1
+	status=0; \
+	$(ECO1_SIGNOFF) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/lqg_slice_eco1 || status=1; \
+	$(MAKE) eco1-checks || status=1; \
+	exit $$status
+
+# the hand-off set of release 1.1, beside that of release 1.0
+ECO1_HANDOFF := $(ECO1_DIR)/handoff
+eco1-handoff: eco1
+	$(MAKE) views $(foreach mode,func shift,$(ECO1_DIR)/views/$(DESIGN_TOP)_$(mode).sdc) $(ECO1_CHECKS)
+	rm -rf $(ECO1_HANDOFF) && mkdir -p $(ECO1_HANDOFF)/rtl $(ECO1_HANDOFF)/constraints
+	cp $(ECO1_FILES) $(ECO1_HANDOFF)/rtl/
+	cp $(ECO1_FLOW)/6_final.gds $(ECO1_HANDOFF)/$(DESIGN_TOP).gds
+	cd $(ECO1_DIR)/views && cp $(DESIGN_TOP).lef $(DESIGN_TOP).v $(DESIGN_TOP)_power.v \
+	    $(foreach corner,$(VIEW_CORNERS),$(DESIGN_TOP)_$(corner).lib) $(DESIGN_TOP)_func.sdc $(DESIGN_TOP)_shift.sdc $(CURDIR)/$(ECO1_HANDOFF)/
+	for corner in $(VIEW_CORNERS); do \
+	    cp $(ECO1_FLOW)/6_final_$${corner%%_*}.spef $(ECO1_HANDOFF)/$(DESIGN_TOP)_$$corner.spef || exit 1; \
+	done
+	cp $(CONSTRAINTS) $(ECO1_HANDOFF)/constraints/
+	python3 scripts/write_manifest.py $(ECO1_HANDOFF)

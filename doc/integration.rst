@@ -35,6 +35,32 @@ Hand-off set
 
 The views and the SPEF files belong together: a chip timing run that reads the netlist and SPEF of one copy (flat timing) must use the same corner's SPEF as its libraries.
 
+Release 1.1
+-----------
+
+Release 1.1 adds the read-only register ``SATURATED`` (interface document, *Saturated commands*) by a functional ECO on the routed database of release 1.0. ``make eco1-handoff`` builds its set into ``build/eco1/handoff/``, with the same file names and its own ``MANIFEST.txt``. From release 1.0 to release 1.1:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 42 58
+
+   * - file
+     - change
+   * - ``rtl/*.sv``
+     - ``csr.sv``, ``kalman_lane.sv``, ``kalman_mem.sv`` and ``lqg_slice.sv`` change; the other eleven modules are those of release 1.0
+   * - ``lqg_slice.v``, ``lqg_slice_power.v``
+     - new cells, removed cells and new connections of the ECO
+   * - ``lqg_slice.gds``
+     - new cells, fill and wires; the die, the pins and every cell of release 1.0 that the ECO kept stand where they stood
+   * - ``lqg_slice.lef``
+     - identical in pins, size and layers; the obstructions follow the routing, which changed inside the macro (the manifests give the checksums)
+   * - Liberty views, SPEF, written SDC
+     - rebuilt from the ECO's layout; the port timing moves by the figures in ``runs/``
+   * - ``constraints/*.sdc``
+     - unchanged
+
+The ports, the pin shapes and their order, the outline, the place of every kept cell and the clock tree of release 1.0 are held by the ECO and checked by sign-off's ``frozen`` check. The 39 new flops hang on leaf nets of the ``clk`` tree that had room under the fanout limit, and no tree cell was added, moved or resized. They are scan flops, stitched into the ``clk`` chains at the nearest flop, so the lengths of those chains change (``runs/eco1.rst`` lists them). ``make eco1-checks`` shifts every chain of the ECO's layout.
+
 Ends of the row
 ---------------
 

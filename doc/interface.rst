@@ -1,7 +1,7 @@
 Interface of lqg_slice
 ======================
 
-This document gives what is seen at the ports and registers of ``lqg_slice``. It is complete enough to write a testbench or a model from. Cycle numbers refer to ``clk`` cycles unless stated. Cycle 0 of a frame is the cycle in which its last slope is on the west pins. A register value that is loaded at the rising edge that starts cycle N is said to be held "in cycle N".
+This document gives what is seen at the ports and registers of ``lqg_slice`` in release 1.1. It is complete enough to write a testbench or a model from. Release 1.0 differs only in the register at 0xB01C, which it reserves. Cycle numbers refer to ``clk`` cycles unless stated. Cycle 0 of a frame is the cycle in which its last slope is on the west pins. A register value that is loaded at the rising edge that starts cycle N is said to be held "in cycle N".
 
 Ports
 -----
@@ -266,11 +266,20 @@ Registers
      - RO
      - the sizing parameter, 32
    * - 0xB01C
-     - reserved
+     - ``SATURATED``
      - RO
-     - reads 0
+     - own commands that were clamped when rounded to 16 bits, 32 bits, wraps (release 1.1; reserved in release 1.0, where it reads 0)
 
 Every register is cleared by the core reset. A write to a read-only register is answered with SLVERR and changes nothing.
+
+Saturated commands
+~~~~~~~~~~~~~~~~~~
+
+This register is new in release 1.1. A command saturates when its value, rounded to 16 bits, lies outside -32768 to 32767 and is clamped to 0x8000 or 0x7FFF. A command whose rounded value is exactly -32768 or 32767 is not clamped and is not counted.
+
+The engine forms own beat j of a processed frame in cycle 16+j. ``SATURATED`` adds the number of that beat's commands that saturated (0 to 4) in cycle 18+j. The count is taken when the beat is formed, so a beat that waits for the upstream last, or that is discarded later as described under Own beats, is counted all the same. A frame that is dropped, abandoned or not taken forms no beat and adds nothing, and forwarded beats are never counted. A core reset clears the count, and a beat of a frame that the reset cuts is not counted. The count wraps from 0xFFFFFFFF to 0.
+
+A read returns the count as it stood in one ``clk`` cycle between the read handshake and the response, with all 32 bits from that cycle. A beat whose count is added in the cycle that the read samples is seen by the next read. A host that reads while own beats are formed can therefore get the count before or after any of the beats of that window, and nothing in between two values.
 
 Enable, load and disable
 ~~~~~~~~~~~~~~~~~~~~~~~~

@@ -325,6 +325,15 @@ The first synthesis corrects the planned size. At ``MODES`` = 32 it gives about 
 
 The Kalman lanes make the difference. Each has about 22,200 cells against the 14,000 planned. About half of a lane is the context of its eight modes (prior states, prediction, command history and gains, 2,240 flops), and about 28% is its eight 16x24 multipliers. The specification's limit of 210,000 cells is a ceiling at twice the requirement's estimate, and not the estimate itself.
 
+Release 1.1
+-----------
+
+Release 1.1 adds the count of saturated commands (``SATURATED`` at 0xB01C, described in the interface document). It is made as a functional ECO on the routed database of release 1.0, so the RTL of release 1.0 stays frozen and the change stands as patches that the build applies to a copy (``eco/``).
+
+Each Kalman lane flags a command that is clamped. The flag does not come from the rounding adder. The rounded command leaves the 16-bit range exactly when the 42-bit feedback sum is at or above 2^36 - 2^20, or at or below -(2^36 + 2^20), so the lane compares the sum with these two bounds in the cycle that loads the command register, and the flag is held with the command. ``csr`` adds the four flags of a beat into a 3-bit sum in the next cycle, and the sum into the 32-bit count in the cycle after. The count that includes own beat j is therefore held from cycle 18+j. The flags and the sum have no reset, because ``frame_valid`` clears the flags at the first edge of a core reset and the sum is clear at the second, well within the reset's four cycles. The count itself is reset with the other registers.
+
+The change adds 39 registers (4 flags, the 3-bit sum and the 32-bit count) and widens the read multiplexer of ``csr``. The synthesis of the patched RTL has 150,783 cells against 150,738 for release 1.0. The ECO itself is described in the integration notes and in runs/.
+
 Floorplan
 ---------
 

@@ -33,6 +33,7 @@ import json, sys
 bench = json.load(open(sys.argv[1])).get("bench") or {}
 for entry in bench.get("plusargs") or []:
     print(entry)' "$design")
+bench_dir=$(python3 -c 'import json,os,sys; print(os.path.dirname(json.load(open(sys.argv[1]))["bench"]["files"][-1]))' "$design")
 period=$(python3 -c 'import json,sys; print(json.load(open(sys.argv[1]))["clocks"][0]["period_ns"])' "$design")
 if [[ ${#runs[@]} -eq 0 ]]; then
   runs=("${default_runs[@]}")
@@ -63,16 +64,16 @@ models=(
   "$sram/RM_IHPSG13_1P_512x64_c2_bm_bist.v"
   "$sram/RM_IHPSG13_1P_256x64_c2_bm_bist.v"
   "$sram/RM_IHPSG13_1P_256x48_c2_bm_bist.v"
-  tb/sg13g2_slgcp_1.sv
-  tb/sg13g2_mux2_1.sv
+  "$bench_dir/sg13g2_slgcp_1.sv"
+  "$bench_dir/sg13g2_mux2_1.sv"
 )
 # the measurement load check is bound into the RTL's banks, so it is built here and not by sign-off
-bench=(tb/lqg_bench_pkg.sv tb/bank_load_check.sv tb/lqg_slice_tb.sv)
+bench=("$bench_dir/lqg_bench_pkg.sv" "$bench_dir/bank_load_check.sv" "$bench_dir/lqg_slice_tb.sv")
 
 # the simulator: Verilator here, or the functions of the hook named by SIM_HOOK
 bench_build() {
   if ! verilator --binary --timing -j "$threads" --top-module lqg_slice_tb --x-initial unique \
-      -Wno-fatal -Wno-lint -Wno-style +define+FUNCTIONAL -Itb \
+      -Wno-fatal -Wno-lint -Wno-style +define+FUNCTIONAL "-I$bench_dir" \
       "${rtl[@]}" "${models[@]}" "${bench[@]}" \
       --Mdir "$build/obj" -o lqg_slice_tb >"$build/verilator.log" 2>&1; then
     grep -E '%Error' "$build/verilator.log" | head -20 >&2
