@@ -15,9 +15,14 @@ $(ECO1_SYNTH): $(ECO1_SOURCES) tools/synth.tcl $(CONSTRAINTS)
 	$(call logged,THREADS=$(THREADS) gatesyn tools/synth.tcl $(DESIGN_TOP) $@ $(ECO1_FILES),$(ECO1_DIR)/synth/synth.log)
 	grep -E "^cells|^worst" $(ECO1_DIR)/synth/synth.log
 
-$(ECO1_PATCH): $(SYNTH_DIR)/$(DESIGN_TOP).v $(ECO1_SYNTH) $(FLOW_DIR)/6_final.def scripts/eco_patch.py
-	$(call logged,python3 scripts/eco_patch.py $(SYNTH_DIR)/$(DESIGN_TOP).v $(ECO1_SYNTH) \
-	    --lib $(firstword $(SLOW_LIBS)) --lef $(ECO1_LEFS) --layout $(FLOW_DIR)/6_final.def -o $@,$(ECO1_DIR)/patch.log)
+# the patch is taken against the gate netlist of the routed release 1.0
+$(ECO1_DIR)/start.v: $(FLOW_DIR)/6_final.def scripts/netlist_from_def.tcl
+	mkdir -p $(ECO1_DIR)
+	$(call logged,NETLIST_DEF=$< NETLIST_VERILOG=$@ openroad -no_splash -threads $(THREADS) -exit scripts/netlist_from_def.tcl,$(ECO1_DIR)/start.log)
+
+$(ECO1_PATCH): $(ECO1_DIR)/start.v $(ECO1_SYNTH) scripts/eco_patch.py
+	$(call logged,python3 scripts/eco_patch.py $(ECO1_DIR)/start.v $(ECO1_SYNTH) \
+	    --lib $(firstword $(SLOW_LIBS)) --lef $(ECO1_LEFS) --ignore-port 'scan_out*' -o $@,$(ECO1_DIR)/patch.log)
 	grep -v "^eco_patch: \(changed\|added\)" $(ECO1_DIR)/patch.log
 
 eco1: $(ECO1_FLOW)/6_final.gds
