@@ -277,9 +277,9 @@ Saturated commands
 
 This register is new in release 1.1. A command saturates when its value, rounded to 16 bits, lies outside -32768 to 32767 and is clamped to 0x8000 or 0x7FFF. A command whose rounded value is exactly -32768 or 32767 is not clamped and is not counted.
 
-The engine forms own beat j of a processed frame in cycle 16+j. ``SATURATED`` adds the number of that beat's commands that saturated (0 to 4) in cycle 18+j. The count is taken when the beat is formed, so a beat that waits for the upstream last, or that is discarded later as described under Own beats, is counted all the same. A frame that is dropped, abandoned or not taken forms no beat and adds nothing, and forwarded beats are never counted. A core reset clears the count, and a beat of a frame that the reset cuts is not counted. The count wraps from 0xFFFFFFFF to 0.
+The engine forms own beat j of a processed frame in cycle 16+j, and the count held from cycle 18+j on includes the number of that beat's commands that saturated (0 to 4). The count is taken when the beat is formed, so a beat that waits for the upstream last, or that is discarded later as described under Own beats, is counted all the same. A frame that is dropped, abandoned or not taken forms no beat and adds nothing, and forwarded beats are never counted. A core reset clears the count, and a beat of a frame that the reset cuts is not counted. The count wraps from 0xFFFFFFFF to 0.
 
-A read returns the count as it stood in one ``clk`` cycle between the read handshake and the response, with all 32 bits from that cycle. A beat whose count is added in the cycle that the read samples is seen by the next read. A host that reads while own beats are formed can therefore get the count before or after any of the beats of that window, and nothing in between two values.
+A read returns the count held in one ``clk`` cycle between the read handshake and the response, with all 32 bits from that cycle. A read while own beats are being counted can therefore return any count that was held in that span, and never a value that was not held.
 
 Enable, load and disable
 ~~~~~~~~~~~~~~~~~~~~~~~~

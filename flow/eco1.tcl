@@ -111,6 +111,7 @@ proc leaf_nets {nets} {
         }
         if {!$trunk && (![llength [$net getBTerms]] || [llength $nets] == 1)} { lappend leaves $net }
     }
+    if {![llength $leaves]} { return $nets }
     return $leaves
 }
 
@@ -243,6 +244,7 @@ proc nearest_net {nets x y} {
 set split_count 0
 proc split_copy {signal_name x y} {
     set leaf [nearest_net [dict get $::repeats $signal_name] $x $y]
+    if {$leaf eq "NULL"} { error "eco1: no net of $signal_name to split" }
     # the load that moves: a new cell's before a flop's, and a clock gate's never
     set best NULL
     set best_cost 1e30
@@ -293,9 +295,11 @@ foreach {name master pins} [concat $patch_cells $patch_registers] {
     set cell_master [$db findMaster $master]
     if {$cell_master eq "NULL"} { error "eco1: no master $master" }
     if {[$block findInst $name] ne "NULL"} { error "eco1: cell $name is already in the layout" }
-    set inst [odb::dbInst_create $block $cell_master $name]
+
+    # brackets escaped, as the start's names have them from its DEF
+    set inst [odb::dbInst_create $block $cell_master [string map {[ \\[ ] \\]} $name]]
     lappend new_cells $inst
-    dict set connections $name $pins
+    dict set connections [$inst getName] $pins
 }
 puts "eco1: [llength $new_cells] cells created, [expr {[llength $patch_registers] / 3}] of them registers"
 
@@ -393,6 +397,42 @@ foreach inst [$block getInsts] {
 }
 puts "eco1: [llength $clock_leaves] leaf nets of clk hold its ungated flops"
 
+# A new flop takes the leaf of clk with room whose sinks lie nearest, and
+# moves to the middle of those sinks, so that the leaf's wire stays short
+# and its other sinks keep their clock arrival.
+proc sink_centre {net} {
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        lassign [centre [$iterm getInst]] x y
+        lappend xs $x
+        lappend ys $y
+    }
+    list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+}
+proc clock_leaf {inst x y} {
+    set best NULL
+    set best_distance 1e30
+    foreach net $::clock_leaves {
+        if {[llength [loads_of $net]] >= $::fanout_limit} continue
+        lassign [sink_centre $net] cx cy
+        set distance [expr {abs($cx - $x) + abs($cy - $y)}]
+        if {$distance < $best_distance} {
+            set best $net
+            set best_distance $distance
+            set point [list $cx $cy]
+        }
+    }
+    if {$best eq "NULL"} { error "eco1: no leaf of clk has room for [$inst getName]" }
+    set master [$inst getMaster]
+    lassign $point cx cy
+    $inst setLocation [expr {int($cx - [$master getWidth] / 2)}] [expr {int($cy - [$master getHeight] / 2)}]
+    $inst setPlacementStatus PLACED
+    puts [format "eco1: %s on %s, moved %.0f um to its sinks" [$inst getName] [$best getName] [expr {$best_distance / double($::dbu)}]]
+    return $best
+}
+
 set repeats [dict create]
 set joined {}
 set crowded 0
@@ -400,8 +440,7 @@ proc join_signal {iterm net_name} {
     set inst [$iterm getInst]
     lassign [centre $inst] x y
     if {$net_name eq "clk"} {
-        set net [nearest_with_room $::clock_leaves $x $y]
-        if {$net eq "NULL"} { error "eco1: no leaf of clk has room near [$inst getName]" }
+        set net [clock_leaf $inst $x $y]
     } else {
         set net [layout_net $net_name]
         if {![dict exists $::repeats $net_name]} { dict set ::repeats $net_name [leaf_nets [repeated_nets $net]] }
@@ -524,14 +563,34 @@ foreach inst $new_flops {
     dict lappend groups [$best getName] [list $best_distance $inst]
 }
 dict set repeats scan_en [leaf_nets [repeated_nets [[$block findBTerm scan_en] getNet]]]
+# A delay cell at each end of a stitched group keeps the shift paths in and
+# out of it from hold misses: repair leaves the start flops' pins alone, and
+# the new flops hang on other leaves of the tree than their neighbours.
+set scan_delays 0
+proc scan_delay {net inst} {
+    set master [$::db findMaster sg13g2_dlygate4sd3_1]
+    set delay [odb::dbInst_create $::block $master eco1_scan_delay_[incr ::scan_delays]]
+    set output [odb::dbNet_create $::block eco1_scan_delay_$::scan_delays\_net]
+    [$delay findITerm A] connect $net
+    [$delay findITerm X] connect $output
+    lassign [centre $inst] x y
+    $delay setLocation [expr {int($x - [$master getWidth] / 2)}] [expr {int($y - [$master getHeight] / 2)}]
+    $delay setPlacementStatus PLACED
+    return $output
+}
 dict for {name members} $groups {
     set follower [$block findInst $name]
     set scan_data [$follower findITerm SCD]
     set net [$scan_data getNet]
     $scan_data disconnect
     lappend joined $net
+    set first 1
     foreach member [lsort -real -decreasing -index 0 $members] {
         set inst [lindex $member 1]
+        if {$first} {
+            set net [scan_delay $net $inst]
+            set first 0
+        }
         [$inst findITerm SCD] connect $net
         lassign [centre $inst] x y
         set enable [nearest_with_room [dict get $repeats scan_en] $x $y]
@@ -543,7 +602,7 @@ dict for {name members} $groups {
         lappend joined $enable
         set net [[$inst findITerm Q] getNet]
     }
-    $scan_data connect $net
+    $scan_data connect [scan_delay $net $follower]
     puts "eco1: [llength $members] new flops stitched ahead of $name"
 }
 puts "eco1: $crowded loads in all found every copy of their start net full"

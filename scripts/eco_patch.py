@@ -1,21 +1,27 @@
 #!/usr/bin/env python3
-"""Functional patch between the synthesized netlists of two releases.
+"""Functional patch of a routed layout from the synthesized netlist of its new RTL.
 
-usage: eco_patch.py OLD.v NEW.v --lib CELLS.lib --lef LEF... -o PATCH.tcl
+usage: eco_patch.py LAYOUT.v NEW.v --lib CELLS.lib --lef LEF... [--ignore-port P] -o PATCH.tcl
 
-Both netlists are simulated on the same random patterns, with every port,
-register output and macro output given a pattern of its own name, and scan_en
-at 0. A register of NEW whose next state (with its clock
-enable), reset or clock root differs from that of the register of the same
-name in OLD, or that OLD lacks, is an endpoint of the patch, and so are macro
-inputs and output ports whose patterns differ. Its cone is copied from NEW
-until it reaches a net whose pattern OLD has, which is then reused. Patterns
-with fewer than MIN_ONES ones or zeros are never matched, so rare signals are
-copied rather than guessed. The equivalence checks of the layout, not this
-script, prove the result.
+LAYOUT.v is the gate netlist of the routed start layout, NEW.v the synthesis
+of the changed RTL. Both are simulated on the same random patterns, with every
+port, register output and macro output given a pattern of its own name, and
+scan_en at 0. A register of NEW whose next state (with its clock enable), reset
+or clock root differs from that of the register of the same name in the
+layout, or that the added registers reach, is an endpoint of the patch, and so
+are macro inputs likewise. Its cone is copied from NEW until it reaches a net
+that the layout has with the same structure: the same cells, drive strength
+aside and buffers and delay cells looked through, over the same ports,
+registers and macro outputs, or else a net of the same pattern (with at least
+MIN_ONES ones and zeros) that depends on exactly the same ports, registers and
+macro outputs. Equal patterns alone are not enough: the flag of a comparison
+and a bit of a rounding adder on the same register can agree on every pattern
+and differ in a narrow range of values, and they differ in their support. The
+equivalence checks of the layout prove the result.
 """
 
 import argparse
+import fnmatch
 import random
 import re
 import sys
@@ -23,10 +29,12 @@ from collections import Counter
 
 WIDTH = 4096
 MASK = (1 << WIDTH) - 1
-MIN_ONES = 64
 HELD_LOW = ('scan_en',)
+MIN_ONES = 64
 MACRO = re.compile(r'^RM_')
 CLOCK_GATE = re.compile(r'^sg13g2_(slgcp|lgcp)_\d+$')
+REPEATER = re.compile(r'^sg13g2_(buf_\d+|dlygate\w+)$')
+DRIVE = re.compile(r'_\d+$')
 PREFIX = 'eco1_'
 
 
@@ -207,7 +215,7 @@ class Netlist:
             if CLOCK_GATE.match(cell_type):
                 enable &= self.values.get(pins.get('GATE'), 0) | self.values.get(pins.get('SCE'), 0)
                 net = pins.get('CLK')
-            elif re.match(r'sg13g2_(buf|inv)_\d+$', cell_type):
+            elif REPEATER.match(cell_type) or re.match(r'sg13g2_inv_\d+$', cell_type):
                 inverted ^= cell_type.startswith('sg13g2_inv')
                 net = pins.get('A')
             else:
@@ -215,36 +223,102 @@ class Netlist:
         raise SystemExit(f'eco_patch: no clock port behind {instance} in {self.path}')
 
 
-def read_layout_nets(path):
-    """Each routed net's pins, from the NETS section of a DEF."""
-    nets = {}
-    name = None
-    inside = False
-    with open(path) as layout:
-        for line in layout:
-            if not inside:
-                inside = line.startswith('NETS ')
-                continue
-            if line.startswith('END NETS'):
-                break
-            match = re.match(r'\s*- (\S+)', line)
-            if match:
-                name = match.group(1).replace('\\', '')
-                nets[name] = set()
-            if name is None:
-                continue
-            for instance, pin in re.findall(r'\( (\S+) (\S+) \)', line.split('+')[0]):
-                nets[name].add((instance.replace('\\', ''), pin))
-            if '+' in line or ';' in line:
-                name = None
-    if not nets:
-        raise SystemExit(f'eco_patch: no NETS section in {path}')
-    return nets
-
-
 def informative(value):
     ones = bin(value).count('1')
     return MIN_ONES <= ones <= WIDTH - MIN_ONES
+
+
+class Support:
+    """The ports, registers and macro outputs that a net depends on, as a bit set."""
+
+    def __init__(self, netlist, sequential, index):
+        self.netlist = netlist
+        self.sequential = sequential
+        self.index = index
+        self.sets = {}
+
+    def leaf(self, name):
+        return 1 << self.index.setdefault(name, len(self.index))
+
+    def of(self, start):
+        netlist = self.netlist
+        stack = [start]
+        while stack:
+            net = stack[-1]
+            if net in self.sets:
+                stack.pop()
+                continue
+            driver = netlist.drivers.get(net)
+            if driver is None:
+                self.sets[net] = self.leaf(('port', net))
+                stack.pop()
+                continue
+            instance, pin = driver
+            if netlist.cells[instance][0] in self.sequential:
+                self.sets[net] = self.leaf(('register', instance, pin))
+                stack.pop()
+                continue
+            sources = [source for _, source in netlist.input_pins(instance)]
+            pending = [source for source in sources if source not in self.sets]
+            if pending:
+                stack.extend(pending)
+                continue
+            bits = 0
+            for source in sources:
+                bits |= self.sets[source]
+            self.sets[net] = bits
+            stack.pop()
+        return self.sets[start]
+
+
+def structural_keys(netlists, sequential):
+    """A key for every net of each netlist, from one shared table."""
+    table = {}
+    results = []
+    for netlist in netlists:
+        keys = {}
+        inputs = set(netlist.inputs)
+
+        def leaf(net):
+            if net in inputs:
+                return table.setdefault(('port', net), len(table))
+            driver = netlist.drivers.get(net)
+            if driver is None:
+                return table.setdefault(('undriven', net), len(table))
+            instance, pin = driver
+            if netlist.cells[instance][0] in sequential:
+                return table.setdefault(('register', instance, pin), len(table))
+            return None
+
+        for start in list(netlist.drivers):
+            stack = [start]
+            while stack:
+                net = stack[-1]
+                if net in keys:
+                    stack.pop()
+                    continue
+                key = leaf(net)
+                if key is not None:
+                    keys[net] = key
+                    stack.pop()
+                    continue
+                instance, pin = netlist.drivers[net]
+                cell_type = netlist.cells[instance][0]
+                sources = netlist.input_pins(instance)
+                pending = [source for _, source in sources if source not in keys]
+                if pending:
+                    stack.extend(pending)
+                    continue
+                if REPEATER.match(cell_type):
+                    keys[net] = keys[sources[0][1]]
+                else:
+                    signature = (DRIVE.sub('', cell_type), pin, tuple((name, keys[source]) for name, source in sources))
+                    keys[net] = table.setdefault(signature, len(table))
+                stack.pop()
+        for name in netlist.inputs:
+            keys.setdefault(name, table.setdefault(('port', name), len(table)))
+        results.append(keys)
+    return results
 
 
 def main():
@@ -253,7 +327,8 @@ def main():
     parser.add_argument('new')
     parser.add_argument('--lib', required=True)
     parser.add_argument('--lef', nargs='+', required=True)
-    parser.add_argument('--layout', required=True, help='DEF of the start layout')
+    parser.add_argument('--ignore-port', action='append', default=[],
+                        help='output ports that the layout adds or rewires, such as scan outputs (* allowed)')
     parser.add_argument('-o', '--output', required=True)
     arguments = parser.parse_args()
 
@@ -261,7 +336,6 @@ def main():
     directions = read_lef_directions(arguments.lef)
     old = Netlist(arguments.old, directions)
     new = Netlist(arguments.new, directions)
-    layout = read_layout_nets(arguments.layout)
     old.simulate(functions)
     new.simulate(functions)
 
@@ -324,37 +398,50 @@ def main():
             if old.values.get(old_net) != new.values[net] or net in tainted:
                 changed.append((instance, pin, net))
     for port in new.outputs:
+        if any(fnmatch.fnmatchcase(port, pattern) for pattern in arguments.ignore_port):
+            continue
         if old.values.get(port) != new.values.get(port):
             raise SystemExit(f'eco_patch: output port {port} changes, which this patch does not handle')
 
-    # old nets by pattern that the layout still has on their driver of
-    # synthesis, a driver's own net ahead of the buffers that repeat it
+    # the layout's net for each structure, a driver's own net ahead of its repeaters
+    old_keys, new_keys = structural_keys([old, new], sequential)
     old_net_of = {}
-    missing = 0
-    for net, value in old.values.items():
-        if not informative(value) or net not in old.drivers:
-            continue
-        instance, pin = old.drivers[net]
-        cell_type = old.cells[instance][0]
-        if CLOCK_GATE.match(cell_type):
-            continue
-        if (instance, pin) not in layout.get(net, ()):
-            missing += 1
-            continue
-        if value not in old_net_of or not cell_type.startswith('sg13g2_buf'):
-            if value in old_net_of and not old.cells[old.drivers[old_net_of[value]][0]][0].startswith('sg13g2_buf'):
-                continue
-            old_net_of[value] = net
-    print(f'eco_patch: {missing} nets of the old netlist are not in the layout on their driver')
+    for net, key in old_keys.items():
+        driver = old.drivers.get(net)
+        repeated = driver is not None and REPEATER.match(old.cells[driver[0]][0])
+        if key not in old_net_of:
+            old_net_of[key] = net
+        elif not repeated:
+            held = old.drivers.get(old_net_of[key])
+            if held is not None and REPEATER.match(old.cells[held[0]][0]):
+                old_net_of[key] = net
     for name in old.inputs:
-        if informative(old.values[name]):
-            old_net_of[old.values[name]] = name
+        old_net_of[old_keys[name]] = name
 
+    # failing that, the layout's net of the same pattern, if the pattern is
+    # no rare event and both nets depend on the same ports and registers
+    old_net_of_value = {}
+    for net, value in old.values.items():
+        if net not in old.drivers or not informative(value):
+            continue
+        driver = old.drivers[net]
+        if CLOCK_GATE.match(old.cells[driver[0]][0]):
+            continue
+        held = old_net_of_value.get(value)
+        if held is None or (REPEATER.match(old.cells[old.drivers[held][0]][0])
+                            and not REPEATER.match(old.cells[driver[0]][0])):
+            old_net_of_value[value] = net
+    leaf_index = {}
+    old_support = Support(old, sequential, leaf_index)
+    new_support = Support(new, sequential, leaf_index)
+
+    # new names without brackets, which readers of the DEF take for bus bits
     def new_name(net):
-        return PREFIX + re.sub(r'[^A-Za-z0-9_.\[\]$]', '_', net)
+        return PREFIX + re.sub(r'[^A-Za-z0-9_.$]', '_', net)
 
     copied = {}
     reused = {}
+    by_pattern = set()
     net_name = {}
 
     def resolve(net):
@@ -368,9 +455,15 @@ def main():
                 net_name[current] = reused[current] = current
                 stack.pop()
                 continue
-            value = new.values.get(current)
-            if value in old_net_of and current not in tainted:
-                net_name[current] = reused[current] = old_net_of[value]
+            key = new_keys.get(current)
+            if key in old_net_of and current not in tainted:
+                net_name[current] = reused[current] = old_net_of[key]
+                stack.pop()
+                continue
+            match = old_net_of_value.get(new.values.get(current))
+            if match is not None and current not in tainted and old_support.of(match) == new_support.of(current):
+                net_name[current] = reused[current] = match
+                by_pattern.add(current)
                 stack.pop()
                 continue
             driver = new.drivers.get(current)
@@ -385,7 +478,7 @@ def main():
             if instance in new_registers or cell_type in sequential:
                 raise SystemExit(f'eco_patch: {current} comes from {instance}, a register or macro '
                                  'whose output has no match in the old netlist')
-            if cell_type.startswith('sg13g2_buf'):
+            if REPEATER.match(cell_type):
                 source = new.input_pins(instance)[0][1]
                 if source not in net_name:
                     stack.append(source)
@@ -449,6 +542,7 @@ def main():
     print(f'eco_patch: {len(changed)} register and macro inputs changed, {len(added)} registers added, '
           f'{len(removed)} removed')
     print(f'eco_patch: {len(tainted)} nets reached by the added registers')
+    print(f'eco_patch: {len(by_pattern)} nets reused by pattern and support, the rest by structure')
     print(f'eco_patch: {len(copied)} cells copied from the new netlist, {len(set(reused.values()))} old nets reused')
     for instance, pin, _ in changed:
         print(f'eco_patch: changed {instance}/{pin}')

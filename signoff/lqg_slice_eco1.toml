@@ -96,17 +96,17 @@ except = [
 ]
 reason = "the 39 new flops are sinks on leaf nets of the clk tree, and the listed cells drove only the register read path that the patch replaces, so the ECO swept them"
 
-# bounds on the ECO from the patch's synthesized size of 332 cells (293 gates
-# and 39 flops): buffers and splits may add half of that again, and each
-# patch cell may touch up to four nets (runs/eco1.rst)
+# bounds on the ECO from the patch's synthesized size of 384 cells (345 gates
+# and 39 flops): buffers, splits and delay cells may add half of that again,
+# and each patch cell may touch up to four nets (runs/eco1.rst)
 [[goal]]
 figure = "cells_moved"
 max = 0
 
 [[goal]]
 figure = "cells_added"
-max = 498
+max = 576
 
 [[goal]]
 figure = "nets_rerouted"
-max = 1328
+max = 1536
