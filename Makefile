@@ -253,3 +253,13 @@ eco1-handoff: eco1
 	done
 	cp $(CONSTRAINTS) $(ECO1_HANDOFF)/constraints/
 	python3 scripts/write_manifest.py $(ECO1_HANDOFF)
+
+# the picture of runs/eco1.rst: the macros and the cells that the ECO added
+$(ECO1_DIR)/cells.def: $(FLOW_DIR)/6_final.def $(ECO1_FLOW)/6_final.def scripts/eco_cells_def.py
+	python3 scripts/eco_cells_def.py $(FLOW_DIR)/6_final.def $(ECO1_FLOW)/6_final.def $@
+
+$(ECO1_DIR)/cells.png: $(ECO1_DIR)/cells.def flow/image.tcl
+	$(call logged,QT_QPA_PLATFORM=offscreen IMAGE_DEF=$< IMAGE_PNG=$@ openroad -no_splash -exit flow/image.tcl,$(ECO1_DIR)/cells_image.log)
+
+runs/eco1_cells.png: $(ECO1_DIR)/cells.png
+	convert $< -resize 640x -colors 64 $@
