@@ -262,4 +262,4 @@ $(ECO1_DIR)/cells.png: $(ECO1_DIR)/cells.def flow/image.tcl
 	$(call logged,QT_QPA_PLATFORM=offscreen IMAGE_DEF=$< IMAGE_PNG=$@ openroad -no_splash -exit flow/image.tcl,$(ECO1_DIR)/cells_image.log)
 
 runs/eco1_cells.png: $(ECO1_DIR)/cells.png
-	convert $< -resize 640x -colors 64 $@
+	convert $< -resize 960x -colors 64 $@
