@@ -53,13 +53,15 @@ Release 1.1 adds the read-only register ``SATURATED`` (interface document, *Satu
    * - ``lqg_slice.gds``
      - new cells, fill and wires; the die, the pins and every cell of release 1.0 that the ECO kept stand where they stood
    * - ``lqg_slice.lef``
-     - identical in pins, size and layers; the obstructions follow the routing, which changed inside the macro (the manifests give the checksums)
-   * - Liberty views, SPEF, written SDC
-     - rebuilt from the ECO's layout; the port timing moves by the figures in ``runs/``
+     - identical, byte for byte: both manifests give it the same size and checksum (clean-checkout runs of ``d67404a``, ``runs/signoff.rst``)
+   * - Liberty views, SPEF
+     - rebuilt from the ECO's layout, and different files; the arcs were not compared one by one, and the pair check on the views of release 1.1 gives the same worst differences as on those of release 1.0 (10.8 ps at slow, 5.7 ps at fast)
+   * - ``lqg_slice_func.sdc``, ``lqg_slice_shift.sdc``
+     - identical, byte for byte
    * - ``constraints/*.sdc``
-     - unchanged
+     - identical, byte for byte
 
-The ports, the pin shapes and their order, the outline, the place of every kept cell and the clock tree of release 1.0 are held by the ECO and checked by sign-off's ``frozen`` check. The 39 new flops hang on leaf nets of the ``clk`` tree that had room under the fanout limit, and no tree cell was added, moved or resized. They are scan flops, stitched into the ``clk`` chains at the nearest flop, so the lengths of those chains change (``runs/eco1.rst`` lists them). ``make eco1-checks`` shifts every chain of the ECO's layout.
+The ports, the pin shapes and their order, the outline, the place of every kept cell and the clock tree of release 1.0 are held by the ECO and checked by sign-off's ``frozen`` check. The 39 new flops hang on leaf nets of the ``clk`` tree that had room under the fanout limit, and no tree cell was added, moved or resized. They are scan flops, stitched into the ``clk`` chains at the nearest flop, so the lengths of those chains change (see the table under Scan). ``make eco1-checks`` shifts every chain of the ECO's layout.
 
 Ends of the row
 ---------------
@@ -130,12 +132,15 @@ Scan is full: every flop is a scan flop and every clock gate has its test enable
 
    * - chains
      - clock
-     - flops in each
+     - flops in each, release 1.0
+     - flops in each, release 1.1
    * - 0 to 14
      - ``clk``
      - 1,482 or 1,483 (22,235 in all)
+     - 1,482 or 1,483, except chains 4 and 6 with 1,485 and chain 7 with 1,516 (22,274 in all)
    * - 15
      - ``axi_clk``
+     - 281
      - 281
 
 In shift mode ``scan_en`` and ``test_mode`` are 1 and both clocks run at 25 MHz (40 ns). ``test_mode`` bypasses the two reset synchronizers, so ``rst_n`` and ``axi_rst_n`` act directly from the pins and must be held at 1 while shifting. In functional mode both are 0. The constraints time these two modes. Capture, with ``scan_en`` at 0 and ``test_mode`` at 1, is not timed as a mode of its own. ``make scan-sim`` shifts a pattern through every chain of the routed netlist.

@@ -97,7 +97,43 @@ Each row is a run of the flow at full size (``MODES`` = 32, ten SRAMs). Slacks a
      - 0
      - 0 router, 0 antenna
      - the final DEF equals run 8's
+   * - E1 to E6
+     - release 1.1: ECO runs on run 9's final database, each deciding one change to the ECO stage or the RTL patch
+     - ECO, routing
+     - +0.013 to -0.611
+     - 
+     - -0.010 to +0.031 fast
+     - 0
+     - 0 router, 0 antenna
+     - see ``eco1.rst``
+   * - E7
+     - release 1.1: ``flow/eco1.tcl`` of ``0c39687`` on run 9
+     - ECO, routing, fill, GDS; sign-off failed (gate simulation, parasitics)
+     - +0.141 (fast +2.986)
+     - 0
+     - +0.233 slow, +0.036 fast
+     - 0
+     - 0 router, 0 antenna
+     - 357 cells added, 137 removed, 0 moved
+   * - E8 to E10
+     - release 1.1: exact reuse of the layout's nets, scan delay cells
+     - ECO, routing
+     - \-0.891 to +0.259
+     - 
+     - \-0.108 to -0.061 slow
+     - 0
+     - 0 router, 0 antenna
+     - see ``eco1.rst``
+   * - E11
+     - release 1.1: ``flow/eco1.tcl`` and ``scripts/eco_patch.py`` of ``d67404a`` on run 9
+     - ECO, routing, fill, GDS
+     - +0.259 (fast +2.986)
+     - 0
+     - +0.230 slow, +0.047 fast
+     - 0
+     - 0 router, 0 antenna
+     - 543 cells added, 137 removed, 0 moved
 
 From run 8 on, the routed stages read sign-off's RC corners (slow with max RC, fast with min RC), so their slacks and the hold column are on the parasitics that sign-off times.
 
-Records: synthesis (``synthesis.rst``), the placement runs (``placement.rst``), the first routed run (``routing.rst``), the outline at 62% (``outline.rst``, runs 5 to 7), the flow on sign-off's RC corners with its correlation table (``corners.rst``, runs 7 to 9), the sign-off runs (``signoff.rst``) and the checks seen to fail (``checks.rst``). The picture ``place.png`` is run 7's placement, drawn by ``flow/image.tcl`` and scaled by ``make runs/place.png``; ``layout.png`` is run 9's routed macro, drawn the same way and scaled by ``make runs/layout.png``.
+Records: synthesis (``synthesis.rst``), the placement runs (``placement.rst``), the first routed run (``routing.rst``), the outline at 62% (``outline.rst``, runs 5 to 7), the flow on sign-off's RC corners with its correlation table (``corners.rst``, runs 7 to 9), the sign-off runs (``signoff.rst``), the ECO of release 1.1 (``eco1.rst``, runs E1 to E11) and the checks seen to fail (``checks.rst``). The picture ``place.png`` is run 7's placement, drawn by ``flow/image.tcl`` and scaled by ``make runs/place.png``; ``layout.png`` is run 9's routed macro, drawn the same way and scaled by ``make runs/layout.png``. ``eco1_cells.png`` is run E11's macros and added cells, drawn the same way and scaled by ``make runs/eco1_cells.png``.

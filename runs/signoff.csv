@@ -18,3 +18,22 @@ lqg_slice,setup_slack_ns,0.346269
 lqg_slice,synth_cells,150728
 lqg_slice,timed_endpoints,94238
 lqg_slice,wire_length_um,9.66793e+06
+lqg_slice_eco1,bench_cmd_latency,4
+lqg_slice_eco1,bench_cycles,182806
+lqg_slice_eco1,bench_frame_cycles,536
+lqg_slice_eco1,bench_loop_latency,24
+lqg_slice_eco1,bench_slope_latency,4
+lqg_slice_eco1,bench_workload_end_ns,1.44728e+06
+lqg_slice_eco1,bench_workload_start_ns,627892
+lqg_slice_eco1,cell_area_um2,2.89732e+06
+lqg_slice_eco1,core_area_um2,6.66611e+06
+lqg_slice_eco1,die_area_um2,6.81477e+06
+lqg_slice_eco1,excepted_endpoints,0
+lqg_slice_eco1,exceptions,4
+lqg_slice_eco1,hold_slack_ns,0.042568
+lqg_slice_eco1,period_ns,8
+lqg_slice_eco1,power_mw,175.935
+lqg_slice_eco1,setup_slack_ns,0.346295
+lqg_slice_eco1,synth_cells,150773
+lqg_slice_eco1,timed_endpoints,94458
+lqg_slice_eco1,wire_length_um,9.72553e+06

@@ -245,3 +245,139 @@ Release run
    pair-check: pass, and a view with one arc 200 ps late fails as it must
    pin-check: pass, and an abstract with one pin moved fails as it must
    write_manifest: 30 files in build/handoff/MANIFEST.txt, commit debe722
+
+Release 1.0 after the ECO work
+------------------------------
+
+Release 1.1 changes three files that release 1.0's sign-off also reads: ``tests/run_bench.sh`` (the bench folder now comes from the design description), the bench hook and the Makefile. ``make signoff`` ran in a clean clone of ``0c39687`` beside the locked files. The flow rebuilt release 1.0's final DEF byte for byte (the same checksum as run 9's). The sign-off command passed its first 25 checks and was then killed by the machine's out-of-memory killer, while a second sign-off run and an equivalence check shared the machine:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 1 s
+   PASS  bench        14 of 14 items passed, 32 s
+   PASS  mutants      2 of 2 items passed, 614 s
+   PASS  gatesim      20 of 20 items passed, 1447 s
+   PASS  slack        42 of 42 items passed, 1597 s
+   PASS  rtl          7 of 7 items passed, 2448 s
+   PASS  ir           2 of 2 items passed, 2581 s
+   Killed
+
+So ``routing``, ``drc``, ``lvs``, ``goals`` and ``record`` were not run on it, and that run gives no verdict. The own checks that ``make signoff`` runs after the command all passed in that clone (check-clock, scan shift, reset check, pair check with 10.8 ps at slow and 5.7 ps at fast, pin check). ``signoff run signoff/lqg_slice.toml --only faults`` then passed in the same clone (2 of 2), with the changed ``tests/run_bench.sh``. The layout is that of the release run above, whose DRC, LVS, routing and record checks passed. A complete clean-checkout run of release 1.0 at the current commit followed (below).
+
+``make signoff`` then ran in the fresh clone of ``d67404a`` of the release 1.1 run (next section), after that run, on the release 1.0 layout that the clone had built (its final DEF has the same checksum as that of a CI run of the same commit in another clone). Sign-off took 27 minutes and compared the record with the committed ``runs/signoff.csv``: every figure of release 1.0 is as recorded. The own checks passed, and ``make handoff`` built release 1.0's set beside that of release 1.1 for the comparison in the integration notes.
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 1 s
+   PASS  bench        14 of 14 items passed, 20 s
+   PASS  slack        42 of 42 items passed, 527 s
+   PASS  gatesim      20 of 20 items passed, 583 s
+   PASS  ir           2 of 2 items passed, 1126 s
+   PASS  lvs          12 of 12 items passed, 1556 s
+   PASS  drc          3 of 3 items passed, 1602 s
+   PASS  goals        8 of 8 items passed, 0 s
+   PASS  faults       2 of 2 items passed, 40 s
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS lqg_slice: 31 passed; not applicable: frozen, rebuilt, levels
+
+   check-clock: pass, and a tree over the window fails as it must
+   shift PASS in 2.5 s
+   gate PASS in 0.6 s, rtl PASS in 0.1 s
+   slow: worst setup difference -10.8 ps, fast: -5.7 ps; pair-check: pass, and a view with one arc 200 ps late fails as it must
+   pin-check: pass, and an abstract with one pin moved fails as it must
+
+Release 1.1 run
+---------------
+
+``make eco1-signoff SIGNOFF_FLAGS=--record`` in a fresh clone of ``d67404a`` beside the locked files (home folder as set) rebuilt release 1.0's layout, the patched copy, its synthesis, the ECO patch and the ECO to the merged GDS, ran the sign-off command on ``signoff/lqg_slice_eco1.toml`` and then the own checks on the ECO's layout, in 45 minutes in all (31 for the sign-off command). The record wrote the 19 rows of ``lqg_slice_eco1`` in ``runs/signoff.csv`` and left the rows of ``lqg_slice`` as they were. ``make eco1-handoff`` then built the set of 30 files and its manifest in the same clone.
+
+.. code-block:: text
+
+   PASS  lock         1 of 1 items passed, 0 s
+   PASS  design       14 of 14 items passed, 1 s
+   PASS  bench        15 of 15 items passed, 14 s
+   PASS  coverage     5 of 5 items passed, 18 s
+   PASS  mutants      2 of 2 items passed, 229 s
+           note: survivor 92 (control): coef_bank.sv:140: u_bank2.last_stage[7] stuck at 1 in 'last_stage[7] & measurement_load'
+   PASS  equiv        6 of 6 items passed, 409 s
+   PASS  parasitics   3 of 3 items passed, 512 s
+   PASS  slack        42 of 42 items passed, 532 s
+   PASS  gatesim      22 of 22 items passed, 534 s
+   PASS  frozen       7 of 7 items passed, 776 s
+           note: placement: frozen.except allows 137 changes
+           note: clock_tree: frozen.except allows 39 changes
+   PASS  routing      6 of 6 items passed, 1231 s
+   PASS  rtl          7 of 7 items passed, 1241 s
+   PASS  ir           2 of 2 items passed, 1321 s
+   PASS  lvs          12 of 12 items passed, 1788 s
+   PASS  drc          3 of 3 items passed, 1839 s
+   PASS  goals        11 of 11 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       19 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS lqg_slice_eco1: 30 passed; not applicable: rebuilt, levels, faults, record
+
+   check_clock slow: clk 22284 sinks 2.409 2.708 2.839 skew 0.431 pass; axi_clk 281 sinks 2.608 2.630 2.664 skew 0.056 pass
+   check_clock fast: clk 1.054 1.203 1.307 skew 0.253; axi_clk 1.106 1.119 1.127 skew 0.021 pass (skew; insertion is a figure here)
+   check-clock: pass, and a tree over the window fails as it must
+   shift PASS in 2.5 s (chains 4 and 6: 1,485 flops, chain 7: 1,516, every chain 0 mismatches)
+   gate PASS in 0.6 s, rtl PASS in 0.1 s
+   slow: worst setup difference -10.8 ps, fast: -5.7 ps; compare_pair: pass, every slack within 100 ps
+   pair-check: pass, and a view with one arc 200 ps late fails as it must
+   pin-check: pass, and an abstract with one pin moved fails as it must
+   write_manifest: 30 files in build/eco1/handoff/MANIFEST.txt
+
+Items of the goals, slack and frozen checks:
+
+.. code-block:: text
+
+   goals cells_moved     0 (at most 0)
+   goals cells_added     543 (at most 576)
+   goals nets_rerouted   1347 (at most 1536)
+   frozen ports, pins, pin_order, outline, placement, clock_tree: 0 changes
+   frozen listed         0 frozen.except names that match no change
+   setup/func/slow_1p08V_125C     0.3463 ns, u_bank6.dout[50]$_DFF_P_/Q to u_bank6.lane[3].u_mac.partial_low[23]$_DFF_P_/D
+   recovery/func/slow_1p08V_125C  0.41853 ns, u_reset_core.sync_stage[1]$_DFF_PN0_/Q to u_kalman.u_lane3.update_valid[6]$_DFF_PN0_/RESET_B
+   hold/func/slow_1p08V_125C      0.21649 ns, u_kalman.state_wdata[6]$_DFF_P_/Q to u_kalman.u_state.u_macro/A_DIN[6]
+   ir drop/VDD  1.7977 % (at most 3), 21.6 mV at clkbuf_8_13_0_clk
+   ir drop/VSS  1.4808 % (at most 3), 17.8 mV at rebuffer28429
+
+.. list-table:: worst slack in sign-off, release 1.1 against release 1.0 (ns)
+   :header-rows: 1
+
+   * - mode, corner
+     - setup 1.1
+     - hold 1.1
+     - setup 1.0
+     - hold 1.0
+   * - func, slow
+     - +0.346
+     - +0.216
+     - +0.346
+     - +0.221
+   * - func, typical
+     - +2.817
+     - +0.125
+     - +2.839
+     - +0.120
+   * - func, fast
+     - +3.697
+     - +0.043
+     - +3.711
+     - +0.042
+   * - shift, slow
+     - +15.964
+     - +0.216
+     - +16.027
+     - +0.221
+   * - shift, typical
+     - +18.952
+     - +0.125
+     - +18.988
+     - +0.121
+   * - shift, fast
+     - +20.620
+     - +0.043
+     - +20.639
+     - +0.042
+
+The worst setup path is the MAC path of release 1.0 (``u_bank6.dout[50]`` to ``u_bank6.lane[3].u_mac.partial_low[23]``). Worst slow hold is on the state memory's data input in both releases (bit 11 in release 1.0, bit 6 in release 1.1, 5 ps less), and worst fast hold on the same path, ``u_kalman.state_addr[1]`` to the scan data input of ``u_kalman.gain_select`` (+0.042 and +0.043 ns). Sign-off counts 174,683 cells in the final layout against release 1.0's 174,277, which is 543 added and 137 removed, and 63.9% utilization against 63.8%. Power is 175.9 mW (175.7 in release 1.0), wire length 9.73 m (9.67) and cell area 2.897 mm2 (2.891). Sign-off's ``frozen`` counts 1,347 rerouted nets where the flow counts 981, since it also counts nets whose wires the router moved beside the changed ones.
