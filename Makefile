@@ -205,7 +205,7 @@ $(ECO1_SOURCES): $(ECO1_PATCHES) $(shell find rtl tb model tests/gen_cases.py te
 	touch $@
 
 eco1-model-test: $(ECO1_SOURCES)
-	python3 -m pytest -q $(ECO1_DIR)/tests/test_model.py
+	python3 -m pytest -q $(ECO1_DIR)/tests/test_model.py eco/test_saturation_bound.py
 
 eco1-bench: $(ECO1_SOURCES)
 	DESIGN=$(ECO1_DESIGN) BENCH_BUILD=$(ECO1_DIR)/bench SIM_HOOK=$(BENCH_HOOK) tests/run_bench.sh

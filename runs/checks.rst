@@ -61,3 +61,9 @@ Each check that the project writes was run once on a bad input and failed there.
    * - ``make pin-check``
      - the LEF with ``slope_out_data[0]`` moved 0.42 um (every run of the target)
      - "check_pins: FAIL 1 misses among 86 east and 86 west pins"
+   * - ``eco/test_saturation_bound.py`` (``make eco1-model-test``)
+     - the patched ``kalman_lane.sv`` with the upper comparison ``>`` for ``>=``; with the lower one ``<`` for ``<=``; with both bounds at 2^36 - 2^19 and -(2^36 + 2^19)
+     - 1 failed each: first on the sums 2^36 - 2^20, -(2^36 + 2^20), and 2^36 - 2^20 with the sums above it
+   * - release 1.1 bench (sign-off's ``faults`` on ``signoff/lqg_slice_eco1.toml``)
+     - ``tests/faults/eco1_saturation_tie.patch``, ``eco1_saturation_low.patch`` and release 1.0's ``early_measurement_load.patch``, each planted in the patched copy by ``make eco1-sources``
+     - 3 of 3 caught: ``saturation`` "read b01c expected 0000002d got 0000002c" and "expected 0000000e got 00000013"; ``workload`` on a command

@@ -83,7 +83,7 @@ E4 and E5. E4 put the new flops' resets on the trunk of the reset tree, where fo
    release 1.0   rebuffer44958/X  (sg13g2_buf_2)   fanout 8   9.714
    E4            rebuffer44958/X  (sg13g2_buf_2)   fanout 8  10.783
 
-Loads now go only to leaf nets, those that feed no buffer of the tree. E4 also showed the lane flag as a new failing path (-1.10 ns at the routed stage), since synthesis took the flag from the rounding adder's carry chain. The RTL patch now compares the 42-bit feedback sum with the two bounds at which the rounded command leaves the 16-bit range (2^36 - 2^20 and -(2^36 + 2^20)). A comparison of both forms in Python on the boundary values and 240,000 random sums found them equal (run once and not kept). The bench checks the count against the model on every command, with commands on and next to both limits.
+Loads now go only to leaf nets, those that feed no buffer of the tree. E4 also showed the lane flag as a new failing path (-1.10 ns at the routed stage), since synthesis took the flag from the rounding adder's carry chain. The RTL patch now compares the 42-bit feedback sum with the two bounds at which the rounded command leaves the 16-bit range (2^36 - 2^20 and -(2^36 + 2^20)). A comparison of both forms in Python on the boundary values and 240,000 random sums found them equal; that comparison was run once and not kept. ``eco/test_saturation_bound.py`` (in ``make eco1-model-test``, so in CI) now reads the bounds and the comparison from the patched RTL and holds them against the model's rounding on the sums next to both bounds and on random sums. The bench checks the count against the model on every command, with commands on and next to both limits.
 
 E5 and E6. E5's new flag flops missed recovery by 0.10 ns on leaves far from the reset synchronizer. Since ``frame_valid`` clears the flags at the first edge of a core reset, and the beat sum is clear at the second, neither needs a reset, and only the 32-bit count keeps one. E6 met setup. Its hold miss of 7 ps at fast was on the new flops' ``SCE`` pins, whose loads had gone onto the ``scan_en`` port's own net. That net feeds the tree through a delay cell, which the leaf search had not looked through. Neither sign-off mode times ``SCE`` (``scan_en`` is a case constant in both), but the flow times it, and E7 meets it.
 

@@ -110,3 +110,23 @@ max = 576
 [[goal]]
 figure = "nets_rerouted"
 max = 1536
+
+# planted faults on the patched copy: make eco1-sources applies the patches
+# of eco/ again after the fault's patch, so that the bench reads the fault
+[[fault]]
+name = "early_measurement_load"
+patch = "tests/faults/early_measurement_load.patch"
+build = "make eco1-sources"
+fails = "bench"
+
+[[fault]]
+name = "saturation_tie"
+patch = "tests/faults/eco1_saturation_tie.patch"
+build = "make eco1-sources"
+fails = "bench"
+
+[[fault]]
+name = "saturation_low"
+patch = "tests/faults/eco1_saturation_low.patch"
+build = "make eco1-sources"
+fails = "bench"
