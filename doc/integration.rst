@@ -53,7 +53,7 @@ Release 1.1 adds the read-only register ``SATURATED`` (interface document, *Satu
    * - ``lqg_slice.gds``
      - new cells, fill and wires; the die, the pins and every cell of release 1.0 that the ECO kept stand where they stood
    * - ``lqg_slice.lef``
-     - identical, byte for byte: both manifests give it the same size and checksum (clean-checkout runs of ``d67404a``, ``runs/signoff.rst``)
+     - identical, byte for byte: both manifests give it the same size and checksum (both sets built in clean checkouts of ``d67404a`` and of ``e8f057b``, ``runs/signoff.rst``)
    * - Liberty views, SPEF
      - rebuilt from the ECO's layout, and different files; the arcs were not compared one by one, and the pair check on the views of release 1.1 gives the same worst differences as on those of release 1.0 (10.8 ps at slow, 5.7 ps at fast)
    * - ``lqg_slice_func.sdc``, ``lqg_slice_shift.sdc``

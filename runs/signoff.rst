@@ -286,8 +286,10 @@ So ``routing``, ``drc``, ``lvs``, ``goals`` and ``record`` were not run on it, a
    slow: worst setup difference -10.8 ps, fast: -5.7 ps; pair-check: pass, and a view with one arc 200 ps late fails as it must
    pin-check: pass, and an abstract with one pin moved fails as it must
 
-Release 1.1 run
----------------
+In the fresh clone of ``e8f057b`` (the second release 1.1 run below), ``make signoff`` ran again after ``make eco1-signoff`` and ``make eco1-handoff``, with the same result: SIGNOFF PASS lqg_slice, 31 passed (``faults`` 2 of 2, ``record`` 21 of 21), in 39 minutes, and every own check passed (pair check 10.8 ps at slow and 5.7 ps at fast). ``make handoff`` and ``make eco1-handoff`` then wrote manifests that name ``e8f057b`` with no uncommitted change. Between the two sets the LEF, the written SDC files, the constraints and eleven RTL modules have equal checksums; the GDS, both netlists, the Liberty views, the SPEFs and ``csr.sv``, ``kalman_lane.sv``, ``kalman_mem.sv`` and ``lqg_slice.sv`` differ. (The manifests of the ``d67404a`` clone said "with uncommitted changes", since ``--record`` had just written ``runs/signoff.csv`` there.)
+
+Release 1.1 runs
+----------------
 
 ``make eco1-signoff SIGNOFF_FLAGS=--record`` in a fresh clone of ``d67404a`` beside the locked files (home folder as set) rebuilt release 1.0's layout, the patched copy, its synthesis, the ECO patch and the ECO to the merged GDS, ran the sign-off command on ``signoff/lqg_slice_eco1.toml`` and then the own checks on the ECO's layout, in 45 minutes in all (31 for the sign-off command). The record wrote the 19 rows of ``lqg_slice_eco1`` in ``runs/signoff.csv`` and left the rows of ``lqg_slice`` as they were. ``make eco1-handoff`` then built the set of 30 files and its manifest in the same clone.
 
@@ -381,3 +383,29 @@ Items of the goals, slack and frozen checks:
      - +0.042
 
 The worst setup path is the MAC path of release 1.0 (``u_bank6.dout[50]`` to ``u_bank6.lane[3].u_mac.partial_low[23]``). Worst slow hold is on the state memory's data input in both releases (bit 11 in release 1.0, bit 6 in release 1.1, 5 ps less), and worst fast hold on the same path, ``u_kalman.state_addr[1]`` to the scan data input of ``u_kalman.gain_select`` (+0.042 and +0.043 ns). Sign-off counts 174,683 cells in the final layout against release 1.0's 174,277, which is 543 added and 137 removed, and 63.9% utilization against 63.8%. Power is 175.9 mW (175.7 in release 1.0), wire length 9.73 m (9.67) and cell area 2.897 mm2 (2.891). Sign-off's ``frozen`` counts 1,347 rerouted nets where the flow counts 981, since it also counts nets whose wires the router moved beside the changed ones.
+
+``make eco1-signoff`` (without ``--record``) then ran in a fresh clone of ``e8f057b``, which adds the three planted faults to the ECO configuration and the bound test to ``make eco1-model-test``, beside the locked files. It rebuilt both layouts with the same final DEFs as the run of ``d67404a`` (checksums of ``build/flow/6_final.def`` and ``build/eco1/flow/6_final.def`` equal), and its figures equal the committed record, in 53 minutes while a CI run shared the machine:
+
+.. code-block:: text
+
+   PASS  frozen       7 of 7 items passed, 944 s
+   PASS  lvs          12 of 12 items passed, 2113 s
+   PASS  drc          3 of 3 items passed, 2123 s
+   PASS  goals        11 of 11 items passed, 0 s
+   PASS  faults       3 of 3 items passed, 42 s
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS lqg_slice_eco1: 32 passed; not applicable: rebuilt, levels
+
+   faults early_measurement_load: caught by bench:run/test=workload: BENCH FAIL: cmd_out_data expected 0032fee901ee0097 got 0031feef01e9009b
+   faults saturation_low: caught by bench:run/test=saturation: BENCH FAIL: read b01c expected 0000000e (mask ffffffff) got 00000013
+   faults saturation_tie: caught by bench:run/test=saturation: BENCH FAIL: read b01c expected 0000002d (mask ffffffff) got 0000002c
+   check-clock: pass, and a tree over the window fails as it must
+   shift PASS in 2.4 s
+   gate PASS in 0.5 s, rtl PASS in 0.1 s
+   slow: worst setup difference -10.8 ps, fast: -5.7 ps; pair-check: pass, and a view with one arc 200 ps late fails as it must
+   pin-check: pass, and an abstract with one pin moved fails as it must
+
+CI
+--
+
+``HOME= bash .ci/run`` in a fresh clone of ``e8f057b`` passed in 26 minutes, while the run above shared the machine: the release 1.0 targets as before, then ``make eco1-model-test`` (49 passed), the eleven-run bench of release 1.1, sign-off's lock, design and bench checks on the ECO configuration, the ECO through detailed routing with 0 router and 0 antenna violations, and ``equiv-eco1`` (EQUIVALENT). A CI run of ``d67404a`` had passed in 21 minutes.
