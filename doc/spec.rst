@@ -229,7 +229,39 @@ The crossing between the clocks carries a four-phase request and acknowledge: th
 
 ``rst_n`` resets the core domain and ``axi_rst_n`` the AXI domain. Each is asserted asynchronously and released through a ``reset_sync`` in its domain, which ``test_mode`` bypasses. Registers that feed the other domain (the request, its payload, the acknowledge, the response and the core's ready flag) take a synchronous reset from their own domain's ``reset_sync``, so they change only on clock edges. A core reset lowers the acknowledge and the ready flag, so the AXI side answers its open transfer with SLVERR. An AXI reset lowers the request, and the core abandons a request that it has not yet performed.
 
-In ``func``, ``scan_en`` and ``test_mode`` are 0. In ``shift``, both are 1 and both clocks run at 25 MHz.
+In ``func``, ``scan_en`` and ``test_mode`` are 0. In ``shift``, ``test_mode`` is 1 and both clocks run at 25 MHz.
+
+Test mode
+~~~~~~~~~
+
+A test holds ``test_mode`` at 1 from its first shift to its last, and ``test_mode`` never changes within a test. Both clocks run at 40 ns with their rising edges together, so the crossing between them is timed on the common edge as in ``func``. A pattern is shifted in with ``scan_en`` at 1, so that every scan flop takes its chain input (``SCD``) and every clock gate passes the clock through its test enable. Capture is one pulse of the 40 ns test clocks with ``scan_en`` at 0, in which every flop takes its functional input (``D``) and every clock gate follows its functional enable. ``scan_en`` then returns to 1, and the captured state is shifted out while the next pattern is shifted in. ``scan_en`` is an ordinary input of the test clocks: it changes after a clock edge and settles before the next one, within the port budget of the test mode. The constraints of releases 1.0 and 1.1 (``constraints/shift.sdc``) hold ``scan_en`` at 1. From release 1.2 the constraints of ``shift`` (``constraints/test.sdc``) time it from its pin, so that shift, capture and the ``scan_en`` tree to every scan flop and clock gate are timed in one mode.
+
+With ``test_mode`` at 1 the multiplexer of each ``reset_sync`` passes the reset pin straight to its domain, and the two synchronizer flops are left out of the path. Each reset then acts on the registers as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - registers
+     - ``rst_n`` low
+     - ``axi_rst_n`` low
+   * - ``clk`` registers with an asynchronous reset
+     - cleared at once
+     - unchanged
+   * - response to the AXI side in ``csr`` (``core_ready``, ``ack``, ``ack_error``, ``ack_rdata``)
+     - cleared at the next ``clk`` edge
+     - unchanged
+   * - ``axi_clk`` registers with an asynchronous reset
+     - unchanged
+     - cleared at once
+   * - request to the core in ``axi_slave`` (``req``, ``req_write``, ``req_addr``, ``req_wdata``)
+     - unchanged
+     - cleared at the next ``axi_clk`` edge
+   * - AXI ready flags (``axi_awready``, ``axi_wready``, ``axi_arready``)
+     - cleared at once
+     - cleared at once
+
+A register leaves reset at the first edge of its clock after its pin rises, with no synchronizer delay, so the release is timed for recovery and removal from the pin. The registers without a reset and the memories keep their contents. The synchronizer flops are still cleared by their pin, but their outputs are not used. Both resets must be held at 1 during a shift, because a reset clears the flops with a reset in the middle of the chains.
 
 Unit interfaces
 ---------------

@@ -23,6 +23,10 @@ set pair_top [need_file PAIR_TOP]
 set means_file $pair_dir/clock_mean_$corner.txt
 file mkdir $pair_dir
 
+# constraints of the pair's mode, the functional ones by default
+set pair_sdc [expr {[info exists ::env(PAIR_SDC)] && $::env(PAIR_SDC) ne "" ? $::env(PAIR_SDC) : "constraints/pair.sdc"}]
+if {![file readable $pair_sdc]} { fail "can't read $pair_sdc" }
+
 switch -- $corner {
     slow { set cell_lib $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib; set copy_libs $slow_libs }
     fast { set cell_lib $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib; set copy_libs $fast_libs }
@@ -51,7 +55,7 @@ if {[llength $copies] != 2} { fail "lqg_pair has no copy0 and copy1" }
 set ::clock_tree_built 1
 if {$mode eq "flat"} {
     foreach clock $clock_ports { set pair_clock_mean($clock) 0.0 }
-    read_sdc constraints/pair.sdc
+    read_sdc $pair_sdc
     set_propagated_clock [all_clocks]
     foreach copy {copy0 copy1} { read_spef -path $copy $spef }
 
@@ -66,7 +70,7 @@ if {$mode eq "flat"} {
     close $means
 
     # loads set after the parasitics are timed wrongly, so these are read again
-    read_sdc constraints/pair.sdc
+    read_sdc $pair_sdc
     set_propagated_clock [all_clocks]
     foreach copy {copy0 copy1} { read_spef -path $copy $spef }
 } else {
@@ -77,7 +81,7 @@ if {$mode eq "flat"} {
     foreach clock $clock_ports {
         if {![info exists pair_clock_mean($clock)]} { fail "no mean arrival of $clock in $means_file" }
     }
-    read_sdc constraints/pair.sdc
+    read_sdc $pair_sdc
     set_propagated_clock [all_clocks]
 
     # The views already carry the copies' derated delays.
