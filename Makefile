@@ -67,7 +67,7 @@ check-supply: $(FLOW_DIR)/3_place.def
 # what CI runs on every landing
 test: ci
 ci: model-test bench signoff-quick mutants coverage place equiv-synth early check-floorplan check-supply scan-sim xcheck check-route equiv-route \
-    eco1-model-test eco1-bench eco1-quick eco1-route equiv-eco1
+    eco1-model-test eco1-bench eco1-quick eco1-route equiv-eco1 release12-quick release12-fill-check
 
 # every check of the sign-off command on the routed layout, then the own
 # checks that the command does not make; the own checks run whatever the
@@ -263,3 +263,227 @@ $(ECO1_DIR)/cells.png: $(ECO1_DIR)/cells.def flow/image.tcl
 
 runs/eco1_cells.png: $(ECO1_DIR)/cells.png
 	convert $< -resize 960x -colors 64 $@
+
+# Release 1.2: test mode timed in sign-off, views of the shift mode and metal
+# fill, on the routed database of release 1.1 with no logic change
+REL12_DIR := $(BUILD_DIR)/release12
+REL12_FLOW := $(REL12_DIR)/flow
+REL12_DEF := $(REL12_FLOW)/6_final.def
+REL12_VIEWS := $(REL12_DIR)/views
+REL12_PAIR := $(REL12_DIR)/pair
+
+# @fill-begin
+# metal fill on the routed database of release 1.1, then Activ fill in the
+# streamed layout alone, since the technology LEF has no Activ layer
+.PHONY: release12-fill
+
+release12-fill: $(REL12_FLOW)/6_final.gds
+
+$(REL12_DEF): $(ECO1_DEF) $(ECO1_FLOW)/6_final.odb $(STAGE_SCRIPTS) flow/fill.tcl flow/fill_rules.json
+	mkdir -p $(REL12_FLOW)
+	$(call logged,FILL_DIR=$(REL12_FLOW) FILL_START=$(ECO1_FLOW)/6_final.odb $(LAYPNR_PINNED) flow/fill.tcl,$(REL12_FLOW)/6_final.log)
+	cat $(REL12_FLOW)/6_final.rpt
+
+$(REL12_FLOW)/6_final.gds: $(REL12_DEF) scripts/merge_gds.py scripts/activ_fill.py flow/fill_rules.json
+	$(call logged,$(PYTHON_EXE) scripts/merge_gds.py $< $(REL12_FLOW)/6_final_metal.gds,$(REL12_FLOW)/6_final_gds.log)
+	$(call logged,$(PYTHON_EXE) scripts/activ_fill.py $< $(REL12_FLOW)/6_final_metal.gds flow/fill_rules.json $@,$(REL12_FLOW)/6_final_activ.log)
+	cat $(REL12_FLOW)/6_final_activ.log
+
+# pictures of the filled layout, drawn with the fill shown: a crop where single
+# shapes show, and the whole die
+FILL_CROP ?= 1590 1830 1650 1870
+FILL_IMAGE = QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(REL12_DEF) IMAGE_PNG=$@ IMAGE_AREA="$(1)" \
+    openroad -gui -no_splash -exit flow/image_crop.tcl
+
+$(REL12_FLOW)/fill_crop.png: $(REL12_DEF) flow/image_crop.tcl
+	$(call logged,$(call FILL_IMAGE,$(FILL_CROP)),$(REL12_FLOW)/fill_crop_image.log)
+
+runs/fill.png: $(REL12_FLOW)/fill_crop.png
+	convert $< -resize 960x -colors 64 $@
+
+$(REL12_FLOW)/final.png: $(REL12_DEF) flow/image_crop.tcl
+	$(call logged,$(call FILL_IMAGE,0 0 3301.92 2063.88),$(REL12_FLOW)/final_image.log)
+
+runs/fill_layout.png: $(REL12_FLOW)/final.png
+	convert $< -resize 640x -colors 64 $@
+# @fill-end
+
+# @test-begin
+# Views and model checks of both modes on the layout that REL12_DB names. The
+# shift mode's views and its written SDC come from the test-mode constraints,
+# in which scan_en is timed.
+REL12_DB ?= $(REL12_FLOW)/6_final.odb
+REL12_VIEW_VARS = VIEWS_DB=$(REL12_DB) VIEWS_DIR=$(REL12_VIEWS) PAIR_DIR=$(REL12_PAIR)
+SHIFT_VIEW_LIBS = $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN_TOP)_shift_$(corner).lib)
+SHIFT_PAIR_DIR = $(PAIR_DIR)/shift
+SHIFT_PAIR_TABLES = $(foreach corner,slow fast,$(SHIFT_PAIR_DIR)/flat_$(corner).slack $(SHIFT_PAIR_DIR)/views_$(corner).slack)
+SHIFT_PAIR_STEP = PAIR_SDC=constraints/pair_test.sdc $(call PAIR_STEP,$(1),$(2),$(3),$(4))
+
+.PHONY: release12-views release12-pair-check shift-views shift-pair-check
+
+release12-views:
+	$(MAKE) views shift-views $(REL12_VIEWS)/$(DESIGN_TOP)_func.sdc $(REL12_VIEWS)/$(DESIGN_TOP)_shift.sdc $(REL12_VIEW_VARS)
+
+release12-pair-check:
+	$(MAKE) pair-check shift-pair-check $(REL12_VIEW_VARS)
+
+shift-views: $(SHIFT_VIEW_LIBS)
+
+$(SHIFT_VIEW_LIBS): $(VIEWS_DIR)/$(DESIGN_TOP)_shift_%.lib: $(VIEWS_DIR)/$(DESIGN_TOP).lef $(VIEW_KIT_LIBS) flow/views.tcl \
+    constraints/test.sdc constraints/common.sdc
+	$(call logged,VIEWS_MODE=shift VIEWS_SDC=constraints/test.sdc $(call VIEW_STEP,$(firstword $(subst _, ,$*))),$(VIEWS_DIR)/shift_$*.log)
+	grep "^views:" $(VIEWS_DIR)/shift_$*.log
+
+# Release 1.2 hands off the shift mode as the test-mode constraints give it,
+# under the name that releases 1.0 and 1.1 used for their shift mode.
+$(REL12_VIEWS)/$(DESIGN_TOP)_shift.sdc: $(REL12_VIEWS)/$(DESIGN_TOP).lef $(VIEW_KIT_LIBS) flow/views.tcl \
+    constraints/test.sdc constraints/common.sdc
+	$(call logged,VIEWS_SDC=constraints/test.sdc VIEWS_DB=$(REL12_DB) VIEWS_DIR=$(REL12_VIEWS) VIEWS_STEP=shift \
+	    $(VIEW_SESSION) flow/views.tcl,$(REL12_VIEWS)/shift_sdc.log)
+	grep "^views:" $(REL12_VIEWS)/shift_sdc.log
+
+# the pair in shift mode, flat and from the shift views, at slow and fast;
+# the comparison must then fail on a view with one scan output's
+# clock-to-output arc 200 ps late
+shift-pair-check: $(PAIR_DIR)/lqg_pair.v $(SHIFT_VIEW_LIBS) $(VIEW_KIT_LIBS) constraints/pair_test.sdc flow/pair.tcl
+	rm -rf $(SHIFT_PAIR_DIR) && mkdir -p $(SHIFT_PAIR_DIR)/bad
+	for name in slow_1p08V_125C fast_1p32V_m40C; do \
+	    corner=$${name%%_*}; \
+	    view=$(VIEWS_DIR)/$(DESIGN_TOP)_shift_$$name.lib; \
+	    for mode in flat views; do \
+	        $(call SHIFT_PAIR_STEP,$$mode,$$corner,$(SHIFT_PAIR_DIR),$$view) > $(SHIFT_PAIR_DIR)/$${mode}_$$corner.log 2>&1 \
+	            || { tail -20 $(SHIFT_PAIR_DIR)/$${mode}_$$corner.log; exit 1; }; \
+	    done; \
+	done
+	python3 scripts/compare_pair.py $(SHIFT_PAIR_TABLES) > $(SHIFT_PAIR_DIR)/compare.txt; status=$$?; cat $(SHIFT_PAIR_DIR)/compare.txt; exit $$status
+	python3 scripts/pair_shift_arc.py $(VIEWS_DIR)/$(DESIGN_TOP)_shift_slow_1p08V_125C.lib $(SHIFT_PAIR_DIR)/bad/view.lib 'scan_out[0]' 0.2
+	cp $(SHIFT_PAIR_DIR)/clock_mean_slow.txt $(SHIFT_PAIR_DIR)/bad/
+	$(call logged,$(call SHIFT_PAIR_STEP,views,slow,$(SHIFT_PAIR_DIR)/bad,$(SHIFT_PAIR_DIR)/bad/view.lib),$(SHIFT_PAIR_DIR)/bad/views_slow.log)
+	if python3 scripts/compare_pair.py $(SHIFT_PAIR_DIR)/flat_slow.slack $(SHIFT_PAIR_DIR)/bad/views_slow.slack > $(SHIFT_PAIR_DIR)/bad/compare.txt; then \
+	    echo "shift-pair-check: FAIL, a view 200 ps off passed"; exit 1; fi
+	grep "FAIL" $(SHIFT_PAIR_DIR)/bad/compare.txt
+	@echo "shift-pair-check: pass, and a view with one scan output arc 200 ps late fails as it must"
+# @test-end
+
+# @strip-begin
+# the kit's main DRC rules on a strip across the boundary of two abutted
+# copies, then on the same strip with the west copy's fill shape nearest the
+# boundary moved next to a shape of the east copy, which must fail. STRIP_GDS
+# names another layout; it is no prerequisite, so this target never rebuilds it.
+STRIP_GDS ?= $(REL12_FLOW)/6_final.gds
+STRIP_DIR := $(REL12_DIR)/strip
+STRIP_THREADS ?= 4
+STRIP_STEP = $(PYTHON_EXE) scripts/pair_strip.py $(STRIP_GDS) $(STRIP_DIR)/$(1) --threads $(STRIP_THREADS)
+
+.PHONY: release12-pair-drc release12-fill-timing
+
+release12-pair-drc:
+	@test -f $(STRIP_GDS) || (echo "release12-pair-drc: $(STRIP_GDS) not found"; exit 1)
+	mkdir -p $(STRIP_DIR)
+	$(call STRIP_STEP,abutted) > $(STRIP_DIR)/abutted.log 2>&1; status=$$?; cat $(STRIP_DIR)/abutted.log; exit $$status
+	if $(call STRIP_STEP,misplaced) --misplace > $(STRIP_DIR)/misplaced.log 2>&1; then \
+	    echo "release12-pair-drc: FAIL, a strip with a misplaced fill shape passed"; exit 1; fi
+	grep "moved to" $(STRIP_DIR)/misplaced.log
+	grep "markers in the counted band" $(STRIP_DIR)/misplaced.log
+	@echo "release12-pair-drc: pass, and a strip with one fill shape moved onto the boundary fails as it must"
+
+# Parasitics of the layout without fill, of the filled layout as sign-off
+# extracts it, and of the filled layout with every fill shape grounded; each
+# then timed in both modes at slow and fast. Neither layout is a
+# prerequisite, so this target never rebuilds one; run it with -j 3.
+FILL_TIMING_DIR := $(REL12_DIR)/fill_timing
+FILL_TIMING_BEFORE ?= $(ECO1_FLOW)/6_final.def
+FILL_TIMING_AFTER ?= $(REL12_DEF)
+FILL_TIMING_SHIFT_SDC ?= $(firstword $(wildcard constraints/test.sdc) constraints/shift.sdc)
+FILL_TIMING_STATES := none fill grounded
+FILL_TIMING_THREADS ?= 4
+FILL_TIMING_SESSION = FILL_TIMING_DEF=$(if $(filter none,$(1)),$(FILL_TIMING_BEFORE),$(FILL_TIMING_AFTER)) \
+    FILL_TIMING_STEM=$(FILL_TIMING_DIR)/$(1) FILL_TIMING_NETS=$(FILL_TIMING_DIR)/nets.txt FLOW_BUILD=$(BUILD_DIR) \
+    openroad -no_splash -threads $(FILL_TIMING_THREADS) -exit flow/fill_parasitics.tcl
+
+release12-fill-timing:
+	@for layout in $(FILL_TIMING_BEFORE) $(FILL_TIMING_AFTER); do \
+	    test -f $$layout || { echo "release12-fill-timing: $$layout not found"; exit 1; }; \
+	done
+	mkdir -p $(FILL_TIMING_DIR)
+	rm -f $(FILL_TIMING_DIR)/nets.txt $(FILL_TIMING_DIR)/fill_timing.txt \
+	    $(foreach state,$(FILL_TIMING_STATES),$(FILL_TIMING_DIR)/$(state)_*.spef $(FILL_TIMING_DIR)/$(state).nets $(FILL_TIMING_DIR)/$(state).rows)
+	$(MAKE) $(FILL_TIMING_DIR)/fill_timing.txt
+	cat $(FILL_TIMING_DIR)/fill_timing.txt
+
+# the nets are chosen on the layout without fill
+$(FILL_TIMING_DIR)/none_typ.spef:
+	$(call logged,FILL_TIMING_STEP=extract $(call FILL_TIMING_SESSION,none),$(FILL_TIMING_DIR)/none_extract.log)
+
+$(FILL_TIMING_DIR)/fill_typ.spef: $(FILL_TIMING_DIR)/none_typ.spef
+	$(call logged,FILL_TIMING_STEP=extract $(call FILL_TIMING_SESSION,fill),$(FILL_TIMING_DIR)/fill_extract.log)
+
+$(FILL_TIMING_DIR)/grounded_typ.spef: $(FILL_TIMING_DIR)/none_typ.spef
+	$(call logged,FILL_TIMING_STEP=ground $(call FILL_TIMING_SESSION,grounded),$(FILL_TIMING_DIR)/grounded_extract.log)
+
+$(FILL_TIMING_DIR)/%.rows: $(FILL_TIMING_DIR)/%_typ.spef
+	rm -f $@
+	for mode in func shift; do \
+	    sdc=constraints/func.sdc; test $$mode = func || sdc=$(FILL_TIMING_SHIFT_SDC); \
+	    for corner in slow fast; do \
+	        session=$(FILL_TIMING_DIR)/$*_$${mode}_$$corner; \
+	        FILL_TIMING_STEP=time FILL_TIMING_MODE=$$mode FILL_TIMING_CORNER=$$corner FILL_TIMING_SDC=$$sdc \
+	            FILL_TIMING_ROW=$$session.row $(call FILL_TIMING_SESSION,$*) > $$session.log 2>&1 \
+	            || { tail -20 $$session.log; exit 1; }; \
+	        printf '%s\t' $* >> $@; cat $$session.row >> $@; \
+	    done; \
+	done
+
+$(FILL_TIMING_DIR)/fill_timing.txt: $(foreach state,$(FILL_TIMING_STATES),$(FILL_TIMING_DIR)/$(state).rows) scripts/fill_table.py
+	python3 scripts/fill_table.py $(FILL_TIMING_DIR) > $@.part
+	mv $@.part $@
+# @strip-end
+
+# sign-off of release 1.2 and the own checks on its filled layout
+REL12_SIGNOFF := signoff run signoff/lqg_slice_release12.toml
+REL12_CHECKS = CLOCK_DEF=$(REL12_DEF) SCAN_DEF=$(REL12_DEF) DESIGN=$(ECO1_DESIGN) \
+    VIEWS_DB=$(REL12_FLOW)/6_final.odb VIEWS_DIR=$(REL12_VIEWS) PAIR_DIR=$(REL12_PAIR)
+
+.PHONY: release12-fill-check release12-quick release12-checks release12-signoff release12-handoff release12-release
+
+# the fill stage through the merged GDS, held to the flow's bars
+release12-fill-check: release12-fill
+	python3 scripts/check_route.py $(REL12_FLOW)/6_final.rpt
+
+release12-quick: $(ECO1_SOURCES)
+	$(REL12_SIGNOFF) --only lock,design,bench --out $(SIGNOFF_DIR)/release12_quick
+
+release12-checks:
+	$(MAKE) -k check-clock scan-sim xcheck pin-check release12-pair-check release12-pair-drc $(REL12_CHECKS)
+
+release12-signoff: release12-fill
+	status=0; \
+	$(REL12_SIGNOFF) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/lqg_slice_release12 || status=1; \
+	$(MAKE) release12-checks || status=1; \
+	exit $$status
+
+# the hand-off set of release 1.2: views of both modes, and parasitics and
+# layout of the filled macro
+REL12_HANDOFF := $(REL12_DIR)/handoff
+REL12_VIEW_FILES := $(DESIGN_TOP).lef $(DESIGN_TOP).v $(DESIGN_TOP)_power.v $(DESIGN_TOP)_func.sdc $(DESIGN_TOP)_shift.sdc \
+    $(foreach corner,$(VIEW_CORNERS),$(DESIGN_TOP)_$(corner).lib $(DESIGN_TOP)_shift_$(corner).lib)
+
+release12-handoff: release12-fill
+	$(MAKE) release12-views
+	rm -rf $(REL12_HANDOFF) && mkdir -p $(REL12_HANDOFF)/rtl $(REL12_HANDOFF)/constraints
+	cp $(ECO1_FILES) $(REL12_HANDOFF)/rtl/
+	cp $(REL12_FLOW)/6_final.gds $(REL12_HANDOFF)/$(DESIGN_TOP).gds
+	cd $(REL12_VIEWS) && cp $(REL12_VIEW_FILES) $(CURDIR)/$(REL12_HANDOFF)/
+	for corner in $(VIEW_CORNERS); do \
+	    cp $(REL12_FLOW)/6_final_$${corner%%_*}.spef $(REL12_HANDOFF)/$(DESIGN_TOP)_$$corner.spef || exit 1; \
+	done
+	cp $(CONSTRAINTS) constraints/test.sdc $(REL12_HANDOFF)/constraints/
+	python3 scripts/write_manifest.py $(REL12_HANDOFF)
+
+# the release run of a clean checkout: releases 1.0 and 1.1 rebuilt, then
+# release 1.2 signed off with its figures recorded, and its hand-off set
+release12-release:
+	status=0; \
+	$(MAKE) release12-signoff SIGNOFF_FLAGS=--record || status=1; \
+	$(MAKE) release12-handoff || status=1; \
+	exit $$status

@@ -1,0 +1,106 @@
+include = "signoff/lqg_slice.limits.toml"
+design = "eco/design.json"
+related_clocks = [["clk", "axi_clk"]]
+
+[files]
+synth = "build/eco1/synth/lqg_slice.v"
+def = "build/release12/flow/6_final.def"
+gds = "build/release12/flow/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/test.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+[[allow]]
+what = "unread_input"
+names = ["axi_awaddr[0]", "axi_awaddr[1]", "axi_araddr[0]", "axi_araddr[1]"]
+reason = "every access is a 32-bit word, so the byte address bits 1 and 0 are ignored, as the interface document states"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "axi_rst_n"]
+modes = ["func"]
+reason = "each reset is asserted asynchronously and released through a two-flop synchronizer in its own domain"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "axi_rst_n"]
+modes = ["shift"]
+reason = "test_mode bypasses the reset synchronizers, so in shift and capture the resets act on the registers straight from their pins"
+
+[[coverage.exclude]]
+module = "axi_slave"
+text = ["end else if (can_issue) begin"]
+reason = "the else arm needs ack high while req is low at an axi_clk edge, but the core drops ack at the clk edge between the two axi_clk edges after req falls"
+
+[[coverage.exclude]]
+module = "mac_lane"
+text = ["assign measurement_next = rounded_overflow ? (rounded[24] ? MEASUREMENT_MIN : MEASUREMENT_MAX)"]
+reason = "rounding adds 0 or 1 to a value of at least -2^23, so it never overflows below the 24-bit range"
+
+[power]
+workload = "test=workload"
+from_ns = "workload_start_ns"
+to_ns = "workload_end_ns"
+
+[decks]
+extra_rules = false
+density = true
+
+# Release 1.2 on the routed database of release 1.1: fill and constraints
+# only, so every cell, connection and wire of release 1.1 stays
+[frozen]
+start = "build/eco1/flow/6_final.def"
+keep = ["ports", "netlist", "clock_tree", "placement", "pins", "pin_order", "outline"]
+reason = "release 1.2 adds metal fill to the routed layout of release 1.1 and times the test mode, with no change to the logic or the layout"
+
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+# planted faults on the patched copy: make eco1-sources applies the patches
+# of eco/ again after the fault's patch, so that the bench reads the fault
+[[fault]]
+name = "early_measurement_load"
+patch = "tests/faults/early_measurement_load.patch"
+build = "make eco1-sources"
+fails = "bench"
+
+[[fault]]
+name = "saturation_tie"
+patch = "tests/faults/eco1_saturation_tie.patch"
+build = "make eco1-sources"
+fails = "bench"
+
+[[fault]]
+name = "saturation_low"
+patch = "tests/faults/eco1_saturation_low.patch"
+build = "make eco1-sources"
+fails = "bench"
