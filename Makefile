@@ -368,8 +368,9 @@ shift-pair-check: $(PAIR_DIR)/lqg_pair.v $(SHIFT_VIEW_LIBS) $(VIEW_KIT_LIBS) con
 # @strip-begin
 # the kit's main DRC rules on a strip across the boundary of two abutted
 # copies, then on the same strip with the west copy's fill shape nearest the
-# boundary moved next to a shape of the east copy, which must fail. STRIP_GDS
-# names another layout; it is no prerequisite, so this target never rebuilds it.
+# boundary moved 0.1 um from the east copy's nearest metal on its layer, which
+# must fail. STRIP_GDS names another layout; it is no prerequisite, so this
+# target never rebuilds it.
 STRIP_GDS ?= $(REL12_FLOW)/6_final.gds
 STRIP_DIR := $(REL12_DIR)/strip
 STRIP_THREADS ?= 4

@@ -17,32 +17,10 @@ if {![file readable $layout]} { fail "can't read $layout" }
 # fill within this distance of a net's wire on the same layer runs beside it
 set beside_distance 2.0
 
-# Per-layer wire length of a routed net, from the points of its wire. Vias
-# move the path to their other layer.
-proc layer_lengths {decoder wire} {
-    set lengths {}
-    set last {}
-    $decoder begin $wire
-    while {[set opcode [$decoder next]] != $::odb::dbWireDecoder_END_DECODE} {
-        if {$opcode in [list $::odb::dbWireDecoder_PATH $::odb::dbWireDecoder_JUNCTION $::odb::dbWireDecoder_SHORT $::odb::dbWireDecoder_VWIRE]} {
-            set last {}
-        } elseif {$opcode in [list $::odb::dbWireDecoder_POINT $::odb::dbWireDecoder_POINT_EXT]} {
-            lassign [$decoder getPoint] x y
-            set layer [[$decoder getLayer] getName]
-            if {[llength $last] == 3 && [lindex $last 2] eq $layer} {
-                dict incr lengths $layer [expr {abs($x - [lindex $last 0]) + abs($y - [lindex $last 1])}]
-            }
-            set last [list $x $y $layer]
-        } elseif {$opcode in [list $::odb::dbWireDecoder_VIA $::odb::dbWireDecoder_TECH_VIA] && [llength $last] == 3} {
-            lset last 2 [[$decoder getLayer] getName]
-        }
-    }
-    return $lengths
-}
-
-# Wire segments of a net as boxes, each grown by the given distance.
-proc segment_boxes {decoder wire grow} {
-    set boxes {}
+# Straight segments of a routed net's wire, each as its layer and end
+# points; a via moves the path on to its other layer.
+proc wire_segments {decoder wire} {
+    set segments {}
     set last {}
     $decoder begin $wire
     while {[set opcode [$decoder next]] != $::odb::dbWireDecoder_END_DECODE} {
@@ -52,17 +30,14 @@ proc segment_boxes {decoder wire grow} {
             lassign [$decoder getPoint] x y
             set layer [$decoder getLayer]
             if {[llength $last] == 3 && [lindex $last 2] eq $layer} {
-                set half [expr {[$layer getWidth] / 2 + $grow}]
-                lassign $last x0 y0
-                lappend boxes [list [$layer getName] [expr {min($x, $x0) - $half}] [expr {min($y, $y0) - $half}] \
-                    [expr {max($x, $x0) + $half}] [expr {max($y, $y0) + $half}]]
+                lappend segments [list $layer [lindex $last 0] [lindex $last 1] $x $y]
             }
             set last [list $x $y $layer]
         } elseif {$opcode in [list $::odb::dbWireDecoder_VIA $::odb::dbWireDecoder_TECH_VIA] && [llength $last] == 3} {
             lset last 2 [$decoder getLayer]
         }
     }
-    return $boxes
+    return $segments
 }
 
 # design
@@ -84,9 +59,14 @@ if {$step in {extract ground}} {
         set routed {}
         foreach net [$block getNets] {
             if {[$net isSpecial] || [$net getSigType] ni {SIGNAL CLOCK} || [$net getWire] eq "NULL"} continue
-            set lengths [layer_lengths $decoder [$net getWire]]
+            set lengths {}
             set total 0
-            dict for {layer length} $lengths { incr total $length }
+            foreach segment [wire_segments $decoder [$net getWire]] {
+                lassign $segment layer x0 y0 x1 y1
+                set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+                dict incr lengths [$layer getName] $length
+                incr total $length
+            }
             lappend routed [list [$net getName] [$net getSigType] $total $lengths]
         }
         if {$routed eq {}} { fail "no routed signal net in $layout" }
@@ -126,8 +106,14 @@ if {$step in {extract ground}} {
     foreach pick $chosen {
         set net [$block findNet [lindex $pick 0]]
         if {$net eq "NULL" || [$net getWire] eq "NULL"} { fail "no routed net [lindex $pick 0] in $layout" }
-        foreach box [segment_boxes $decoder [$net getWire] $grow] {
-            lassign $box layer x0 y0 x1 y1
+        foreach segment [wire_segments $decoder [$net getWire]] {
+            lassign $segment layer xa ya xb yb
+            set half [expr {[$layer getWidth] / 2 + $grow}]
+            set x0 [expr {min($xa, $xb) - $half}]
+            set y0 [expr {min($ya, $yb) - $half}]
+            set x1 [expr {max($xa, $xb) + $half}]
+            set y1 [expr {max($ya, $yb) + $half}]
+            set layer [$layer getName]
             for {set column [expr {$x0 / $tile}]} {$column <= $x1 / $tile} {incr column} {
                 for {set row [expr {$y0 / $tile}]} {$row <= $y1 / $tile} {incr row} {
                     dict lappend index "$layer $column $row" [list [lindex $pick 0] $x0 $y0 $x1 $y1]
@@ -139,13 +125,17 @@ if {$step in {extract ground}} {
     set beside {}
     foreach fill $fills {
         set rect [$fill getRect]
-        set key "[[$fill getTechLayer] getName] [expr {[$rect xMin] / $tile}] [expr {[$rect yMin] / $tile}]"
-        if {![dict exists $index $key]} continue
+        set layer [[$fill getTechLayer] getName]
         set near {}
-        foreach box [dict get $index $key] {
-            lassign $box name x0 y0 x1 y1
-            if {[$rect xMin] < $x1 && [$rect xMax] > $x0 && [$rect yMin] < $y1 && [$rect yMax] > $y0} {
-                dict set near $name 1
+        for {set column [expr {[$rect xMin] / $tile}]} {$column <= [$rect xMax] / $tile} {incr column} {
+            for {set row [expr {[$rect yMin] / $tile}]} {$row <= [$rect yMax] / $tile} {incr row} {
+                if {![dict exists $index "$layer $column $row"]} continue
+                foreach box [dict get $index "$layer $column $row"] {
+                    lassign $box name x0 y0 x1 y1
+                    if {[$rect xMin] < $x1 && [$rect xMax] > $x0 && [$rect yMin] < $y1 && [$rect yMax] > $y0} {
+                        dict set near $name 1
+                    }
+                }
             }
         }
         foreach name [dict keys $near] { dict incr beside $name }
@@ -177,7 +167,19 @@ if {$step in {extract ground}} {
         set coupling [$net getTotalCouplingCap]
         set total [expr {[$net getTotalCapacitance] + $coupling}]
         set near [expr {[dict exists $beside $name] ? [dict get $beside $name] : 0}]
-        puts $out [format "%-28s %-7s %9.2f %9.2f %7d" $name $kind $total $coupling $near]
+        set lengths {}
+        foreach segment [wire_segments $decoder [$net getWire]] {
+            lassign $segment layer x0 y0 x1 y1
+            dict incr lengths [$layer getName] [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+        }
+        set wire 0
+        set layers {}
+        foreach {layer length} [lsort -stride 2 -index 1 -integer -decreasing $lengths] {
+            incr wire $length
+            lappend layers [format %s:%.0f $layer [expr {double($length) / $units}]]
+        }
+        puts $out [format "%-28s %-7s %9.2f %9.2f %7d %8.0f %s" $name $kind $total $coupling $near \
+            [expr {double($wire) / $units}] [join $layers ,]]
     }
     close $out
     puts "fill_parasitics: $layout extracted to ${stem}_*.spef with [llength $fills] fill shapes left as fill"

@@ -30,19 +30,19 @@ def main():
     nets = {}
     for state in STATES:
         for fields in read(folder / f"{state}.nets"):
-            if len(fields) != 5:
+            if len(fields) != 7:
                 fail(f"can't read '{' '.join(fields)}' in {state}.nets")
-            name, kind, total, coupling, beside = fields
-            nets.setdefault((name, kind), {})[state] = (float(total), float(coupling), int(beside))
+            name, kind, total, coupling, beside, wire, layers = fields
+            nets.setdefault((name, kind), {})[state] = (float(total), float(coupling), int(beside), wire, layers)
     print("Capacitance of the chosen nets at nominal RC (fF); the slow corner has 1.12 times these, the fast 0.88")
-    print(f"{'net':<28} {'kind':<7} {'no fill':>15} {'fill':>15} {'grounded fill':>15} {'change':>7} {'beside':>6}")
+    print(f"{'net':<28} {'kind':<7} {'no fill':>15} {'fill':>15} {'grounded fill':>15} {'change':>7} {'beside':>6}  wire")
     print(f"{'':<28} {'':<7} {'total  coupl.':>15} {'total  coupl.':>15} {'total  coupl.':>15}")
     for (name, kind), figures in nets.items():
         if set(figures) != set(STATES):
             fail(f"{name} is missing in {', '.join(sorted(set(STATES) - set(figures)))}")
         cells = " ".join(f"{figures[state][0]:8.2f}{figures[state][1]:7.2f}" for state in STATES)
         change = 100 * (figures["grounded"][0] / figures["none"][0] - 1)
-        print(f"{name:<28} {kind:<7} {cells} {change:+6.1f}% {figures['fill'][2]:6d}")
+        print(f"{name:<28} {kind:<7} {cells} {change:+6.1f}% {figures['fill'][2]:6d}  {figures['none'][3]} um, {figures['none'][4]}")
 
     rows = {}
     for state in STATES:

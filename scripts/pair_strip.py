@@ -21,8 +21,12 @@ MACRO = "lqg_slice"
 PAIR = "lqg_pair"
 STRIP = "lqg_pair_strip"
 PIN_LAYER = (30, 0)
-MEMORY_PREFIX = "RM_IHPSG13_"
 BOUNDARY_LAYER = (189, 4)
+
+# The kit's memory layouts draw some Metal1 pin shapes off the 5 nm grid, and
+# sign-off's DRC takes the kit's memories as black boxes. A marker that lies
+# wholly inside a memory's outline is therefore listed and not counted.
+MEMORY_PREFIX = "RM_IHPSG13_"
 
 # The bad input moves fill next to drawn metal of the same layer, first on
 # Metal3, which holds the stream pins, and else drawn Metal2 next to drawn
@@ -40,12 +44,8 @@ HALF_WIDTH_UM = 50.0
 # give width, area, enclosure and latch-up markers that the whole layout has
 # not. The longest reach of a rule of the main deck on these layers is LU.b
 # (20 um from N+ Activ to a substrate tie), so a marker that has any part
-# further than this from both cut lines is counted.
+# further than 21 um from both cut lines is counted.
 CUT_MARGIN_UM = 21.0
-
-# The kit's memory layouts draw some Metal1 pin shapes off the 5 nm grid, and
-# sign-off's DRC takes the kit's memories as black boxes. A marker that lies
-# wholly inside a memory's outline is therefore listed and not counted.
 
 RUN_MINUTES = 60
 
@@ -276,8 +276,8 @@ def main():
             in_memory[rule] = in_memory.get(rule, 0) + 1
         else:
             counted.append(marker)
-    rules = "main and extra rules" if arguments.extra_rules else "main rules, no extra rules"
-    print(f"pair_strip: the kit's {rules} in {len(tables)} tables, no density rules, "
+    rules = "and its extra rules, no density rules" if arguments.extra_rules else "no extra or density rules"
+    print(f"pair_strip: the kit's main rules in {len(tables)} tables, {rules}, "
           f"{arguments.threads} processes, {checked - built:.0f} s; report {report}")
     print(f"pair_strip: counted band x {band[0]:.2f} to {band[1]:.2f} um, {CUT_MARGIN_UM:.0f} um clear of each cut line")
     for rule, count in sorted(near_cut.items()):
