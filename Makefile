@@ -272,7 +272,6 @@ REL12_DEF := $(REL12_FLOW)/6_final.def
 REL12_VIEWS := $(REL12_DIR)/views
 REL12_PAIR := $(REL12_DIR)/pair
 
-# @fill-begin
 # metal fill on the routed database of release 1.1, then Activ fill in the
 # streamed layout alone, since the technology LEF has no Activ layer
 .PHONY: release12-fill
@@ -306,9 +305,7 @@ $(REL12_FLOW)/final.png: $(REL12_DEF) flow/image_crop.tcl
 
 runs/fill_layout.png: $(REL12_FLOW)/final.png
 	convert $< -resize 640x -colors 64 $@
-# @fill-end
 
-# @test-begin
 # Views and model checks of both modes on the layout that REL12_DB names. The
 # shift mode's views and its written SDC come from the test-mode constraints,
 # in which scan_en is timed.
@@ -363,9 +360,7 @@ shift-pair-check: $(PAIR_DIR)/lqg_pair.v $(SHIFT_VIEW_LIBS) $(VIEW_KIT_LIBS) con
 	    echo "shift-pair-check: FAIL, a view 200 ps off passed"; exit 1; fi
 	grep "FAIL" $(SHIFT_PAIR_DIR)/bad/compare.txt
 	@echo "shift-pair-check: pass, and a view with one scan output arc 200 ps late fails as it must"
-# @test-end
 
-# @strip-begin
 # the kit's main DRC rules on a strip across the boundary of two abutted
 # copies, then on the same strip with the west copy's fill shape nearest the
 # boundary moved 0.1 um from the east copy's nearest metal on its layer, which
@@ -438,7 +433,6 @@ $(FILL_TIMING_DIR)/%.rows: $(FILL_TIMING_DIR)/%_typ.spef
 $(FILL_TIMING_DIR)/fill_timing.txt: $(foreach state,$(FILL_TIMING_STATES),$(FILL_TIMING_DIR)/$(state).rows) scripts/fill_table.py
 	python3 scripts/fill_table.py $(FILL_TIMING_DIR) > $@.part
 	mv $@.part $@
-# @strip-end
 
 # sign-off of release 1.2 and the own checks on its filled layout
 REL12_SIGNOFF := signoff run signoff/lqg_slice_release12.toml
