@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was read against the requirements by reviewers who had no part in it, working concrete cases through it. Each row gives the failing case they showed, its severity, the change made to the plan, and the test or run that covers it. Rows R1 to R12 come from the first reading, S1 to S4 from a second one, and F1 to F4 from a reading of the outline change that brought the south channel from 200 to 120 um for 62% starting utilization. "Bench" names a run of the top-level testbench (``tb/lqg_slice_tb.sv``, plusarg ``+test=NAME``).
+The plan was read against the requirements by reviewers who had no part in it, working concrete cases through it. Each row gives the failing case they showed, its severity, the change made to the plan, and the test or run that covers it. Rows R1 to R12 come from the first reading, S1 to S4 from a second one, and F1 to F4 from a reading of the outline change that brought the south channel from 200 to 120 um for 62% starting utilization. Rows H1 to H3 are not from these readings: they are gaps in release 1.1's hand-off set, found by reading it as a chip team reads a hand-off, and release 1.2 closes them. "Bench" names a run of the top-level testbench (``tb/lqg_slice_tb.sv``, plusarg ``+test=NAME``).
 
 .. list-table::
    :header-rows: 1
@@ -112,5 +112,20 @@ The plan was read against the requirements by reviewers who had no part in it, w
      - low
      - The cause (the wide stacks) is removed and the allowance is 0 edges.
      - global route of run 7: 0 edges over capacity
+   * - H1
+     - Sign-off's ``shift`` mode held ``scan_en`` at 1, so the ``SCE`` pins of 22,555 scan flops and 405 clock gates, the ``scan_en`` tree that drives them, and the change from shift to capture were timed by no sign-off mode. The flow timed them only at the functional clocks.
+     - medium
+     - Release 1.2's ``shift`` mode (``constraints/test.sdc``) times ``scan_en`` from its pin with the 16 ns port budget and keeps only ``test_mode`` constant. The specification's test-mode section states how capture is clocked and what the resets do with ``test_mode`` high.
+     - sign-off of ``signoff/lqg_slice_release12.toml``, slack in mode ``shift`` at slow and fast; ``runs/test_mode.rst``
+   * - H2
+     - The Liberty views covered the functional mode only, so the chip could not time its scan ports, its ``scan_en`` or its resets in test from them.
+     - medium
+     - Views of the shift mode at the slow, typical and fast corners, written as the functional ones are, and the written constraints of the new mode.
+     - ``make release12-pair-check``: the shift-mode pair against flat timing at slow and fast, and a view with one arc 200 ps late seen to fail
+   * - H3
+     - The macro had no fill, so every minimum-density rule of the kit failed on it, the chip would have to fill under a full obstruction, and no timing figure held the coupling that fill adds.
+     - medium
+     - A fill stage on release 1.1's routed database (metal in the database, Activ in the stream), 3 um inside the die and the pins, and kept 1 um from clock and critical wires. The kit's density rules run in sign-off; the views and SPEF come from the filled layout.
+     - sign-off's ``drc`` with ``density = true`` (every rule but the global TopMetal2 minimum); ``make release12-pair-drc``; ``runs/fill.rst`` and ``runs/fill_timing.rst``
 
 Checked and found sound by the first reading: SRAM sizes and timing against the kit files; the address map at 40 modes; the 40-bit accumulator at full scale; the number formats through the filter; passthrough of exactly four cycles; port budgets of 4.95 and 8.55 ns inside; pin counts on each edge; static drop with a north-only feed if TopMetal1 covers about 7% of the area per rail. The south channel was widened from 150 um to about 200 um to fit the south pins at more than a one-track pitch; the outline change brought it to 120 um, where one- and two-track gaps alternate. The reading of that change also found sound the pin counts (152 south, 86 west and east pairs), the channel's routing capacity (about 160 nets against some 370 tracks), the AXI budget of 8.55 ns over at most 700 um, passthrough hops of about 1.1 mm, the clock insertion and the static drop, which scales with the strap length and stays near 1.3%.

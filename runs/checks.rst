@@ -67,3 +67,9 @@ Each check that the project writes was run once on a bad input and failed there.
    * - release 1.1 bench (sign-off's ``faults`` on ``signoff/lqg_slice_eco1.toml``)
      - ``tests/faults/eco1_saturation_tie.patch``, ``eco1_saturation_low.patch`` and release 1.0's ``early_measurement_load.patch``, each planted in the patched copy by ``make eco1-sources``
      - 3 of 3 caught: ``saturation`` "read b01c expected 0000002d got 0000002c" and "expected 0000000e got 00000013"; ``workload`` on a command
+   * - ``make shift-pair-check`` (in ``make release12-pair-check``)
+     - the shift-mode slow view with the late arc of ``scan_out[0]`` shifted by 0.2 ns (every run of the target)
+     - "compare_pair: FAIL, 8 misses against 100 ps"
+   * - ``scripts/pair_strip.py`` (``make release12-pair-drc``)
+     - the strip of two abutted filled copies with one Metal3 fill shape of the west copy moved 0.1 um from the east copy's pin (every run of the target); on release 1.1's unfilled layout, a Metal2 shape moved the same way
+     - 1 marker of M3Fil.c in the counted band; on release 1.1, 2 markers of M2.b

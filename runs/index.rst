@@ -133,7 +133,25 @@ Each row is a run of the flow at full size (``MODES`` = 32, ten SRAMs). Slacks a
      - 0
      - 0 router, 0 antenna
      - 543 cells added, 137 removed, 0 moved
+   * - F1 to F8
+     - release 1.2: fill rules, spacings and keep-outs on run 9 and run E11
+     - fill
+     - +0.035 to +0.254
+     - 0
+     - +0.023 to +0.049 fast
+     - 0
+     - 0 router
+     - see ``fill.rst``
+   * - F9
+     - release 1.2: ``flow/fill.tcl`` of ``2bef0d0`` on run E11
+     - fill, GDS with Activ fill
+     - +0.205 (fast +3.028)
+     - 0
+     - +0.243 slow, +0.049 fast
+     - 0
+     - 0 router, 0 antenna
+     - no cell changed; 882,754 metal and 23,507 Activ fill shapes
 
 From run 8 on, the routed stages read sign-off's RC corners (slow with max RC, fast with min RC), so their slacks and the hold column are on the parasitics that sign-off times.
 
-Records: synthesis (``synthesis.rst``), the placement runs (``placement.rst``), the first routed run (``routing.rst``), the outline at 62% (``outline.rst``, runs 5 to 7), the flow on sign-off's RC corners with its correlation table (``corners.rst``, runs 7 to 9), the sign-off runs (``signoff.rst``), the ECO of release 1.1 (``eco1.rst``, runs E1 to E11) and the checks seen to fail (``checks.rst``). The picture ``place.png`` is run 7's placement, drawn by ``flow/image.tcl`` and scaled by ``make runs/place.png``; ``layout.png`` is run 9's routed macro, drawn the same way and scaled by ``make runs/layout.png``. ``eco1_cells.png`` is run E11's macros and added cells, drawn the same way and scaled by ``make runs/eco1_cells.png``.
+Records: synthesis (``synthesis.rst``), the placement runs (``placement.rst``), the first routed run (``routing.rst``), the outline at 62% (``outline.rst``, runs 5 to 7), the flow on sign-off's RC corners with its correlation table (``corners.rst``, runs 7 to 9), the sign-off runs (``signoff.rst``), the ECO of release 1.1 (``eco1.rst``, runs E1 to E11), the fill of release 1.2 (``fill.rst``, runs F1 to F9), the timing of the test mode (``test_mode.rst``, sign-off runs T1 and T2 on run E11), the timing with fill (``fill_timing.rst``, run FT1) and the checks seen to fail (``checks.rst``). The picture ``place.png`` is run 7's placement, drawn by ``flow/image.tcl`` and scaled by ``make runs/place.png``; ``layout.png`` is run 9's routed macro, drawn the same way and scaled by ``make runs/layout.png``. ``eco1_cells.png`` is run E11's macros and added cells, drawn the same way and scaled by ``make runs/eco1_cells.png``. ``fill.png`` is a 60 by 40 um crop of run F9's metal fill and ``fill_layout.png`` the whole filled die, drawn by ``flow/image_crop.tcl`` with fill shown and scaled by ``make runs/fill.png`` and ``make runs/fill_layout.png``.
