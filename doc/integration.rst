@@ -63,6 +63,38 @@ Release 1.1 adds the read-only register ``SATURATED`` (interface document, *Satu
 
 The ports, the pin shapes and their order, the outline, the place of every kept cell and the clock tree of release 1.0 are held by the ECO and checked by sign-off's ``frozen`` check. The 39 new flops hang on leaf nets of the ``clk`` tree that had room under the fanout limit, and no tree cell was added, moved or resized. They are scan flops, stitched into the ``clk`` chains at the nearest flop, so the lengths of those chains change (see the table under Scan). ``make eco1-checks`` shifts every chain of the ECO's layout.
 
+Release 1.2
+-----------
+
+Release 1.2 adds fill to the routed layout of release 1.1 and times and models the test mode, with no change to the logic: every cell, connection and wire of release 1.1 stays, and sign-off's ``frozen`` check holds the ports, netlist, clock tree, placement, pins, pin order and outline to release 1.1's layout. ``make release12-handoff`` builds its set into ``build/release12/handoff/``, with the file names of release 1.1, the views of the shift mode, and its own ``MANIFEST.txt``. From release 1.1 to release 1.2:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 42 58
+
+   * - file
+     - change
+   * - ``rtl/*.sv``
+     - identical to release 1.1's
+   * - ``lqg_slice.v``, ``lqg_slice_power.v``
+     - identical to release 1.1's, byte for byte (same checksum in both manifests), since fill belongs to no net and adds no instance
+   * - ``lqg_slice.gds``
+     - metal fill on Metal1 to Metal5 and TopMetal1 (datatype 22, in the cell ``lqg_slice_DEF_FILL``) and Activ fill (1/22, in the top cell); every other shape is release 1.1's
+   * - ``lqg_slice.lef``
+     - identical to release 1.1's, byte for byte: the abstract already obstructs Metal1 to TopMetal1 over the whole die, and fill changes no pin, so the abstract written from the filled layout is the same file
+   * - ``lqg_slice_slow_1p08V_125C.lib``, ``lqg_slice_typ_1p20V_25C.lib``, ``lqg_slice_fast_1p32V_m40C.lib``
+     - functional views, rewritten from the filled layout's parasitics
+   * - ``lqg_slice_shift_slow_1p08V_125C.lib``, ``lqg_slice_shift_typ_1p20V_25C.lib``, ``lqg_slice_shift_fast_1p32V_m40C.lib``
+     - new: views of the shift mode, with ``scan_en`` timed (see *Views and the abutted pair*)
+   * - SPEF
+     - extracted from the filled layout by the flow, which counts the fill as grounded metal (see *Metal fill and density*)
+   * - ``lqg_slice_func.sdc``
+     - identical to release 1.1's
+   * - ``lqg_slice_shift.sdc``
+     - written from ``constraints/test.sdc``; it differs from release 1.1's by the missing case analysis on ``scan_en`` alone
+   * - ``constraints/*.sdc``
+     - ``test.sdc`` added; the others are identical
+
 Ends of the row
 ---------------
 
@@ -143,7 +175,7 @@ Scan is full: every flop is a scan flop and every clock gate has its test enable
      - 281
      - 281
 
-In shift mode ``scan_en`` and ``test_mode`` are 1 and both clocks run at 25 MHz (40 ns). ``test_mode`` bypasses the two reset synchronizers, so ``rst_n`` and ``axi_rst_n`` act directly from the pins and must be held at 1 while shifting. In functional mode both are 0. The constraints time these two modes. Capture, with ``scan_en`` at 0 and ``test_mode`` at 1, is not timed as a mode of its own. ``make scan-sim`` shifts a pattern through every chain of the routed netlist.
+A test holds ``test_mode`` at 1 throughout, with both clocks at 25 MHz (40 ns). A pattern is shifted in with ``scan_en`` at 1 and captured by one clock pulse with ``scan_en`` at 0 (the specification's *Test mode*). ``test_mode`` bypasses the two reset synchronizers, so ``rst_n`` and ``axi_rst_n`` act directly from the pins and must be held at 1 while shifting. In functional mode both are 0. Releases 1.0 and 1.1 time the shift mode with ``scan_en`` held at 1, which leaves the ``SCE`` pins of the scan flops and clock gates untimed. From release 1.2 the mode ``shift`` times ``scan_en`` from its pin with the 16 ns port budget, so one mode covers shift, capture, the ``scan_en`` tree and the reset bypass (``runs/test_mode.rst``). ``make scan-sim`` shifts a pattern through every chain of the routed netlist.
 
 Resets
 ------
@@ -182,14 +214,96 @@ The head of the row is whichever enabled copy sees no command beat flagged first
 Views and the abutted pair
 --------------------------
 
-Each Liberty view is written in a session of its own with only its corner's libraries loaded, from the functional constraints without their driving cell, with that corner's parasitics and the 5% early and late derates. The chip must time the copies with unit derate, because the derates are already in the arcs. Each view carries the setup and hold arcs of every clocked input, the clock-to-output arcs of every output, the pin capacitances, the transition and capacitance limits, the minimum period and pulse width of both clocks, and the insertion delay of both trees (``max_clock_tree_path`` and ``min_clock_tree_path``). It carries no check between the ``clk`` and ``axi_clk`` pins, so the 0.20 ns limit above must be held from these notes alone. The views cover the functional mode only, so ``scan_en`` and ``test_mode`` carry no arcs.
+Each Liberty view is written in a session of its own with only its corner's libraries loaded, from the functional constraints without their driving cell, with that corner's parasitics and the 5% early and late derates. The chip must time the copies with unit derate, because the derates are already in the arcs. Each view carries the setup and hold arcs of every clocked input, the clock-to-output arcs of every output, the pin capacitances, the transition and capacitance limits, the minimum period and pulse width of both clocks, and the insertion delay of both trees (``max_clock_tree_path`` and ``min_clock_tree_path``). It carries no check between the ``clk`` and ``axi_clk`` pins, so the 0.20 ns limit above must be held from these notes alone. The views of releases 1.0 and 1.1 cover the functional mode only. Release 1.2 adds views of the shift mode (``lqg_slice_shift_*.lib``), written the same way from ``constraints/test.sdc``. They carry the setup and hold arcs of ``scan_in``, ``scan_en`` and both resets, the clock-to-output arcs of ``scan_out`` and every other output, and the clocks' pulse width and insertion delay. The resets' recovery and removal appear as setup and hold arcs, ``test_mode`` has no arc since it is a constant, and the 40 ns test period stands in the written SDC alone, since Liberty has no clock period. A chip timing its functional mode reads the functional views with ``lqg_slice_func.sdc``; a chip timing its scan test, shift and capture alike, reads the shift views with ``lqg_slice_shift.sdc``.
 
-``make pair-check`` times two abutted copies flat (each copy's routed netlist with its own parasitics) and from the views, at the slow and fast corners. The worst difference through every pin of both copies and every port of the pair is 10.8 ps at slow and 5.7 ps at fast, against the limit of 100 ps. ``make pin-check`` checks that every east stream pin lies on its west partner's layer, width and offset, in the same order.
+``make pair-check`` times two abutted copies flat (each copy's routed netlist with its own parasitics) and from the views, at the slow and fast corners. The worst difference through every pin of both copies and every port of the pair is 10.8 ps at slow and 5.7 ps at fast, against the limit of 100 ps. ``make release12-pair-check`` does the same on release 1.2's layout for both modes. The worst difference is 13.0 ps at slow and 6.5 ps at fast in ``func``, and 13.6 ps and 6.5 ps in ``shift``, in the release run of ``runs/signoff.rst``. ``make pin-check`` checks that every east stream pin lies on its west partner's layer, width and offset, in the same order.
 
 Metal fill and density
 ----------------------
 
-The macro has no metal or active fill: the flow draws filler cells in the rows and nothing else, and the chip's fill is expected to cover the macro as it covers the rest of the die. Sign-off's DRC ran the kit's main rules without the density rules. The kit's density check (its density deck through ``run_drc.py --density_only``, unchanged) was run on the unfilled GDS of the release layout (``runs/density.rst``). Every maximum-density rule passes, on the whole layout and in every window (limits of 55 to 75%), and fill added by the chip must keep them. Every minimum-density rule fails, as expected without fill: Activ 34.3% against 35%, Metal1 29.1% against 35%, Metal2 to Metal5 13 to 17% globally against 35%, with every 800 um window under its 25%, TopMetal1 14.3% against 25%, and TopMetal2, which the macro leaves to the chip, 0%. The kit's fill script fills only inside a seal ring, which a macro has none of, and it ran out of memory on a copy of the full GDS, so no filled copy was checked.
+Releases 1.0 and 1.1 have no metal or Activ fill. Release 1.2 fills the routed layout: metal on Metal1 to Metal5 and TopMetal1 in the database, from which the GDS is streamed, and Activ in the GDS alone, since the technology LEF has no Activ layer. GatPoly needs no fill, and TopMetal2 stays empty for the chip (``runs/fill.rst``). The kit's density rules run in sign-off of release 1.2. Every rule on a layer that the macro owns passes, on the whole layout and in every 800 um window. The global TopMetal2 minimum of 25% cannot pass inside a macro that leaves the layer to the chip, and the chip's own fill over the macro must meet it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - rules: whole layout, 800 um windows
+     - release 1.1
+     - release 1.2
+     - windows, release 1.2
+   * - Activ
+     - 35 to 55%, 25 to 65%
+     - 34.33%
+     - 37.13%
+     - 36.6 to 39.5%
+   * - GatPoly
+     - at least 15%
+     - 21.79%
+     - 21.79%
+     - 20.5 to 23.5%
+   * - Metal1
+     - 35 to 60%, 25 to 75%
+     - 29.14%
+     - 46.21%
+     - 45.1 to 47.6%
+   * - Metal2
+     - 35 to 60%, 25 to 75%
+     - 14.44%
+     - 36.87%
+     - 33.1 to 39.0%
+   * - Metal3
+     - 35 to 60%, 25 to 75%
+     - 16.88%
+     - 36.81%
+     - 31.7 to 39.9%
+   * - Metal4
+     - 35 to 60%, 25 to 75%
+     - 16.67%
+     - 39.85%
+     - 30.6 to 45.8%
+   * - Metal5
+     - 35 to 60%, 25 to 75%
+     - 13.28%
+     - 44.75%
+     - 30.2 to 52.9%
+   * - TopMetal1
+     - 25 to 70%
+     - 14.29%
+     - 34.78%
+     - 29.1 to 38.2%
+   * - TopMetal2
+     - 25 to 70%
+     - 0%
+     - 0%
+     - (the chip's)
+
+The figures are those of the kit's density deck on run F9's GDS, which the release run rebuilt byte for byte, with the windows from ``scripts/density_report.py``. Chip fill added over the macro must keep every maximum. Metal2 and Metal3 pass the global minimum by under 2 points, because the fill keeps clear of the clock and critical wires.
+
+The fill keeps out of these places:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 60
+
+   * - keep-out
+     - um
+     - reason
+   * - every die edge, every layer
+     - 3.0
+     - an abutted copy's pins and wires reach the common edge, and TopMetal1 fill needs 3.0 um to other TopMetal1, so the fill of two copies lies at least 6 um apart
+   * - every pin, on its layer
+     - 3.0
+     - room for the chip's wire onto the pin, wider than the pin if need be
+   * - clock wires and nets with less than 0.5 ns of setup slack, on their layer and the one above
+     - 1.0
+     - the coupling that fill adds to them
+   * - Activ fill from every cell and memory
+     - 1.1
+     - the kit's Activ fill spacing to GatPoly and contacts, from the drawn cell
+
+``make release12-pair-drc`` runs the kit's main DRC rules on a strip 50 um either side of the boundary between two abutted copies of the filled GDS, and finds no marker there.
+
+Sign-off's extraction does not count fill: it reads the fill as shapes of no net and leaves them out, so its timing of release 1.2 equals that of the layout without fill. The figure that stands in for the fill's effect is the project's own (``runs/fill_timing.rst``, ``make release12-fill-timing``): every fill shape is made a wire of ``VSS`` in a copy of the filled layout, which bounds the fill's capacitance from above, and that copy is extracted and timed as sign-off times. The worst setup slack at slow then falls from +0.346 to +0.210 ns in ``func`` and from +16.687 to +16.597 ns in ``shift``, and hold stays at +0.216 ns or more at slow and +0.042 ns or more at fast. The flow's own extraction counts the fill as grounded metal where it lies near a wire, and the hand-off SPEF files and views come from it, so they include the fill's capacitance. Coupling through floating fill between signal nets is in no figure.
 
 Checks not run on the hand-off views
 ------------------------------------
@@ -199,5 +313,5 @@ The sign-off command checks the routed layout (DRC with the kit's main rules, LV
 * the kit's DRC and LVS on ``lqg_slice.gds`` inside a chip, and the chip's LVS against ``lqg_slice_power.v``;
 * a timing run of the chip with the three views, beyond the two-copy pair check at slow and fast (the typical view is written the same way but not compared);
 * any check of the written SDC files beyond reading them back; sign-off times the committed constraints;
-* the kit's extra DRC rules and its density rules (see above);
-* timing of shift mode from the views, which cover the functional mode only.
+* the kit's extra DRC rules on the whole macro (release 1.2 runs its density rules in sign-off, and the strip across two copies passes the extra rules in one run outside the make target);
+* LVS of the macro with the chip's own fill over it.

@@ -37,3 +37,22 @@ lqg_slice_eco1,setup_slack_ns,0.346295
 lqg_slice_eco1,synth_cells,150773
 lqg_slice_eco1,timed_endpoints,94458
 lqg_slice_eco1,wire_length_um,9.72553e+06
+lqg_slice_release12,bench_cmd_latency,4
+lqg_slice_release12,bench_cycles,182806
+lqg_slice_release12,bench_frame_cycles,536
+lqg_slice_release12,bench_loop_latency,24
+lqg_slice_release12,bench_slope_latency,4
+lqg_slice_release12,bench_workload_end_ns,1.44728e+06
+lqg_slice_release12,bench_workload_start_ns,627892
+lqg_slice_release12,cell_area_um2,2.89732e+06
+lqg_slice_release12,core_area_um2,6.66611e+06
+lqg_slice_release12,die_area_um2,6.81477e+06
+lqg_slice_release12,excepted_endpoints,0
+lqg_slice_release12,exceptions,3
+lqg_slice_release12,hold_slack_ns,0.042568
+lqg_slice_release12,period_ns,8
+lqg_slice_release12,power_mw,175.935
+lqg_slice_release12,setup_slack_ns,0.346295
+lqg_slice_release12,synth_cells,150773
+lqg_slice_release12,timed_endpoints,117418
+lqg_slice_release12,wire_length_um,9.72553e+06

@@ -409,3 +409,87 @@ CI
 --
 
 ``HOME= bash .ci/run`` in a fresh clone of ``e8f057b`` passed in 26 minutes, while the run above shared the machine: the release 1.0 targets as before, then ``make eco1-model-test`` (49 passed), the eleven-run bench of release 1.1, sign-off's lock, design and bench checks on the ECO configuration, the ECO through detailed routing with 0 router and 0 antenna violations, and ``equiv-eco1`` (EQUIVALENT). A CI run of ``d67404a`` had passed in 21 minutes.
+
+Release 1.2 run
+---------------
+
+``make release12-release`` in a fresh clone of ``2bef0d0`` beside the locked files rebuilt release 1.0's layout, release 1.1's ECO and release 1.2's fill (the filled DEF equal to run F9's byte for byte), ran the sign-off command on ``signoff/lqg_slice_release12.toml`` with ``--record``, then the own checks on the filled layout, then ``make release12-handoff``, in 69 minutes in all. In the sign-off command, DRC with the density rules ran beside the other checks and ended last, 2,884 s after the start. The record wrote the 19 rows of ``lqg_slice_release12`` in ``runs/signoff.csv`` and left the other rows as they were.
+
+.. code-block:: text
+
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  lock         1 of 1 items passed, 0 s
+   PASS  design       14 of 14 items passed, 1 s
+   PASS  bench        15 of 15 items passed, 15 s
+   PASS  size         2 of 2 items passed, 30 s
+   PASS  coverage     5 of 5 items passed, 30 s
+   PASS  placement    3 of 3 items passed, 116 s
+   PASS  structure    7 of 7 items passed, 127 s
+   PASS  antenna      1 of 1 items passed, 197 s
+   PASS  mutants      2 of 2 items passed, 203 s
+   PASS  grid         7 of 7 items passed, 209 s
+   PASS  macros       15 of 15 items passed, 371 s
+   PASS  crossings    6 of 6 items passed, 390 s
+   PASS  equiv        6 of 6 items passed, 420 s
+   PASS  parasitics   3 of 3 items passed, 458 s
+   PASS  electrical   19 of 19 items passed, 462 s
+   PASS  slack        42 of 42 items passed, 507 s
+   PASS  corners      12 of 12 items passed, 514 s
+   PASS  gatesim      22 of 22 items passed, 532 s
+   PASS  exceptions   3 of 3 items passed, 746 s
+   PASS  clocks       16 of 16 items passed, 749 s
+   PASS  constrained  19 of 19 items passed, 749 s
+   PASS  sdc          21 of 21 items passed, 751 s
+   PASS  frozen       7 of 7 items passed, 821 s
+   PASS  power        4 of 4 items passed, 1198 s
+   PASS  rtl          7 of 7 items passed, 1272 s
+   PASS  routing      6 of 6 items passed, 1298 s
+   PASS  ir           2 of 2 items passed, 1455 s
+   PASS  lvs          12 of 12 items passed, 1819 s
+   OPEN  drc          3 of 4 items passed, 2884 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        11 of 11 items passed, 0 s
+   PASS  faults       3 of 3 items passed, 36 s
+   N/A   record       19 figures were written to runs/signoff.csv, not compared
+   SIGNOFF OPEN lqg_slice_release12 (not signed off): 30 passed; open: drc; not applicable: rebuilt, levels, record
+
+The one open item is the kit's global TopMetal2 density, which the row of ``signoff/pending`` lists:
+
+.. code-block:: text
+
+   OPEN  drc          3 of 4 items passed
+           pass gds/wires: 0 shapes of the database are missing from the GDS
+           pass gds/cells: 0 cells differ between the GDS and the database
+           pass deck: ran 590 KLayout rules, density
+           fail rule/TM2.c: 1 of '5.25. TM2.c: Min. global TopMetal2 density [%]: 25.00.' at (1650.96, 1031.94) in lqg_slice
+           note: the kit's extra rules were not run: decks.extra_rules is false in a design of over 10,000 cells
+
+Items of the frozen, goals and slack checks, and the own checks:
+
+.. code-block:: text
+
+   frozen ports, netlist, clock_tree, placement, pins, pin_order, outline: 0 changes
+   figures cells_added 0, cells_removed 0, cells_moved 0, cells_resized 0, nets_rerouted 1
+   setup/func/slow_1p08V_125C      0.3463 ns, u_bank6.dout[50]$_DFF_P_/Q to u_bank6.lane[3].u_mac.partial_low[23]$_DFF_P_/D
+   hold/func/fast_1p32V_m40C       0.042568 ns, u_kalman.state_addr[1]$_DFF_P_/Q to u_kalman.gain_select$_DFF_PN0_/SCD
+   setup/shift/slow_1p08V_125C     16.687 ns, rst_n to u_csr.ack_rdata[8]$_SDFFE_PP0P_/D
+   recovery/shift/slow_1p08V_125C  15.964 ns, rst_n to u_kalman.u_lane3.update_valid[6]$_DFF_PN0_/RESET_B
+   removal/shift/fast_1p32V_m40C   0.069471 ns, rst_n to u_axi.axi_awready$_DFF_PN0_/RESET_B
+   hold/shift/fast_1p32V_m40C      0.042568 ns, u_kalman.state_addr[1]$_DFF_P_/Q to u_kalman.gain_select$_DFF_PN0_/SCD
+   ir drop/VDD 1.7977 %, drop/VSS 1.4808 % (at most 3)
+
+   check_clock slow: clk 22284 sinks 2.432 2.733 2.865 skew 0.433 pass; axi_clk 281 sinks 2.610 2.633 2.666 skew 0.056 pass
+   check_clock fast: clk 1.060 1.209 1.315 skew 0.255; axi_clk 1.107 1.119 1.128 skew 0.021 pass (skew; insertion is a figure here)
+   check-clock: pass, and a tree over the window fails as it must
+   shift PASS in 2.2 s (16 chains, 0 mismatches); gate PASS in 0.4 s, rtl PASS in 0.1 s
+   pin-check: pass, and an abstract with one pin moved fails as it must
+   func pair:  slow -13.0 ps setup, -5.3 ps hold; fast -6.5 ps setup, +3.9 ps hold; compare_pair: pass
+   pair-check: pass, and a view with one arc 200 ps late fails as it must
+   shift pair: slow -13.6 ps setup, -5.3 ps hold; fast -6.5 ps setup, +3.9 ps hold; compare_pair: pass
+   shift-pair-check: pass, and a view with one scan output arc 200 ps late fails as it must
+   pair_strip: pass, no marker in the counted band, in 131 s
+   pair_strip: FAIL 1 markers in the counted band (M3Fil.c), in 128 s
+   release12-pair-drc: pass, and a strip with one fill shape moved onto the boundary fails as it must
+   write_manifest: 34 files in build/release12/handoff/MANIFEST.txt, commit 2bef0d0 with uncommitted changes
+
+The manifest names uncommitted changes because ``--record`` had just rewritten ``runs/signoff.csv`` in that clone. Sign-off's timing equals release 1.1's in every figure (setup +0.346 and +3.697 ns, hold +0.216 and +0.043 ns in ``func``), since its extraction leaves the fill out (``fill_timing.rst``). The shift mode now times 117,418 endpoints against release 1.1's 94,458, the ``SCE`` pins of every scan flop and clock gate added, with the same worst slacks (``test_mode.rst``). Sign-off counts one rerouted net although the DEF outside its ``FILLS`` section is identical to release 1.1's; which shapes it counted was not traced. The pair check's figures differ from release 1.1's (10.8 and 5.7 ps) because the hand-off SPEF comes from the flow's extraction of the filled layout, which counts the fill.
