@@ -493,3 +493,5 @@ Items of the frozen, goals and slack checks, and the own checks:
    write_manifest: 34 files in build/release12/handoff/MANIFEST.txt, commit 2bef0d0 with uncommitted changes
 
 The manifest names uncommitted changes because ``--record`` had just rewritten ``runs/signoff.csv`` in that clone. Sign-off's timing equals release 1.1's in every figure (setup +0.346 and +3.697 ns, hold +0.216 and +0.043 ns in ``func``), since its extraction leaves the fill out (``fill_timing.rst``). The shift mode now times 117,418 endpoints against release 1.1's 94,458, the ``SCE`` pins of every scan flop and clock gate added, with the same worst slacks (``test_mode.rst``). Sign-off counts one rerouted net although the DEF outside its ``FILLS`` section is identical to release 1.1's; which shapes it counted was not traced. The pair check's figures differ from release 1.1's (10.8 and 5.7 ps) because the hand-off SPEF comes from the flow's extraction of the filled layout, which counts the fill.
+
+In the same clone, updated to ``09a99b1`` (which changes the strip check's script, the fill timing's scripts, records and documents, and no input of the layout or of sign-off), ``make release12-pair-drc`` passed again and failed on its bad input as it must, and ``make release12-handoff`` rebuilt the set of 34 files with a clean manifest at ``09a99b1``. The LEF and both netlists of the set have the checksums of release 1.1's set, and the GDS, the views and the SPEF files differ.
