@@ -495,3 +495,13 @@ Items of the frozen, goals and slack checks, and the own checks:
 The manifest names uncommitted changes because ``--record`` had just rewritten ``runs/signoff.csv`` in that clone. Sign-off's timing equals release 1.1's in every figure (setup +0.346 and +3.697 ns, hold +0.216 and +0.043 ns in ``func``), since its extraction leaves the fill out (``fill_timing.rst``). The shift mode now times 117,418 endpoints against release 1.1's 94,458, the ``SCE`` pins of every scan flop and clock gate added, with the same worst slacks (``test_mode.rst``). Sign-off counts one rerouted net although the DEF outside its ``FILLS`` section is identical to release 1.1's; which shapes it counted was not traced. The pair check's figures differ from release 1.1's (10.8 and 5.7 ps) because the hand-off SPEF comes from the flow's extraction of the filled layout, which counts the fill.
 
 In the same clone, updated to ``09a99b1`` (which changes the strip check's script, the fill timing's scripts, records and documents, and no input of the layout or of sign-off), ``make release12-pair-drc`` passed again and failed on its bad input as it must, and ``make release12-handoff`` rebuilt the set of 34 files with a clean manifest at ``09a99b1``. The LEF and both netlists of the set have the checksums of release 1.1's set, and the GDS, the views and the SPEF files differ.
+
+Releases 1.0 and 1.1 after release 1.2
+--------------------------------------
+
+In the same clone, updated to ``a57aa3d``, ``make eco1-signoff`` gave SIGNOFF PASS on ``signoff/lqg_slice_eco1.toml`` with 32 checks passed (``faults`` 3 of 3, ``record`` 21 of 21 equal to the committed rows), and every own check on release 1.1's layout passed, the pair check with its recorded 10.8 ps at slow and 5.7 ps at fast (40 minutes). ``make signoff`` then gave SIGNOFF PASS on ``signoff/lqg_slice.toml`` with 31 checks passed (``record`` 21 of 21), and every own check on release 1.0's layout passed (36 minutes). Both layouts were those that the release run had rebuilt from ``2bef0d0``; the commits between change no input of them.
+
+.. code-block:: text
+
+   SIGNOFF PASS lqg_slice_eco1: 32 passed; not applicable: rebuilt, levels
+   SIGNOFF PASS lqg_slice: 31 passed; not applicable: frozen, rebuilt, levels
