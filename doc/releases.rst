@@ -1,0 +1,263 @@
+Releases of lqg_slice
+=====================
+
+``lqg_slice`` is hardened once, in release 1.0, from the frozen RTL. Each later release starts from the routed database of the one before it and keeps its outline and pins. Release 1.1 adds the ``SATURATED`` register by a functional ECO, and release 1.2 adds metal fill and brings the test mode into sign-off. Each release is signed off on its own configuration with the specification's limits. The README gives the targets of every release side by side, and ``runs/index.rst`` lists the runs behind the figures.
+
+Release 1.0
+-----------
+
+Release 1.0 is commit ``debe722``, and it is **signed off**: ``make signoff`` from a clean checkout of it gives SIGNOFF PASS with 30 checks passed and no check failed, and every own check passes (``runs/signoff.rst``); ``make handoff`` builds the hand-off set there. The commits after it change records and documents only, up to release 1.1 (below), which adds its own files and touches release 1.0's bench runner, bench hook and Makefile. In clean checkouts of ``d67404a`` and ``e8f057b`` (release 1.1), ``make signoff`` still gives release 1.0's SIGNOFF PASS, with 31 checks passed: ``record`` compares the committed ``runs/signoff.csv`` and finds every release 1.0 figure unchanged, and the own checks pass (``runs/signoff.rst``, *Release 1.0 after the ECO work*). ``signoff/pending`` holds no row of release 1.0 (its one row belongs to release 1.2). The RTL is frozen at ``07bf234``, the flow is that of ``6a59a4b``, and the layout is run 9 of ``runs/index.rst``, which a clean checkout rebuilds exactly. The figures below come from that clean-checkout run of ``debe722`` and from the own checks on the same layout.
+
+``make handoff`` builds the hand-off set for chip integration in ``build/handoff/``: the frozen RTL, the routed netlist (functional, and with supply connections for LVS), the merged GDS, the LEF abstract, Liberty views at the slow, typical and fast corners, a SPEF of each RC corner, the constraints of both modes as read on the layout, and ``MANIFEST.txt`` with each file's size, checksum and the commit. None of these files is committed. ``doc/integration.rst`` is the reference for the chip team.
+
+Targets and results
+~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 26 40
+
+   * - target
+     - required
+     - measured
+   * - core clock, slow corner, 5% OCV
+     - 8 ns
+     - +0.346 ns worst setup slack in sign-off (routed, max RC)
+   * - hold, slow and fast corners
+     - 0 ns or more, 50 ps uncertainty
+     - +0.221 ns slow, +0.042 ns fast (min RC) in sign-off
+   * - AXI4-Lite clock, scan shift clock
+     - 16 ns, 40 ns
+     - met in both modes in sign-off's slack check (shift setup +16.03 ns at slow)
+   * - slope and command passthrough
+     - exactly 4 cycles
+     - 4 on every beat of the bench
+   * - loop latency, last slope to last own beat
+     - 26 cycles at most
+     - 24
+   * - 512-slope frame, first slope to last own beat
+     - 538 cycles at most
+     - 536
+   * - cells
+     - about 105,000 (estimate)
+     - 150,738 synthesized, 167,954 placed
+   * - SRAM area
+     - 1.364 mm2 at least
+     - 1.365 mm2 (ten kit SRAMs)
+   * - outline
+     - 1.6:1, 62% starting utilization, frozen at RTL freeze
+     - 3,301.92 x 2,063.88 um die (1.600:1, 6.815 mm2), 62.4% at placement
+   * - placed area
+     - about 4.7 mm2 (estimate)
+     - 4.159 mm2 (2.794 cells, 1.365 SRAM)
+   * - clock insertion delay and skew, slow corner
+     - 2.2 to 3.0 ns, 0.6 ns
+     - ``clk`` 2.402 to 2.834 ns, skew 0.432 ns; ``axi_clk`` 2.608 to 2.664 ns, skew 0.056 ns (max RC)
+   * - clock skew, fast corner
+     - 0.6 ns
+     - ``clk`` 0.252 ns, ``axi_clk`` 0.021 ns; insertion 1.05 to 1.31 ns (min RC, a figure only)
+   * - abutted pair, views against flat timing
+     - within 100 ps on every port path
+     - 10.8 ps worst at slow, 5.7 ps at fast
+   * - pins
+     - west in, east out at equal offsets on one layer, south host and test, north power
+     - held by ``scripts/check_floorplan.py`` on the placed design and ``make pin-check`` on the LEF
+   * - router and antenna violations
+     - none
+     - 0 and 0 after detailed routing and after the ECO
+   * - static IR drop
+     - 3% per rail
+     - 1.79% on VDD, 1.48% on VSS, fed at the north pins only
+   * - DRC and LVS
+     - clean
+     - clean (kit's main rules; no extra or density rules)
+   * - scan
+     - full scan, clock gating
+     - 16 chains stitched by location (15 on ``clk``, one on ``axi_clk``), all shifted in ``make scan-sim``; 340 clock gates written in the RTL and 65 inferred by synthesis
+   * - coverage
+     - 90% of lines and branches
+     - 100% and 100%
+   * - power
+     - (figure only)
+     - 175.7 mW in the bench's sustained workload
+
+Closed and open
+~~~~~~~~~~~~~~~
+
+Closed: the specification (``doc/spec.rst``) and interface (``doc/interface.rst``), the design review table (``doc/design_review.rst``), the reference model, the full RTL, the self-checking bench (ten runs, all passing in both simulators, one of them from random register contents), constraints of both modes, synthesis and the equivalence proofs of the synthesized and the routed netlists, the frozen floorplan at 62%, power grid, scan insertion, placement, clock trees, routing, the ECO stage, filler cells and the merged GDS at full size, all on sign-off's RC corners, the LEF abstract and Liberty views, the pair and pin checks, the scan shift simulation through all 16 chains, the four-state reset check, the hand-off set and the integration notes. The sign-off command passes every check that applies (``runs/signoff.rst``).
+
+Open, and noted:
+
+* the skew limit of 0.20 ns between the ``clk`` and ``axi_clk`` pins, which the Liberty views can't carry; the integration notes state it for the chip;
+* one surviving mutant in sign-off's mutant check, ``coef_bank``'s ``last_stage[7] & measurement_load`` with ``last_stage[7]`` stuck at 1. The bench's measurement load check holds in every cycle of every run that ``measurement_load`` is 1 only with ``last_stage[7]`` at 1, which makes the mutant equivalent in those runs; sign-off refuses a bench that reaches into the design, so its own bench runs without that check and the mutant stays listed as a survivor;
+* the random start of ``reset_start`` is partial: the reset synchronizers start random too, so in most seeds a domain resets itself before the bench's first reset, and the resets after the first see only leftover random registers and memories;
+* no metal fill is drawn in the macro of release 1.0. Its sign-off's DRC leaves the density rules out; the kit's density check, run on its own, fails every minimum-density rule and passes every maximum-density rule (``runs/density.rst``), and the kit's fill script, which fills only inside a seal ring, could not fill it. Release 1.2 fills the macro (below).
+
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at ``07bf234`` (synthesis script ``4d031b7``), and with it the outline: a die of 3,301.92 by 2,063.88 um (6.815 mm2, 1.600:1) and a core of 3,277.92 by 2,033.64 um, sized at 62% of the measured placed area. The specification's locked limits hold the die area as a goal. The flow builds that die whatever the netlist's area gives, and ``make check-floorplan`` fails on any other. The same check holds the aspect ratio and the pin sides, and ``make pin-check`` holds every east pin on its west partner. The cell figure in the specification's limits (210,000) is a ceiling at twice the estimate, set so that synthesis settings alone cannot trip it. A later RTL change needs a reason from a report, a review finding or a failing test.
+
+Release 1.1
+-----------
+
+Release 1.1 adds the read-only register ``SATURATED`` at 0xB01C, which counts this copy's commands that were clamped when rounded to 16 bits (``doc/interface.rst``, *Saturated commands*). It is made as a functional ECO on the routed database of release 1.0. The frozen RTL, bench, vectors and model of release 1.0 stay as they are, and ``make`` still builds release 1.0. The changes to the RTL, the model, the vector generator and the bench are patches in ``eco/`` that the build applies to a copy in ``build/eco1/``. ``scripts/eco_patch.py`` derives the netlist patch, and ``flow/eco1.tcl`` applies it to release 1.0's final database, with every cell of release 1.0 locked in place and the clock tree kept (``runs/eco1.rst``). ``signoff/lqg_slice_eco1.toml`` signs it off, with the locked limits, a ``[frozen]`` table against release 1.0's layout and its own goals.
+
+Release 1.1 is built from commit ``e8f057b``, and it is **signed off**: ``make eco1-signoff`` in a clean checkout of it, beside the locked files, rebuilt release 1.0's layout and the ECO and gave SIGNOFF PASS on ``signoff/lqg_slice_eco1.toml`` with 32 checks passed and no check failed, among them ``faults`` (3 of 3 planted faults caught) and ``record``, which compares the figures with the rows of ``lqg_slice_eco1`` in ``runs/signoff.csv``; every own check on the ECO's layout passes, and ``make eco1-handoff`` built its hand-off set there (``runs/signoff.rst``, *Release 1.1 runs*). Those rows were written by ``make eco1-signoff SIGNOFF_FLAGS=--record`` in a clean checkout of ``d67404a``, the commit before the faults and the bound test were added, whose layout and figures are the same. The commits after ``e8f057b`` change records and documents only. The figures below come from these runs, and the ECO's own figures from run E11 of ``runs/eco1.rst``, whose layout both runs rebuilt byte for byte.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 26 40
+
+   * - target
+     - required
+     - release 1.1
+   * - ``SATURATED`` at 0xB01C
+     - own commands clamped in rounding, 0 to 4 a beat, wraps at 2^32, cleared by the core reset, SLVERR on write
+     - checked against the model on every command in the bench's ``saturation`` run (both directions, and commands exactly on the limits that do not count) and by the counter reads of the other runs (``workload``, ``host``, ``core_reset`` and ``row`` among them), and a write to it answered with SLVERR in the ``staging`` and ``saturation`` runs, in both simulators; gate-level simulation of the ECO's netlist in sign-off (22 of 22)
+   * - ECO start and hold
+     - release 1.0's routed database with its filler cells; ports, pins, pin order, outline, placement and clock tree kept
+     - sign-off's ``frozen``: 0 changes beyond the 137 removed cells and the 39 new clock sinks listed under except
+   * - ECO size
+     - ``cells_moved`` 0; ``cells_added`` and ``nets_rerouted`` from the patch's size (384 cells): 576 and 1,536
+     - 0 moved, 0 resized, 543 added, 137 removed, 1,347 nets rerouted
+   * - equivalence
+     - ECO netlist equal to the patched copy's synthesized netlist and to the patched RTL
+     - sign-off's ``equiv`` and ``rtl`` pass; the flow's ``equiv-eco1`` ends EQUIVALENT
+   * - core clock, slow corner, 5% OCV
+     - 8 ns
+     - +0.346 ns worst setup slack in sign-off (routed, max RC), the MAC path of release 1.0
+   * - hold, slow and fast corners
+     - 0 ns or more, 50 ps uncertainty
+     - +0.216 ns slow, +0.043 ns fast (min RC) in sign-off; the flow's fast hold after the ECO round +0.047 ns
+   * - AXI4-Lite clock, scan shift clock
+     - 16 ns, 40 ns
+     - met in both modes in sign-off's slack check (shift setup +15.96 ns at slow)
+   * - slope and command passthrough
+     - exactly 4 cycles
+     - 4 on every beat of the bench
+   * - loop latency, last slope to last own beat
+     - 26 cycles at most
+     - 24
+   * - 512-slope frame, first slope to last own beat
+     - 538 cycles at most
+     - 536
+   * - cells
+     - about 105,000 (estimate)
+     - 150,773 synthesized (patched copy); 174,683 in the final layout in sign-off's count (release 1.0: 174,277)
+   * - SRAM area, outline
+     - 1.364 mm2 at least; release 1.0's die
+     - 1.365 mm2; die 3,301.92 x 2,063.88 um unchanged, 63.9% utilization in sign-off
+   * - clock insertion delay and skew, slow corner
+     - 2.2 to 3.0 ns, 0.6 ns
+     - ``clk`` 2.409 to 2.839 ns, skew 0.431 ns (22,284 sinks); ``axi_clk`` 2.608 to 2.664 ns, skew 0.056 ns (max RC)
+   * - clock skew, fast corner
+     - 0.6 ns
+     - ``clk`` 0.253 ns, ``axi_clk`` 0.021 ns; insertion 1.05 to 1.31 ns (min RC, a figure only)
+   * - abutted pair, views against flat timing
+     - within 100 ps on every port path
+     - 10.8 ps worst at slow, 5.7 ps at fast
+   * - pins
+     - as release 1.0
+     - ``make pin-check`` passes on the ECO's LEF; sign-off's ``frozen`` finds the ports, pins and their order unchanged
+   * - router and antenna violations
+     - none
+     - 0 and 0 after the ECO
+   * - static IR drop
+     - 3% per rail
+     - 1.80% on VDD, 1.48% on VSS, fed at the north pins only
+   * - DRC and LVS
+     - clean
+     - clean (kit's main rules; no extra or density rules)
+   * - scan
+     - full scan; new flops on the chain of their clock
+     - the 39 new flops stitched into ``clk`` chains 4, 6 and 7 (1,485, 1,485 and 1,516 flops); all 16 chains shifted by ``make eco1-checks``
+   * - coverage
+     - 90% of lines and branches
+     - 100% and 100% on the patched RTL
+   * - power
+     - (figure only)
+     - 175.9 mW in the bench's sustained workload
+
+Open in release 1.1, beside the items of release 1.0:
+
+* the wrap of ``SATURATED`` at 2^32 is tested in the model's unit tests only, since no bench run reaches it;
+* the cause of the partial parasitics of the first ECO layout (E7) was not traced; the layout of release 1.1 passes that check;
+* the saturation flag compares the feedback sum with two bounds in place of the rounded command. ``eco/test_saturation_bound.py`` holds the patched RTL's bounds against the model's rounding on sampled sums (every sum within 4,096 of each bound, sums next to the multiples of 2^20 near them, and 200,000 random sums). Since the rounding is monotone, each side is two half-lines, and agreement at and next to both bounds then gives agreement on all 2^42 sums; that step is an argument written here, not a check that runs;
+* neither sign-off mode times the new flops' scan enable pins (``scan_en`` is a constant in both); the flow times them, with ``scan_en`` free, and meets hold there.
+
+Release 1.2
+-----------
+
+Release 1.2 fills the routed layout of release 1.1 and brings the test mode into sign-off and the hand-off views, with no change to the logic. ``flow/fill.tcl`` draws metal fill on Metal1 to Metal5 and TopMetal1 into release 1.1's final database, and ``scripts/activ_fill.py`` adds Activ fill to the streamed GDS, since the technology LEF has no Activ layer (``runs/fill.rst``). Every cell, connection and wire of release 1.1 stays where it was. The mode ``shift`` now reads ``constraints/test.sdc``, which times ``scan_en`` from its pin with the 16 ns port budget and keeps only ``test_mode`` constant, so one mode times shift, capture, the ``scan_en`` tree and the reset bypass (``runs/test_mode.rst``, and the specification's *Test mode*). Views of the shift mode are written beside the functional ones. ``signoff/lqg_slice_release12.toml`` signs it off with the locked limits, a ``[frozen]`` table on release 1.1's layout that keeps ports, netlist, clock tree, placement, pins, pin order and outline, goals of 0 cells added, removed and moved, and the kit's density rules. Releases 1.0 and 1.1 keep their configurations, constraints and records.
+
+Release 1.2 is built from commit ``2bef0d0``. ``make release12-release`` in a clean checkout of it, beside the locked files, rebuilt releases 1.0 and 1.1, drew the fill, ran sign-off on ``signoff/lqg_slice_release12.toml`` with ``--record`` (the rows of ``lqg_slice_release12`` in ``runs/signoff.csv``), ran the own checks on the filled layout and built the hand-off set with its manifest (``runs/signoff.rst``, *Release 1.2 run*). The commits after ``2bef0d0`` change no input of the layout or of sign-off: they change the strip check's and the fill timing's scripts, comments of the Makefile, ``tools/README.rst``, records and documents. At ``09a99b1`` the strip check passed again in the same clone, and ``make release12-handoff`` rebuilt the set with a clean manifest. In that clone, updated to ``a57aa3d``, ``make eco1-signoff`` and ``make signoff`` still gave the SIGNOFF PASS of releases 1.1 and 1.0, with their records equal and every own check passing (``runs/signoff.rst``, *Releases 1.0 and 1.1 after release 1.2*). A CI dry run (``.ci/run`` with an empty home folder in a clean clone of ``642d489``) passed in 26 minutes with the additions of release 1.2. Every check passed but one item of ``drc``, the kit's global TopMetal2 density rule TM2.c: TopMetal2 belongs to the chip, so the macro leaves it empty, at 0% against the rule's 25%. That item stands in ``signoff/pending``, and release 1.2's verdict is SIGNOFF OPEN on that row alone. Release 1.2 is therefore **not signed off**; it is the release for the chip, whose fill over the macro must meet the TopMetal2 rule. Every other density rule passes on the whole layout and in every window.
+
+Sign-off's extraction does not count the fill: it reads the fill shapes as belonging to no net and leaves them out, so its timing figures below equal those of the layout without fill. The figure that stands in for the fill's effect on timing is the project's own (``runs/fill_timing.rst``): every fill shape made a wire of ``VSS`` in a copy of the filled layout, which bounds its capacitance from above, then extracted and timed as sign-off times. With that, the worst setup slack at slow falls from +0.346 to +0.210 ns in ``func``, and hold stays at +0.216 ns or more at slow and +0.042 ns or more at fast. The hand-off SPEF files and views come from the flow's extraction of the filled layout, which counts the fill as grounded metal near each wire.
+
+The figures below come from that run (sign-off's report and the own checks on the filled layout), and the fill's own figures from run F9 of ``runs/fill.rst``, whose layout the run rebuilt byte for byte.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 26 40
+
+   * - target
+     - required
+     - release 1.2
+   * - start and hold
+     - release 1.1's routed database; ports, netlist, clock tree, placement, pins, pin order and outline kept; 0 cells added, removed, moved
+     - sign-off's ``frozen``: 0 changes in each; 0 added, 0 removed, 0 moved, 0 resized. The DEF without its ``FILLS`` section equals release 1.1's byte for byte; sign-off still counts 1 net as rerouted, which was not traced
+   * - density, every layer that the macro owns
+     - the kit's density rules, on the whole layout and in every 800 um window
+     - every rule passes: Activ 37.1%, GatPoly 21.8%, Metal1 46.2%, Metal2 36.9%, Metal3 36.8%, Metal4 39.9%, Metal5 44.8%, TopMetal1 34.8%, windows from 29.1% up to 52.9% (``doc/integration.rst``)
+   * - TopMetal2 density
+     - at least 25% globally (the kit's TM2.c)
+     - 0%: TopMetal2 is the chip's layer; open in ``signoff/pending``
+   * - abutment with fill
+     - every spacing rule across two abutted copies
+     - ``make release12-pair-drc``: the kit's main rules on a strip 50 um either side of the boundary, no marker; seen to fail with one fill shape moved 0.1 um from the neighbour's pin
+   * - core clock, slow corner, 5% OCV
+     - 8 ns
+     - +0.346 ns worst setup slack in sign-off; +0.210 ns with every fill shape grounded (``runs/fill_timing.rst``)
+   * - hold, slow and fast corners
+     - 0 ns or more, 50 ps uncertainty
+     - +0.216 ns slow, +0.043 ns fast in both modes; +0.234 and +0.042 ns with the fill grounded
+   * - test mode (``shift``, 40 ns, ``scan_en`` timed)
+     - setup, hold, recovery and removal at slow and fast
+     - setup +16.687 and +20.942 ns, hold +0.216 and +0.043 ns, recovery +15.964 and +20.620 ns, removal +0.363 and +0.069 ns (slow and fast); 117,418 endpoints timed against 94,458 in release 1.1
+   * - views of both modes against flat timing of the pair
+     - within 100 ps on every port path, slow and fast
+     - ``func``: 13.0 ps at slow, 6.5 ps at fast; ``shift``: 13.6 ps at slow, 6.5 ps at fast; both seen to fail on a view with one arc 200 ps late
+   * - clock insertion delay and skew, slow corner
+     - 2.2 to 3.0 ns, 0.6 ns
+     - ``clk`` 2.432 to 2.865 ns, skew 0.433 ns; ``axi_clk`` 2.610 to 2.666 ns, skew 0.056 ns (``make check-clock`` on the hand-off SPEF, which counts the fill)
+   * - slope and command passthrough, loop latency, frame
+     - exactly 4; 26 at most; 538 at most
+     - 4 on every beat; 24; 536
+   * - pins
+     - east pins on their west partners
+     - ``make pin-check`` passes on release 1.2's LEF, which is byte-identical to release 1.1's
+   * - router and antenna violations
+     - none
+     - 0 and 0 in the fill stage and in sign-off's ``routing`` and ``antenna``
+   * - static IR drop
+     - 3% per rail
+     - 1.80% on VDD, 1.48% on VSS
+   * - DRC and LVS
+     - clean
+     - LVS clean; DRC clean on the kit's main rules and its density rules but TM2.c (no extra rules)
+   * - scan
+     - every chain shifts
+     - all 16 chains shifted on the filled layout's netlist; no control output unknown after reset
+   * - power
+     - (figure only)
+     - 175.9 mW in the bench's sustained workload
+
+Open in release 1.2, beside the items of releases 1.0 and 1.1:
+
+* the kit's global TopMetal2 density rule, the one row of ``signoff/pending``, which only the chip's own fill over the macro can meet;
+* sign-off's extraction does not count fill, so sign-off's slacks are those of the layout without it. The project's grounded-fill estimate bounds the fill's capacitance from above, but leaves out coupling between signal nets through floating fill and the Activ fill;
+* Metal2 and Metal3 pass their global minimum of 35% by under 2 points, because the fill keeps 1 um clear of the clock wires and of the 5,945 nets with less than 0.5 ns of setup slack;
+* the kit's main deck has no rule for the spacing between two fill shapes (that rule is in its extra rules), so the strip check's bad input moves a fill shape next to a pin; a strip with the extra rules passed in one run outside the make target, and the whole macro was not run with them;
+* markers of the strip check inside a memory's outline are not counted, because the memories' own layouts give 80 off-grid pin markers there;
+* the typical views of both modes are written but not compared with flat timing.
