@@ -11,6 +11,12 @@ SLOW_LIBS := $(KIT_LIB)/sg13g2_stdcell_slow_1p08V_125C.lib \
 CONSTRAINTS := constraints/func.sdc constraints/shift.sdc constraints/common.sdc
 LAYPNR := FLOW_BUILD=$(BUILD_DIR) laypnr -threads $(THREADS) -exit
 
+# a speed grade names its own synthesis constraints and flow settings, which
+# the scripts read from the environment
+SYNTH_SDC ?=
+FLOW_SETTINGS ?=
+export SYNTH_SDC FLOW_SETTINGS
+
 # simulator hooks of the bench and the gate-level scan and reset runs
 BENCH_HOOK := tools/poppy_bench.sh
 SCAN_HOOK := tools/poppy_scan.sh
@@ -28,7 +34,7 @@ route: $(FLOW_DIR)/5_2_route.def
 eco: $(FLOW_DIR)/5_3_eco.def
 final: $(FLOW_DIR)/6_final.gds
 
-$(SYNTH_DIR)/$(DESIGN_TOP).v: tools/synth.tcl $(CONSTRAINTS) $(DESIGN_FILES)
+$(SYNTH_DIR)/$(DESIGN_TOP).v: tools/synth.tcl $(CONSTRAINTS) $(SYNTH_SDC) $(DESIGN_FILES)
 	rm -rf $(SYNTH_DIR) && mkdir -p $(SYNTH_DIR)
 	$(call logged,THREADS=$(THREADS) gatesyn tools/synth.tcl $(DESIGN_TOP) $@ $(DESIGN_FILES),$(SYNTH_DIR)/synth.log)
 	grep -E "FLOW-040|^cells|^worst" $(SYNTH_DIR)/synth.log
@@ -43,13 +49,13 @@ $(BUILD_DIR)/kit/%.lib: $(KIT_LIB)/%.lib
 	sed 's/max_capacitance  *: *"6.4e-14"/max_capacitance : "0.064"/' $< > $@
 	grep -q 'max_capacitance : "0.064"' $@
 
-$(FLOW_DIR)/2_floorplan.def: $(SYNTH_DIR)/$(DESIGN_TOP).v $(LAYOUT_LIBS) $(CONSTRAINTS) flow/settings.tcl flow/floorplan.tcl \
+$(FLOW_DIR)/2_floorplan.def: $(SYNTH_DIR)/$(DESIGN_TOP).v $(LAYOUT_LIBS) $(CONSTRAINTS) flow/settings.tcl $(FLOW_SETTINGS) flow/floorplan.tcl \
     flow/macros.tcl flow/pins.tcl flow/scan_swap.tcl flow/read_bands.tcl flow/pdn.tcl
 	mkdir -p $(FLOW_DIR)
 	$(call logged,$(LAYPNR) flow/floorplan.tcl,$(FLOW_DIR)/2_floorplan.log)
 	grep "^floorplan:" $(FLOW_DIR)/2_floorplan.log
 
-$(FLOW_DIR)/3_place.def: $(FLOW_DIR)/2_floorplan.def flow/place.tcl flow/scan_stitch.tcl
+$(FLOW_DIR)/3_place.def: $(FLOW_DIR)/2_floorplan.def flow/place.tcl flow/scan_stitch.tcl $(FLOW_SETTINGS)
 	$(call logged,$(LAYPNR) flow/place.tcl,$(FLOW_DIR)/3_place.log)
 	cat $(FLOW_DIR)/3_place.rpt
 
@@ -69,7 +75,9 @@ equiv-synth: $(SYNTH_DIR)/$(DESIGN_TOP).v
 # it; the router and the repairs run on exactly 8 threads
 LAYOUT_THREADS := 8
 LAYPNR_PINNED := FLOW_BUILD=$(BUILD_DIR) laypnr -threads $(LAYOUT_THREADS) -exit
-STAGE_SCRIPTS := flow/settings.tcl flow/corners.tcl flow/stage_report.tcl
+# a layout session on another build folder and thread count
+layout_session = FLOW_BUILD=$(1) laypnr -threads $(2) -exit
+STAGE_SCRIPTS := flow/settings.tcl flow/corners.tcl flow/stage_report.tcl $(FLOW_SETTINGS)
 
 $(FLOW_DIR)/4_cts.def: $(FLOW_DIR)/3_place.def $(FAST_LAYOUT_LIBS) $(STAGE_SCRIPTS) flow/cts.tcl
 	$(call logged,$(LAYPNR_PINNED) flow/cts.tcl,$(FLOW_DIR)/4_cts.log)

@@ -28,7 +28,8 @@ set_design_rules -same_polarity
 
 read_rtl -top $top {*}$sources
 link_design $top
-read_sdc -read_dir /opt/signoff constraints/func.sdc
+set sdc [expr {[info exists ::env(SYNTH_SDC)] && $::env(SYNTH_SDC) ne "" ? $::env(SYNTH_SDC) : "constraints/func.sdc"}]
+read_sdc -read_dir /opt/signoff $sdc
 
 # an always-enabled clock gate would otherwise be removed, and the reset
 # bypass would be merged into the logic that it resets
