@@ -64,10 +64,22 @@ check-supply: $(FLOW_DIR)/3_place.def
 	CHECK_DEF=$< openroad -no_splash -exit flow/check_supply.tcl > $(FLOW_DIR)/check_supply.log 2>&1 || (tail -20 $(FLOW_DIR)/check_supply.log; exit 1)
 	grep -E "supply pins without|PSM-0040" $(FLOW_DIR)/check_supply.log
 
-# what CI runs on every landing
+# What CI runs on every landing: the releases' checks and flows in one make
+# and the grade's in another, side by side, each in its own order; the
+# patched sources that both read are made first
+.PHONY: ci-releases ci-grade133
 test: ci
-ci: model-test bench signoff-quick mutants coverage place equiv-synth early check-floorplan check-supply scan-sim xcheck check-route equiv-route \
-    eco1-model-test eco1-bench eco1-quick eco1-route equiv-eco1 release12-quick release12-fill-check
+ci:
+	$(MAKE) eco1-sources
+	$(MAKE) -j 2 ci-releases ci-grade133
+
+ci-releases:
+	$(MAKE) -j 1 model-test bench signoff-quick mutants coverage place equiv-synth early check-floorplan check-supply scan-sim xcheck \
+	    check-route equiv-route eco1-model-test eco1-bench eco1-quick eco1-route equiv-eco1 release12-quick release12-fill-check
+
+ci-grade133:
+	$(MAKE) -j 1 grade133-quick grade133-bench grade133-mutants grade133-coverage grade133-synth grade133-route \
+	    grade133-early grade133-floorplan grade133-equiv
 
 # every check of the sign-off command on the routed layout, then the own
 # checks that the command does not make; the own checks run whatever the
@@ -140,7 +152,7 @@ $(VIEWS_DIR)/$(DESIGN_TOP)_%.sdc: $(VIEWS_DIR)/$(DESIGN_TOP).lef $(VIEW_KIT_LIBS
 	$(call logged,$(call VIEW_STEP,$*),$(VIEWS_DIR)/$*_sdc.log)
 	grep "^views:" $(VIEWS_DIR)/$*_sdc.log
 
-$(VIEWS_DIR)/$(DESIGN_TOP)_%.lib: $(VIEWS_DIR)/$(DESIGN_TOP).lef $(VIEW_KIT_LIBS) flow/views.tcl constraints/func.sdc constraints/common.sdc
+$(VIEWS_DIR)/$(DESIGN_TOP)_%.lib: $(VIEWS_DIR)/$(DESIGN_TOP).lef $(VIEW_KIT_LIBS) flow/views.tcl $(firstword $(CONSTRAINTS)) constraints/common.sdc
 	$(call logged,$(call VIEW_STEP,$(firstword $(subst _, ,$*))),$(VIEWS_DIR)/$*.log)
 	grep "^views:" $(VIEWS_DIR)/$*.log
 
@@ -172,12 +184,13 @@ pair-check: $(PAIR_DIR)/lqg_pair.v $(VIEW_LIBS) $(VIEW_KIT_LIBS) constraints/pai
 
 # east pins against their west partners, then once on a copy of the abstract
 # with one east pin moved a track north, which must fail
+PIN_REFERENCE ?=
 pin-check: $(VIEWS_DIR)/$(DESIGN_TOP).lef
-	python3 scripts/check_pins.py $<
+	python3 scripts/check_pins.py $< $(PIN_REFERENCE)
 	mkdir -p $(VIEWS_DIR)/bad
 	awk '/PIN slope_out_data\[0\]$$/ { moved = 1 } moved && $$1 == "RECT" { $$3 += 0.42; $$5 += 0.42 } \
 	    /END slope_out_data\[0\]$$/ { moved = 0 } { print }' $< > $(VIEWS_DIR)/bad/moved_pin.lef
-	if python3 scripts/check_pins.py $(VIEWS_DIR)/bad/moved_pin.lef > $(VIEWS_DIR)/bad/check_pins.txt; then \
+	if python3 scripts/check_pins.py $(VIEWS_DIR)/bad/moved_pin.lef $(PIN_REFERENCE) > $(VIEWS_DIR)/bad/check_pins.txt; then \
 	    echo "pin-check: FAIL, an abstract with a moved pin passed"; exit 1; fi
 	cat $(VIEWS_DIR)/bad/check_pins.txt
 	@echo "pin-check: pass, and an abstract with one pin moved fails as it must"
@@ -367,7 +380,7 @@ shift-pair-check: $(PAIR_DIR)/lqg_pair.v $(SHIFT_VIEW_LIBS) $(VIEW_KIT_LIBS) con
 # must fail. STRIP_GDS names another layout; it is no prerequisite, so this
 # target never rebuilds it.
 STRIP_GDS ?= $(REL12_FLOW)/6_final.gds
-STRIP_DIR := $(REL12_DIR)/strip
+STRIP_DIR ?= $(REL12_DIR)/strip
 STRIP_THREADS ?= 4
 STRIP_STEP = $(PYTHON_EXE) scripts/pair_strip.py $(STRIP_GDS) $(STRIP_DIR)/$(1) --threads $(STRIP_THREADS)
 
@@ -387,10 +400,11 @@ release12-pair-drc:
 # extracts it, and of the filled layout with every fill shape grounded; each
 # then timed in both modes at slow and fast. Neither layout is a
 # prerequisite, so this target never rebuilds one; run it with -j 3.
-FILL_TIMING_DIR := $(REL12_DIR)/fill_timing
+FILL_TIMING_DIR ?= $(REL12_DIR)/fill_timing
 FILL_TIMING_BEFORE ?= $(ECO1_FLOW)/6_final.def
 FILL_TIMING_AFTER ?= $(REL12_DEF)
 FILL_TIMING_SHIFT_SDC ?= $(firstword $(wildcard constraints/test.sdc) constraints/shift.sdc)
+FILL_TIMING_FUNC_SDC ?= constraints/func.sdc
 FILL_TIMING_STATES := none fill grounded
 FILL_TIMING_THREADS ?= 4
 FILL_TIMING_SESSION = FILL_TIMING_DEF=$(if $(filter none,$(1)),$(FILL_TIMING_BEFORE),$(FILL_TIMING_AFTER)) \
@@ -420,7 +434,7 @@ $(FILL_TIMING_DIR)/grounded_typ.spef: $(FILL_TIMING_DIR)/none_typ.spef
 $(FILL_TIMING_DIR)/%.rows: $(FILL_TIMING_DIR)/%_typ.spef
 	rm -f $@
 	for mode in func shift; do \
-	    sdc=constraints/func.sdc; test $$mode = func || sdc=$(FILL_TIMING_SHIFT_SDC); \
+	    sdc=$(FILL_TIMING_FUNC_SDC); test $$mode = func || sdc=$(FILL_TIMING_SHIFT_SDC); \
 	    for corner in slow fast; do \
 	        session=$(FILL_TIMING_DIR)/$*_$${mode}_$$corner; \
 	        FILL_TIMING_STEP=time FILL_TIMING_MODE=$$mode FILL_TIMING_CORNER=$$corner FILL_TIMING_SDC=$$sdc \
@@ -481,4 +495,147 @@ release12-release:
 	status=0; \
 	$(MAKE) release12-signoff SIGNOFF_FLAGS=--record || status=1; \
 	$(MAKE) release12-handoff || status=1; \
+	exit $$status
+
+# Release 2.0, the 133 MHz grade: release 1.1's patched sources synthesized
+# and laid out again with clk at 7.5 ns and axi_clk at 15 ns, in the outline
+# and with the pins of release 1.2. The flow of the releases runs in a make of
+# its own on the grade's build folder, constraints and settings, on a pinned
+# thread count of its own, so that it can run beside the releases' flow.
+G133_DIR := $(BUILD_DIR)/grade133
+G133_DESIGN := eco/design_133.json
+G133_SDC := constraints/func_133.sdc
+G133_SETTINGS := flow/settings_133.tcl
+G133_THREADS := 6
+G133_FLOW := $(G133_DIR)/flow
+G133_FILL := $(G133_DIR)/fill
+G133_DEF := $(G133_FILL)/6_final.def
+G133_VIEWS := $(G133_DIR)/views
+G133_PAIR := $(G133_DIR)/pair
+G133_MAKE = $(MAKE) BUILD_DIR=$(G133_DIR) THREADS=$(G133_THREADS) LAYOUT_THREADS=$(G133_THREADS) \
+    DESIGN_FILES="$(ECO1_FILES)" CONSTRAINTS="$(G133_SDC) constraints/test.sdc constraints/common.sdc" \
+    SYNTH_SDC=$(G133_SDC) FLOW_SETTINGS=$(G133_SETTINGS)
+G133_SIGNOFF := signoff run signoff/lqg_slice_133.toml
+
+.PHONY: grade133-bench grade133-bench-verilator grade133-quick grade133-mutants grade133-coverage \
+    grade133-synth grade133-route grade133-equiv grade133-fill grade133-fill-check
+
+# the bench of release 1.1 at 7.5 ns, in both simulators
+grade133-bench: $(ECO1_SOURCES)
+	DESIGN=$(G133_DESIGN) BENCH_BUILD=$(G133_DIR)/bench SIM_HOOK=$(BENCH_HOOK) tests/run_bench.sh
+
+grade133-bench-verilator: $(ECO1_SOURCES)
+	DESIGN=$(G133_DESIGN) BENCH_BUILD=$(G133_DIR)/bench tests/run_bench.sh
+
+# sign-off's checks on the sources
+grade133-quick: $(ECO1_SOURCES)
+	$(G133_SIGNOFF) --only lock,design,bench --out $(SIGNOFF_DIR)/grade133_quick
+
+grade133-mutants: $(ECO1_SOURCES)
+	$(G133_SIGNOFF) --only mutants --out $(SIGNOFF_DIR)/grade133_mutants -j $(G133_THREADS)
+
+grade133-coverage: $(ECO1_SOURCES)
+	$(G133_SIGNOFF) --only coverage --out $(SIGNOFF_DIR)/grade133_coverage
+
+# synthesis and its equivalence, then the flow through detailed routing, the
+# ECO stage and filler cells, held to the flow's bars, and the routed
+# netlist's equivalence with release 1.1's RTL
+grade133-synth: $(ECO1_SOURCES)
+	$(G133_MAKE) synth equiv-synth
+
+grade133-route: $(ECO1_SOURCES)
+	$(G133_MAKE) check-route
+
+grade133-equiv: $(ECO1_SOURCES)
+	$(G133_MAKE) equiv-route
+
+# metal fill as in release 1.2, and Activ fill in the streamed layout
+grade133-fill: $(ECO1_SOURCES)
+	$(G133_MAKE) final
+	$(MAKE) $(G133_FILL)/6_final.gds
+
+$(G133_DEF): $(G133_FLOW)/6_final.def $(STAGE_SCRIPTS) $(G133_SETTINGS) flow/fill.tcl flow/fill_rules.json
+	mkdir -p $(G133_FILL)
+	$(call logged,FILL_DIR=$(G133_FILL) FILL_START=$(G133_FLOW)/6_final.odb FLOW_SETTINGS=$(G133_SETTINGS) \
+	    $(call layout_session,$(G133_DIR),$(G133_THREADS)) flow/fill.tcl,$(G133_FILL)/6_final.log)
+	cat $(G133_FILL)/6_final.rpt
+
+$(G133_FILL)/6_final.gds: $(G133_DEF) scripts/merge_gds.py scripts/activ_fill.py flow/fill_rules.json
+	$(call logged,$(PYTHON_EXE) scripts/merge_gds.py $< $(G133_FILL)/6_final_metal.gds,$(G133_FILL)/6_final_gds.log)
+	$(call logged,$(PYTHON_EXE) scripts/activ_fill.py $< $(G133_FILL)/6_final_metal.gds flow/fill_rules.json $@,$(G133_FILL)/6_final_activ.log)
+	cat $(G133_FILL)/6_final_activ.log
+
+grade133-fill-check: grade133-fill
+	python3 scripts/check_route.py $(G133_FILL)/6_final.rpt
+
+# The views and checks of the grade's filled layout, each in the grade's make
+# so that its constraints, settings and folders follow; pins are compared
+# with release 1.2's abstract
+G133_CHECK_VARS = VIEWS_DB=$(G133_FILL)/6_final.odb VIEWS_DIR=$(G133_VIEWS) PAIR_DIR=$(G133_PAIR) \
+    VIEWS_SDC=$(G133_SDC) PAIR_SDC=constraints/pair_133.sdc CLOCK_DEF=$(G133_DEF) SCAN_DEF=$(G133_DEF) \
+    SCAN_BUILD=$(G133_DIR)/scan DESIGN=$(G133_DESIGN) PIN_REFERENCE=$(REL12_VIEWS)/$(DESIGN_TOP).lef
+
+.PHONY: grade133-early grade133-floorplan grade133-views grade133-checks grade133-pair-drc grade133-fill-timing \
+    grade133-signoff grade133-handoff grade133-release
+
+grade133-early:
+	$(G133_SIGNOFF) --early $(G133_FLOW)/3_place.def --out $(SIGNOFF_DIR)/grade133_early
+
+grade133-floorplan:
+	$(G133_MAKE) check-floorplan
+
+grade133-views:
+	$(G133_MAKE) views shift-views $(G133_VIEWS)/$(DESIGN_TOP)_func.sdc $(G133_CHECK_VARS)
+	$(MAKE) $(G133_VIEWS)/$(DESIGN_TOP)_shift.sdc
+
+# the grade hands off the shift mode as the test-mode constraints give it
+$(G133_VIEWS)/$(DESIGN_TOP)_shift.sdc: $(G133_VIEWS)/$(DESIGN_TOP).lef $(VIEW_KIT_LIBS) flow/views.tcl \
+    constraints/test.sdc constraints/common.sdc
+	$(call logged,VIEWS_SDC=constraints/test.sdc VIEWS_DB=$(G133_FILL)/6_final.odb VIEWS_DIR=$(G133_VIEWS) VIEWS_STEP=shift \
+	    $(VIEW_SESSION) flow/views.tcl,$(G133_VIEWS)/shift_sdc.log)
+	grep "^views:" $(G133_VIEWS)/shift_sdc.log
+
+grade133-checks:
+	$(MAKE) $(REL12_VIEWS)/$(DESIGN_TOP).lef $(REL12_VIEW_VARS)
+	$(G133_MAKE) -k check-clock scan-sim xcheck pin-check pair-check shift-pair-check $(G133_CHECK_VARS)
+
+grade133-pair-drc:
+	$(MAKE) release12-pair-drc STRIP_GDS=$(G133_FILL)/6_final.gds STRIP_DIR=$(G133_DIR)/strip
+
+# timing of the grade without fill, with fill as sign-off extracts it and
+# with every fill shape grounded
+grade133-fill-timing:
+	$(MAKE) -j 3 release12-fill-timing FILL_TIMING_DIR=$(G133_DIR)/fill_timing FILL_TIMING_BEFORE=$(G133_FLOW)/6_final.def \
+	    FILL_TIMING_AFTER=$(G133_DEF) FILL_TIMING_FUNC_SDC=$(G133_SDC)
+
+# sign-off of the grade, which needs release 1.2's layout for its frozen
+# outline and pins, then the own checks on the grade's filled layout
+grade133-signoff: $(REL12_DEF)
+	$(MAKE) grade133-fill
+	status=0; \
+	$(G133_SIGNOFF) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/lqg_slice_133 || status=1; \
+	$(MAKE) -k grade133-checks grade133-pair-drc grade133-fill-timing || status=1; \
+	exit $$status
+
+# the hand-off set of the grade, as release 1.2's
+G133_HANDOFF := $(G133_DIR)/handoff
+grade133-handoff: grade133-fill
+	$(MAKE) grade133-views
+	rm -rf $(G133_HANDOFF) && mkdir -p $(G133_HANDOFF)/rtl $(G133_HANDOFF)/constraints
+	cp $(ECO1_FILES) $(G133_HANDOFF)/rtl/
+	cp $(G133_FILL)/6_final.gds $(G133_HANDOFF)/$(DESIGN_TOP).gds
+	cd $(G133_VIEWS) && cp $(REL12_VIEW_FILES) $(CURDIR)/$(G133_HANDOFF)/
+	for corner in $(VIEW_CORNERS); do \
+	    cp $(G133_FILL)/6_final_$${corner%%_*}.spef $(G133_HANDOFF)/$(DESIGN_TOP)_$$corner.spef || exit 1; \
+	done
+	cp $(G133_SDC) constraints/test.sdc constraints/common.sdc $(G133_HANDOFF)/constraints/
+	python3 scripts/write_manifest.py $(G133_HANDOFF)
+
+# the release run of a clean checkout: releases 1.0 to 1.2 rebuilt for the
+# frozen start, the grade signed off with its figures recorded, and its
+# hand-off set
+grade133-release:
+	status=0; \
+	$(MAKE) grade133-signoff SIGNOFF_FLAGS=--record || status=1; \
+	$(MAKE) grade133-handoff || status=1; \
 	exit $$status

@@ -53,7 +53,7 @@ foreach net [$block getNets] {
 # repair
 global_route -start_incremental
 repair_design
-repair_timing -setup
+repair_timing -setup {*}$setup_repair_options
 
 # A hold margin below zero keeps the repair from padding endpoints that
 # already meet hold, so the margin goes into the hold uncertainty instead

@@ -41,7 +41,7 @@ report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 global_route -start_incremental
 repair_design
-repair_timing -setup
+repair_timing -setup {*}$setup_repair_options
 set cells_before [llength [$block getInsts]]
 repair_timing -hold -hold_margin $hold_margin
 set hold_cells [expr {[llength [$block getInsts]] - $cells_before}]

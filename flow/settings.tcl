@@ -93,6 +93,10 @@ set cts_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set cts_root_buffer sg13g2_buf_16
 set cts_cluster_size 8
 set cts_max_skew 0.3
+# memory clock pins on their own leaves of the tree (tree), or at the input
+# of their read registers' clock gate (read_gate)
+set memory_clock_tap tree
+set clock_gate_cell sg13g2_slgcp_1
 set insertion_target 2.6
 # Sign-off's max-RC extraction puts the midpoint of the earliest and latest
 # sink later than the placement estimate that sizes the chain, by 0.28 ns on
@@ -103,6 +107,8 @@ set delay_chain_cells {sg13g2_dlygate4sd3_1 0.70 sg13g2_buf_2 0.12}
 set delay_chain_offset 30.0
 set delay_chain_pitch 8.0
 set hold_margin 0.1
+# options of setup repair after the clock tree, on global routes and in the ECO
+set setup_repair_options {}
 
 # global route; at 0.65 on Metal2 and 0.5 on Metal3 the centre channel
 # overflows eastward over 1,000 tracks, so the reserve is cut to what routes
@@ -119,3 +125,8 @@ set fill_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
 # On run 8 the flow read the worst fast hold 4.4 ps above sign-off, on the
 # same endpoint and the same min-RC parasitics, so the ECO keeps 10 ps.
 set eco_hold_margin 0.01
+
+# a speed grade's own values
+if {[info exists ::env(FLOW_SETTINGS)] && $::env(FLOW_SETTINGS) ne ""} {
+    source $::env(FLOW_SETTINGS)
+}

@@ -1,7 +1,8 @@
 #!/usr/bin/env python3
-"""East stream pins of the abstract against their west partners.
+"""East stream pins of the abstract against their west partners, and with a
+second abstract every pin and the size against that one.
 
-    check_pins.py build/views/lqg_slice.lef
+    check_pins.py build/views/lqg_slice.lef [build/release12/views/lqg_slice.lef]
 """
 
 import re
@@ -60,10 +61,57 @@ def read_lef(path):
     return die, pins
 
 
+def read_all_pins(path):
+    try:
+        with open(path) as lef:
+            text = lef.read()
+    except OSError as error:
+        fail(f"can't read {path}: {error}")
+    macro = re.search(r"^\s*MACRO\s+%s\s*$(.*?)^\s*END\s+%s\s*$" % (MACRO, MACRO), text, re.S | re.M)
+    if not macro:
+        fail(f"no macro {MACRO} in {path}")
+    body = macro.group(1)
+    size = re.search(r"^\s*SIZE\s+([\d.]+)\s+BY\s+([\d.]+)\s*;", body, re.M)
+    pins = {}
+    for name, pin in re.findall(r"^\s*PIN\s+(\S+)\s*$(.*?)^\s*END\s+\1\s*$", body, re.S | re.M):
+        shapes = []
+        layer = None
+        for line in pin.splitlines():
+            fields = line.replace(";", " ").split()
+            if fields[:1] == ["LAYER"]:
+                layer = fields[1]
+            elif fields[:1] == ["RECT"]:
+                shapes.append((layer, *(units(value) for value in fields[1:5])))
+        pins[name] = sorted(shapes)
+    return size.groups() if size else None, pins
+
+
+def compare(path, reference):
+    size, pins = read_all_pins(path)
+    reference_size, reference_pins = read_all_pins(reference)
+    misses = []
+    if size != reference_size:
+        misses.append(f"size {size} against {reference_size}")
+    for name in sorted(set(pins) | set(reference_pins)):
+        if name not in pins:
+            misses.append(f"{name} is missing")
+        elif name not in reference_pins:
+            misses.append(f"{name} is new")
+        elif pins[name] != reference_pins[name]:
+            misses.append(f"{name} has other shapes")
+    for miss in misses[:40]:
+        print(f"check_pins: {miss}")
+    if misses:
+        fail(f"{len(misses)} pins of {path} differ from {reference}")
+    print(f"check_pins: pass, the {len(pins)} pins and the size of {path} equal those of {reference}")
+
+
 def main():
-    if len(sys.argv) != 2:
+    if len(sys.argv) not in (2, 3):
         sys.exit(__doc__)
     path = sys.argv[1]
+    if len(sys.argv) == 3:
+        compare(path, sys.argv[2])
     (width, _), pins = read_lef(path)
     west = {name: shape for name, shape in pins.items() if name.startswith(WEST)}
     east = {name: shape for name, shape in pins.items() if name.startswith(EAST)}

@@ -1,8 +1,9 @@
 #!/usr/bin/env bash
 # usage: tests/scan/run_scan.sh shift|xcheck [DEF [PLUSARG ...]]
 # NETLIST, CHAINS and DESIGN put another gate netlist, chain table or design
-# description in place of those from the DEF and of design.json. SIM_HOOK names
-# the script that defines sim_run for the simulator.
+# description in place of those from the DEF and of design.json, and SCAN_BUILD
+# another folder in place of build/scan. SIM_HOOK names the script that defines
+# sim_run for the simulator.
 set -euo pipefail
 cd "$(dirname "$0")/../.."
 
@@ -19,7 +20,7 @@ design=${DESIGN:-design.json}
 hook=${SIM_HOOK:?SIM_HOOK names no simulator hook}
 threads=${THREADS:-4}
 time_limit=${SIM_TIMEOUT:-1200}
-build=build/scan
+build=${SCAN_BUILD:-build/scan}
 kit=${PDK_ROOT:?PDK_ROOT is not set}/ihp-sg13g2/libs.ref
 sram=$kit/sg13g2_sram/verilog
 

@@ -1,0 +1,52 @@
+{
+  "top": "lqg_slice",
+  "files": [
+    "build/eco1/rtl/clock_gate.sv",
+    "build/eco1/rtl/reset_sync.sv",
+    "build/eco1/rtl/sram_512x64.sv",
+    "build/eco1/rtl/sram_256x64.sv",
+    "build/eco1/rtl/sram_256x48.sv",
+    "build/eco1/rtl/mac_lane.sv",
+    "build/eco1/rtl/coef_bank.sv",
+    "build/eco1/rtl/slope_pipe.sv",
+    "build/eco1/rtl/kalman_lane.sv",
+    "build/eco1/rtl/kalman_mem.sv",
+    "build/eco1/rtl/cmd_pipe.sv",
+    "build/eco1/rtl/frame_seq.sv",
+    "build/eco1/rtl/axi_slave.sv",
+    "build/eco1/rtl/csr.sv",
+    "build/eco1/rtl/lqg_slice.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk", "period_ns": 7.5, "target_ns": 7.5},
+    {"port": "axi_clk", "period_ns": 15, "target_ns": 15}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "more_resets": [{"port": "axi_rst_n", "active": "low", "sync": false}],
+  "bench": {
+    "top": "lqg_slice_tb",
+    "files": ["build/eco1/tb/lqg_bench_pkg.sv", "build/eco1/tb/lqg_slice_tb.sv"],
+    "inc": ["build/eco1/tb"],
+    "data": ["build/eco1/tests/cases"],
+    "seconds": 20,
+    "plusargs": ["+test=workload",
+                  "+test=frames128",
+                  "+test=host",
+                  "+test=core_reset",
+                  "+test=row",
+                  "+test=resets",
+                  "+test=malformed",
+                  "+test=staging",
+                  "+test=enable",
+                  "+test=saturation",
+                  "+test=reset_start +verilator+rand+reset+2 +verilator+seed+22"]
+  },
+  "spec": "doc/spec.rst",
+  "model": "build/eco1/model/lqg_model.py",
+  "macros": ["RM_IHPSG13_1P_512x64_c2_bm_bist", "RM_IHPSG13_1P_256x64_c2_bm_bist", "RM_IHPSG13_1P_256x48_c2_bm_bist"],
+  "platform": "ihp-sg13g2",
+  "flow": {"config": "tools/flow.mk", "sdc": ["constraints/func_133.sdc"]},
+  "goal": {"figure": "area", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}
