@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was read against the requirements by reviewers who had no part in it, working concrete cases through it. Each row gives the failing case they showed, its severity, the change made to the plan, and the test or run that covers it. Rows R1 to R12 come from the first reading, S1 to S4 from a second one, and F1 to F4 from a reading of the outline change that brought the south channel from 200 to 120 um for 62% starting utilization. Rows H1 to H3 are not from these readings: they are gaps in release 1.1's hand-off set, found by reading it as a chip team reads a hand-off, and release 1.2 closes them. "Bench" names a run of the top-level testbench (``tb/lqg_slice_tb.sv``, plusarg ``+test=NAME``).
+The plan was read against the requirements by reviewers who had no part in it, working concrete cases through it. Each row gives the failing case they showed, its severity, the change made to the plan, and the test or run that covers it. Rows R1 to R12 come from the first reading, S1 to S4 from a second one, and F1 to F4 from a reading of the outline change that brought the south channel from 200 to 120 um for 62% starting utilization. Rows H1 to H3 are not from these readings: they are gaps in release 1.1's hand-off set, found by reading it as a chip team reads a hand-off, and release 1.2 closes them. Rows P1 to P9 come from a reading of the plan for the 133 MHz grade (the specification's *The 133 MHz grade*) by a reviewer who had no part in it and was given the requirements, the grade's targets and the specification only. "Bench" names a run of the top-level testbench (``tb/lqg_slice_tb.sv``, plusarg ``+test=NAME``).
 
 .. list-table::
    :header-rows: 1
@@ -127,5 +127,50 @@ The plan was read against the requirements by reviewers who had no part in it, w
      - medium
      - A fill stage on release 1.1's routed database (metal in the database, Activ in the stream), 3 um inside the die and the pins, and kept 1 um from clock and critical wires. The kit's density rules run in sign-off; the views and SPEF come from the filled layout.
      - sign-off's ``drc`` with ``density = true`` (every rule but the global TopMetal2 minimum); ``make release12-pair-drc``; ``runs/fill.rst`` and ``runs/fill_timing.rst``
+   * - P1
+     - The plan's clock to DOUT of 6.78 ns was not traced to the kit: the budget of release 1.0 used 6.56 ns plus 0.33 ns of derate, which leaves 0.01 ns before the lead and +0.01 ns after it, and -0.13 ns with 0.14 ns of fill. The lead was measured to the mean of the read registers, and run G1's +0.057 ns without a lead did not fit the budget.
+     - high
+     - The figure is traced: 6.46 ns in the memory's slow table at the load of one read register, 6.78 ns with the derate; 6.56 ns is the table's value at its largest load (0.064 pF). The read registers of a memory spread by 0.01 to 0.06 ns, so the earliest sees 0.19 ns of lead or more. G1's memories had leads of 0.01 to 0.36 ns from the tree. The read is timed on the routed and filled layout.
+     - run G4: SRAM read +0.208 ns at slow with fill (flow's extraction); sign-off's setup at slow; ``make grade133-fill-timing``
+   * - P2
+     - The margins of 0.2 ns against 0.14 ns of fill came from the flow's extraction and from release 1.2 at 8 ns, and no run or check timed the grade with fill counted, for setup or for hold.
+     - medium
+     - The grade's flow repairs setup to a margin of 0.15 ns after the clock tree. ``make grade133-fill-timing`` times the filled layout as sign-off does, with the fill left out and with every fill shape grounded, for setup and hold in both modes at slow and fast, and the grade is held to 0 ns or more there.
+     - ``make grade133-fill-timing`` in the grade's release run
+   * - P3
+     - The budget table left out the passthrough hops, the own commands to the east output, the slope and address fan-out, the host paths to the memories, and the gain and state distribution to the lanes, so "every class but the SRAM read holds 0.2 ns" was not shown for them.
+     - medium
+     - Rows added with the worst slack of each class in runs G1 and G4, from ``flow/path_classes.tcl``.
+     - the specification's grade budget table; run G4 with fill
+   * - P4
+     - The skew argument (0.3 ns of register skew and a 0.25 ns lead against 0.6 ns) left 0.05 ns, with no measured skew, no tolerance on the lead and an offset of 0.28 ns between the placement estimate and sign-off measured on another tree.
+     - medium
+     - The lead is trimmed to within one buffer (0.21 to 0.29 ns), the worst case is stated as 0.59 ns, and the skew and insertion are measured on the routed and filled layout: 0.40 ns at slow and 0.24 ns at fast, ``clk`` from 2.375 to 2.773 ns (run G4).
+     - ``make check-clock`` on the grade's filled layout, slow and fast
+   * - P5
+     - The chain centres ``clk`` with the memories as its earliest sinks, so the ``clk`` registers may sit later than the ``axi_clk`` registers, which costs hold on the crossing from ``axi_clk`` to ``clk``, and the plan gave no crossing hold figure.
+     - low
+     - Measured: at slow the register means agree within 0.04 ns, at fast the ``axi_clk`` registers lead by 0.11 ns, and the crossing keeps 0.032 ns of hold at fast (run G4). Chains of buffers in place of delay cells (run G6) did not change the lead, which comes from the wires of the ``clk`` tree, and were dropped. Hold on the crossing is met by repair.
+     - sign-off's hold at fast; run G6 in the grade's records
+   * - P6
+     - Each side of a stream port is budgeted 4.45 ns against a 7.25 ns pair path, so two copies that each use their budget miss by 1.65 ns, and the plan showed no pair timing at 7.5 ns.
+     - medium
+     - The port slacks of run G4 (1.180 ns out, 1.247 ns in) leave the pair path 0.78 ns in hand. The pair is timed flat at 7.5 ns at slow and fast.
+     - ``make pair-check`` in the grade's checks
+   * - P7
+     - The size of the synthesis at 7.5 ns was not given, while sign-off fits about 150,000 cells at this kit.
+     - low
+     - 151,868 cells synthesized, 62.5% of the frozen core at placement.
+     - synthesis of run G1; sign-off's cell count
+   * - P8
+     - The power section gave the drop as near 1.3% while the grade cited 1.80% on the same grid, and gave no figure for ``VSS``.
+     - low
+     - The power section gives the measured drop of both rails (1.79 to 1.80% on ``VDD``, 1.48% on ``VSS``) and the grade scales both.
+     - sign-off's IR drop on the grade
+   * - P9
+     - The south pins cannot have strictly alternating one- and two-track gaps: 152 pins so spaced need 108.96 um against 100 um.
+     - low
+     - The specification states the gaps as counted on the abstract: 93 one-track and 58 two-track gaps.
+     - ``make pin-check`` with every pin compared with release 1.2's abstract
 
 Checked and found sound by the first reading: SRAM sizes and timing against the kit files; the address map at 40 modes; the 40-bit accumulator at full scale; the number formats through the filter; passthrough of exactly four cycles; port budgets of 4.95 and 8.55 ns inside; pin counts on each edge; static drop with a north-only feed if TopMetal1 covers about 7% of the area per rail. The south channel was widened from 150 um to about 200 um to fit the south pins at more than a one-track pitch; the outline change brought it to 120 um, where one- and two-track gaps alternate. The reading of that change also found sound the pin counts (152 south, 86 west and east pairs), the channel's routing capacity (about 160 nets against some 370 tracks), the AXI budget of 8.55 ns over at most 700 um, passthrough hops of about 1.1 mm, the clock insertion and the static drop, which scales with the strap length and stays near 1.3%.

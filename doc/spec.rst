@@ -375,7 +375,7 @@ The outline is set from the measured placed area at 1.6:1, long east-west, at 62
 * Each bank's MAC lanes stand in front of its pins. The column's Kalman lane and its context fill the middle of the column, so every measurement reaches its lane within the column.
 * The gain SRAM (R0) and the state SRAM (MX) stand at the middle of the die, above and below a centre-line channel of at least 150 um that stays free of macros.
 * The centre line carries the slope fan-out, the address registers and the passthrough registers. Each lane's commands go east to the output register in one cycle.
-* Every south pin enters through the south channel. The clock delay chains stand at the clock pins and the host interface at the channel's north end. The 152 south pins spread evenly over the 100 um between the halos of the middle banks, on the Metal4 tracks, so one-track (0.48 um) and two-track gaps alternate. Each pin's wire leaves north on its own track.
+* Every south pin enters through the south channel. The clock delay chains stand at the clock pins and the host interface at the channel's north end. The 152 south pins spread evenly over the 100 um between the halos of the middle banks, on the Metal4 tracks, with 93 one-track (0.48 um) and 58 two-track gaps between them. Each pin's wire leaves north on its own track.
 * West and east pins are on Metal3, grouped about the centre line, every east pin at its west partner's offset. South pins are on Metal4. No signal pin is on the north edge.
 
 RTL freeze
@@ -386,7 +386,7 @@ The RTL is frozen at ``07bf234``, with the outline above (die 3,301.92 by 2,063.
 Power
 -----
 
-``VDD`` and ``VSS`` enter from the north edge on TopMetal1 pins, since the row's supply trunk lies north, and the static drop is computed with the supply fed there only. TopMetal1 straps 10 um wide run north to south over the die, one of each net every 140 um, and every Metal1 rail joins each strap of its net through a stack of four cuts a level. The core has no Metal5 straps. Running east to west, they would lie parallel to the rails and join them only through the same stacks, while taking Metal5 signal tracks, and the drop with the north feed alone stays near 1.3% without them. Over each SRAM, Metal5 straps cross its Metal4 supply pins (``VDD!`` and ``VDDARRAY!`` to ``VDD``, ``VSS!`` to ``VSS``). The drop limit is 3% per rail (36 mV at 1.2 V). Signals use Metal1 to Metal5 and nothing above. TopMetal2 belongs to the chip.
+``VDD`` and ``VSS`` enter from the north edge on TopMetal1 pins, since the row's supply trunk lies north, and the static drop is computed with the supply fed there only. TopMetal1 straps 10 um wide run north to south over the die, one of each net every 140 um, and every Metal1 rail joins each strap of its net through a stack of four cuts a level. The core has no Metal5 straps. Running east to west, they would lie parallel to the rails and join them only through the same stacks, while taking Metal5 signal tracks, and the drop with the north feed alone is 1.79 to 1.80% on ``VDD`` and 1.48% on ``VSS`` without them (sign-off of releases 1.0 to 1.2). Over each SRAM, Metal5 straps cross its Metal4 supply pins (``VDD!`` and ``VDDARRAY!`` to ``VDD``, ``VSS!`` to ``VSS``). The drop limit is 3% per rail (36 mV at 1.2 V). Signals use Metal1 to Metal5 and nothing above. TopMetal2 belongs to the chip.
 
 Clock tree and scan
 -------------------
@@ -435,3 +435,107 @@ Budgets
      - 4.159
    * - core (frozen, 62.4% at placement)
      - 6.666
+
+The 133 MHz grade
+-----------------
+
+Release 2.0 is a faster bin of the same slice: the same function, ports, register map, outline, pins and hand-off set, closed with ``clk`` at 7.5 ns (133 MHz) and ``axi_clk`` divided from it at 15 ns. The specification's limits for the grade (``signoff/lqg_slice_133.limits.toml``) differ from those of release 1.0 in these two periods alone. Port budgets stay in nanoseconds (2.8 ns on the slope and command ports, 7.2 ns on AXI4-Lite, 16 ns on every port in ``shift``), and so do the uncertainties, the insertion window of 2.2 to 3.0 ns, the skew of 0.6 ns, the IR-drop limit and the bench's latency goals. The test clocks stay at 40 ns.
+
+The grade is a full implementation from synthesis at the new periods, in the die of release 1.2 and with its pins, so that it drops into the same row. Its RTL is release 1.1's, the frozen RTL with the saturation patches, and the bench runs at 7.5 ns. Synthesis at 7.5 ns gives 151,868 cells against 150,783 at 8 ns, and placement 62.5% of the frozen core.
+
+Budgets
+~~~~~~~
+
+The budgets below are for the slow corner (1.08 V, 125 C) with 5% derate on cells and wires, 0.25 ns of setup uncertainty and 0.34 to 0.45 ns of setup on a scan flop, depending on the slew at D. The two right columns give the worst slack of each class in two runs of the grade's records, timed on the flow's extraction with both clocks propagated. Run G1 ran release 1.1's RTL and flow unchanged at 7.5 ns. Run G4 is the grade's flow with the memory clock lead and the repair margin below, timed after fill, which the flow's extraction counts as grounded metal.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 52 15 15
+
+   * - path class
+     - budget
+     - run G1
+     - run G4, with fill
+   * - SRAM read
+     - 7.5 less 6.78 ns from clock to DOUT, 0.35 ns of setup and 0.25 ns of uncertainty leave 0.12 ns for the DOUT wire and for the derate on the clock paths that the memory and its read registers do not share. The memory's slow table gives 6.42 ns at the smallest load and 6.56 ns at the largest (0.064 pF) with a sharp clock, and 6.46 ns at the load of one read register and its buffer, 6.78 ns with the derate. The read needs the lead below.
+     - +0.057
+     - +0.208
+   * - MAC multiply stage 1
+     - 6.9 ns for clock to Q of the DOUT register, the coefficient wire from the read band to the lane and the 16x9 and 16x8 partial products
+     - +0.209
+     - +0.203
+   * - MAC stage 2, accumulate, round
+     - one 32-bit add, one 41-bit saturating add, one 25-bit rounding add, a stage each
+     - over +0.6
+     - +0.675 or more
+   * - Kalman 16x24 products
+     - stage 1 of each product (two 8x24 partial products) from the operand registers, as for the MAC
+     - +0.213
+     - +0.403
+   * - Kalman sums and saturation
+     - one stage each
+     - +0.355
+     - +0.457
+   * - gain and state distribution
+     - the DOUT registers of the gain and state memories at the die's centre to the context registers of the four lanes, up to 1.4 mm away, in one cycle
+     - over +0.6
+     - +0.915
+   * - slope passthrough and fan-out
+     - a hop of about 1.1 mm between passthrough registers, and the centre line's fan-out register to the column registers
+     - over +0.6
+     - +1.693
+   * - own commands to the east output
+     - the command buffer's read to the east output register across the die
+     - over +0.6
+     - +0.467
+   * - host paths to the memories
+     - ``csr``'s address and data registers to the ten memories
+     - over +0.6
+     - +0.939
+   * - slope and command ports
+     - 7.5 - 2.8 - 0.25 = 4.45 ns inside, against the mean clock arrival, for one register and its wire to the pin
+     - over +0.6
+     - +1.180
+   * - AXI4-Lite ports
+     - 15 - 7.2 - 0.25 = 7.55 ns inside
+     - over +0.6
+     - over +0.6
+   * - crossing between ``clk`` and ``axi_clk``
+     - 7.5 ns less 0.25 ns of uncertainty and 0.20 ns of pin skew; each crossing register is one flop to one flop
+     - over +0.6
+     - +1.400
+   * - reset recovery
+     - the synchronized resets reach every register within 7.5 ns less setup and uncertainty
+     - +0.79
+     - +1.101
+   * - ``scan_en``
+     - constant in ``func``; in ``shift`` 40 - 16 - 0.25 = 23.75 ns to every scan flop and clock gate, as in release 1.2
+     - not timed in ``func``
+     - not timed in ``func``
+
+Sign-off's extraction does not count the fill, and in release 1.2 the project's grounded-fill timing took 0.136 ns from the worst path at slow (+0.346 to +0.210 ns). Run G3, the first with the lead, lost 0.083 ns to fill on its worst path, a gain memory read bit fanned out to lane 0 through a string of the smallest inverters, which the repair had left because the path met timing with 0.168 ns. The grade's flow therefore repairs setup to a margin of 0.15 ns after the clock tree, on global routes and in the ECO (``flow/settings_133.tcl``), so that the fill leaves every path positive. Sign-off times the unfilled layout. ``make grade133-fill-timing`` times the filled layout as sign-off does, once with the fill left out and once with every fill shape grounded, for setup and hold in both modes at slow and fast, and the grade is held to 0 ns or more there.
+
+Two abutted copies share each stream port path: the sending copy's register to its east pin and the receiving copy's west pin to its register. Each side is budgeted 4.45 ns against a 7.25 ns path, so the pair closes only if the two sides use 7.25 ns together. In run G4 the slowest stream output path has 1.180 ns of slack and the slowest stream input path 1.247 ns, so the pair path has 7.25 - (4.45 - 1.180) - (4.45 - 1.247) = 0.78 ns in hand. ``make pair-check`` times the routed pair flat at 7.5 ns at slow and fast.
+
+Memory clock lead
+~~~~~~~~~~~~~~~~~
+
+The SRAM read cannot be shortened in logic: DOUT goes straight into a register beside the pins, with no gate between. The read is closed in the clock tree instead. After the tree is built, each memory's clock pin is moved from its own leaf to the input of the clock gate of its read registers (``u_dout_gate`` in each bank, ``u_gain_dout_gate`` and ``u_state_dout_gate`` in the Kalman memory control). The memory and its registers then share the tree down to that gate, so the derate acts only on the gate, its subtree and the memory's own buffers. At the gate's input the memory leads its registers by the gate and its subtree, 0.67 to 0.76 ns at slow (run G3). Buffers in front of the memory's clock pin then cut the lead to 0.25 ns at slow, measured against the mean of its read registers, within one buffer's delay (0.21 to 0.29 ns in run G3). The read registers of one memory sit in one band and on one gated subtree, and their arrivals spread by 0.01 to 0.06 ns, so the earliest of them still sees a lead of 0.19 ns or more. In run G1, without the lead, the tree happened to give the memories leads from 0.01 to 0.36 ns. The worst read in G1 had 0.21 ns of lead and +0.057 ns of slack, because its memory and registers shared the tree only near the root.
+
+With the lead, the read has 0.12 + 0.25 = 0.37 ns for its wire and the unshared clock paths, which took 0.16 ns in run G4 (+0.208 ns slack with fill). The lead fits in the clock targets as follows.
+
+* Skew. The register tree is built to a skew of 0.3 ns. A memory sits about 0.25 ns before its own read registers, so the skew over all sinks stays under 0.3 + 0.29 = 0.59 ns against 0.6 ns in the worst case, where a memory's registers are the earliest registers. The read registers lie in the middle of the spread, and the measured skew is 0.40 ns at slow and 0.24 ns at fast (run G4, flow's extraction with fill). ``make check-clock`` fails on a skew over 0.6 ns or a sink outside the window.
+* Insertion. The delay chain at the clock pin centres the earliest and latest sink, memories included, near 2.6 ns at slow, with the measured offset of 0.28 ns between the placement estimate and sign-off's extraction. Run G4 has ``clk`` from 2.375 to 2.773 ns at slow with fill, inside the window of 2.2 to 3.0 ns by 0.175 ns at the early end.
+* Alignment with ``axi_clk``. The crossing is timed as synchronous, so the register arrivals of both clocks should agree. At slow they agree within 0.03 ns (means of 2.664 and 2.634 ns in run G4), but at fast the ``axi_clk`` registers lead by 0.11 ns, because the ``clk`` tree has far more wire, whose delay falls less at the fast corner than that of cells. Chains of buffers in place of delay cells did not change this (run G6). The crossing from ``axi_clk`` to ``clk`` keeps 0.032 ns of hold at fast after repair (run G4), and sign-off's hold at fast is the check.
+* Hold at fast. The tree scales to about 45% at the fast corner, so the lead is about 0.11 ns there. It makes hold at the memory's inputs easier by that much, since the memory now captures before the registers that drive it. The read registers' hold is held by the memory's clock to DOUT at fast, over 2 ns.
+* Setup at the memory's inputs. The address, data and select registers lose the lead. In run G4 they keep 0.939 ns or more.
+
+RTL
+~~~
+
+No RTL change is made for the grade, because no timing report calls for one: every logic class met 7.5 ns with 0.2 ns or more in run G1, and the one class that did not, the SRAM read, is closed by the memory clock lead. The grade therefore keeps every latency of release 1.1: slope and command passthrough exactly 4 cycles, the last own beat in cycle 24 after the last slope (bound 26) and 536 cycles for a 512-slope frame (bound 538). A stage added after DOUT would give 25 and 537, two stages 26 and 538, at the bounds, and the passthrough can take none. The grade's netlist is proved equal to release 1.1's RTL by equivalence, and the bench of release 1.1 runs on that RTL at 7.5 ns.
+
+Power and IR drop
+~~~~~~~~~~~~~~~~~
+
+Dynamic power scales with the clock. Release 1.2 draws 175.9 mW in the bench's workload at 8 ns, with a static drop of 1.80% on ``VDD`` and 1.48% on ``VSS``, so the grade is expected near 188 mW and near 1.92% and 1.58%, within the 3% limit with the same grid.
