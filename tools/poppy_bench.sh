@@ -24,5 +24,9 @@ bench_run() {
     1) start=(--two-state=1 --two-state-module lqg_slice) ;;
     2) start=(--two-state=random:$seed --two-state-module lqg_slice) ;;
   esac
-  poppy sim --timescale 1ns/1ps -f "$build/files.f" --top lqg_slice_tb "${start[@]}" "$@"
+  local precision=()
+  if [[ -n ${BENCH_TIMESCALE:-} ]]; then
+    precision=(--timescale-override "$BENCH_TIMESCALE")
+  fi
+  poppy sim --timescale 1ns/1ps "${precision[@]}" -f "$build/files.f" --top lqg_slice_tb "${start[@]}" "$@"
 }
