@@ -520,12 +520,17 @@ G133_SIGNOFF := signoff run signoff/lqg_slice_133.toml
 .PHONY: grade133-bench grade133-bench-verilator grade133-quick grade133-mutants grade133-coverage \
     grade133-synth grade133-route grade133-equiv grade133-fill grade133-fill-check
 
-# the bench of release 1.1 at 7.5 ns, in both simulators
+# The bench of release 1.1 at 7.5 ns, in both simulators. The bench drives
+# and samples its pins period/8 after each clock edge, 0.9375 ns at 7.5 ns,
+# which its 1 ps precision cannot hold: its AXI master then samples at the
+# clock edge in run resets. These runs take the precision to 1 fs; sign-off's
+# bench runs at the bench's own precision.
+G133_BENCH = DESIGN=$(G133_DESIGN) BENCH_BUILD=$(G133_DIR)/bench BENCH_TIMESCALE=1ns/1fs
 grade133-bench: $(ECO1_SOURCES)
-	DESIGN=$(G133_DESIGN) BENCH_BUILD=$(G133_DIR)/bench SIM_HOOK=$(BENCH_HOOK) tests/run_bench.sh
+	$(G133_BENCH) SIM_HOOK=$(BENCH_HOOK) tests/run_bench.sh
 
 grade133-bench-verilator: $(ECO1_SOURCES)
-	DESIGN=$(G133_DESIGN) BENCH_BUILD=$(G133_DIR)/bench tests/run_bench.sh
+	$(G133_BENCH) tests/run_bench.sh
 
 # sign-off's checks on the sources
 grade133-quick: $(ECO1_SOURCES)

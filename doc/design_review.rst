@@ -131,7 +131,7 @@ The plan was read against the requirements by reviewers who had no part in it, w
      - The plan's clock to DOUT of 6.78 ns was not traced to the kit: the budget of release 1.0 used 6.56 ns plus 0.33 ns of derate, which leaves 0.01 ns before the lead and +0.01 ns after it, and -0.13 ns with 0.14 ns of fill. The lead was measured to the mean of the read registers, and run G1's +0.057 ns without a lead did not fit the budget.
      - high
      - The figure is traced: 6.46 ns in the memory's slow table at the load of one read register, 6.78 ns with the derate; 6.56 ns is the table's value at its largest load (0.064 pF). The read registers of a memory spread by 0.01 to 0.06 ns, so the earliest sees 0.19 ns of lead or more. G1's memories had leads of 0.01 to 0.36 ns from the tree. The read is timed on the routed and filled layout.
-     - run G4: SRAM read +0.208 ns at slow with fill (flow's extraction); sign-off's setup at slow; ``make grade133-fill-timing``
+     - run G7: SRAM read +0.208 ns at slow with fill (flow's extraction); sign-off's setup at slow; ``make grade133-fill-timing``
    * - P2
      - The margins of 0.2 ns against 0.14 ns of fill came from the flow's extraction and from release 1.2 at 8 ns, and no run or check timed the grade with fill counted, for setup or for hold.
      - medium
@@ -140,22 +140,22 @@ The plan was read against the requirements by reviewers who had no part in it, w
    * - P3
      - The budget table left out the passthrough hops, the own commands to the east output, the slope and address fan-out, the host paths to the memories, and the gain and state distribution to the lanes, so "every class but the SRAM read holds 0.2 ns" was not shown for them.
      - medium
-     - Rows added with the worst slack of each class in runs G1 and G4, from ``flow/path_classes.tcl``.
-     - the specification's grade budget table; run G4 with fill
+     - Rows added with the worst slack of each class in runs G1 and G7, from ``flow/path_classes.tcl``.
+     - the specification's grade budget table; run G7 with fill
    * - P4
      - The skew argument (0.3 ns of register skew and a 0.25 ns lead against 0.6 ns) left 0.05 ns, with no measured skew, no tolerance on the lead and an offset of 0.28 ns between the placement estimate and sign-off measured on another tree.
      - medium
-     - The lead is trimmed to within one buffer (0.21 to 0.29 ns), the worst case is stated as 0.59 ns, and the skew and insertion are measured on the routed and filled layout: 0.40 ns at slow and 0.24 ns at fast, ``clk`` from 2.375 to 2.773 ns (run G4).
+     - The lead is trimmed to within one buffer (0.21 to 0.29 ns), the worst case is stated as 0.59 ns, and the skew and insertion are measured on the routed and filled layout: 0.40 ns at slow and 0.24 ns at fast, ``clk`` from 2.375 to 2.773 ns (run G7).
      - ``make check-clock`` on the grade's filled layout, slow and fast
    * - P5
      - The chain centres ``clk`` with the memories as its earliest sinks, so the ``clk`` registers may sit later than the ``axi_clk`` registers, which costs hold on the crossing from ``axi_clk`` to ``clk``, and the plan gave no crossing hold figure.
      - low
-     - Measured: at slow the register means agree within 0.04 ns, at fast the ``axi_clk`` registers lead by 0.11 ns, and the crossing keeps 0.032 ns of hold at fast (run G4). Chains of buffers in place of delay cells (run G6) did not change the lead, which comes from the wires of the ``clk`` tree, and were dropped. Hold on the crossing is met by repair.
+     - Measured: at slow the register means agree within 0.04 ns, at fast the ``axi_clk`` registers lead by 0.11 ns, and the crossing keeps 0.032 ns of hold at fast (runs G4 and G7). Chains of buffers in place of delay cells (run G6) did not change the lead, which comes from the wires of the ``clk`` tree, and were dropped. Hold on the crossing is met by repair.
      - sign-off's hold at fast; run G6 in the grade's records
    * - P6
      - Each side of a stream port is budgeted 4.45 ns against a 7.25 ns pair path, so two copies that each use their budget miss by 1.65 ns, and the plan showed no pair timing at 7.5 ns.
      - medium
-     - The port slacks of run G4 (1.180 ns out, 1.247 ns in) leave the pair path 0.78 ns in hand. The pair is timed flat at 7.5 ns at slow and fast.
+     - The port slacks of run G7 (1.180 ns out, 1.247 ns in) leave the pair path 0.78 ns in hand. The pair is timed flat at 7.5 ns at slow and fast.
      - ``make pair-check`` in the grade's checks
    * - P7
      - The size of the synthesis at 7.5 ns was not given, while sign-off fits about 150,000 cells at this kit.

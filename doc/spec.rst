@@ -446,7 +446,7 @@ The grade is a full implementation from synthesis at the new periods, in the die
 Budgets
 ~~~~~~~
 
-The budgets below are for the slow corner (1.08 V, 125 C) with 5% derate on cells and wires, 0.25 ns of setup uncertainty and 0.34 to 0.45 ns of setup on a scan flop, depending on the slew at D. The two right columns give the worst slack of each class in two runs of the grade's records, timed on the flow's extraction with both clocks propagated. Run G1 ran release 1.1's RTL and flow unchanged at 7.5 ns. Run G4 is the grade's flow with the memory clock lead and the repair margin below, timed after fill, which the flow's extraction counts as grounded metal.
+The budgets below are for the slow corner (1.08 V, 125 C) with 5% derate on cells and wires, 0.25 ns of setup uncertainty and 0.34 to 0.45 ns of setup on a scan flop, depending on the slew at D. The two right columns give the worst slack of each class in two runs of the grade's records, timed on the flow's extraction with both clocks propagated. Run G1 ran release 1.1's RTL and flow unchanged at 7.5 ns. Run G7 is the grade's flow as released, with the memory clock lead and the repair margin below, timed after fill, which the flow's extraction counts as grounded metal.
 
 .. list-table::
    :header-rows: 1
@@ -455,7 +455,7 @@ The budgets below are for the slow corner (1.08 V, 125 C) with 5% derate on cell
    * - path class
      - budget
      - run G1
-     - run G4, with fill
+     - run G7, with fill
    * - SRAM read
      - 7.5 less 6.78 ns from clock to DOUT, 0.35 ns of setup and 0.25 ns of uncertainty leave 0.12 ns for the DOUT wire and for the derate on the clock paths that the memory and its read registers do not share. The memory's slow table gives 6.42 ns at the smallest load and 6.56 ns at the largest (0.064 pF) with a sharp clock, and 6.46 ns at the load of one read register and its buffer, 6.78 ns with the derate. The read needs the lead below.
      - +0.057
@@ -467,15 +467,15 @@ The budgets below are for the slow corner (1.08 V, 125 C) with 5% derate on cell
    * - MAC stage 2, accumulate, round
      - one 32-bit add, one 41-bit saturating add, one 25-bit rounding add, a stage each
      - over +0.6
-     - +0.675 or more
+     - +0.626
    * - Kalman 16x24 products
      - stage 1 of each product (two 8x24 partial products) from the operand registers, as for the MAC
      - +0.213
-     - +0.403
+     - +0.402
    * - Kalman sums and saturation
      - one stage each
      - +0.355
-     - +0.457
+     - +0.478
    * - gain and state distribution
      - the DOUT registers of the gain and state memories at the die's centre to the context registers of the four lanes, up to 1.4 mm away, in one cycle
      - over +0.6
@@ -483,15 +483,15 @@ The budgets below are for the slow corner (1.08 V, 125 C) with 5% derate on cell
    * - slope passthrough and fan-out
      - a hop of about 1.1 mm between passthrough registers, and the centre line's fan-out register to the column registers
      - over +0.6
-     - +1.693
+     - +1.687
    * - own commands to the east output
      - the command buffer's read to the east output register across the die
      - over +0.6
-     - +0.467
+     - +0.466
    * - host paths to the memories
      - ``csr``'s address and data registers to the ten memories
      - over +0.6
-     - +0.939
+     - +0.937
    * - slope and command ports
      - 7.5 - 2.8 - 0.25 = 4.45 ns inside, against the mean clock arrival, for one register and its wire to the pin
      - over +0.6
@@ -507,7 +507,7 @@ The budgets below are for the slow corner (1.08 V, 125 C) with 5% derate on cell
    * - reset recovery
      - the synchronized resets reach every register within 7.5 ns less setup and uncertainty
      - +0.79
-     - +1.101
+     - +1.100
    * - ``scan_en``
      - constant in ``func``; in ``shift`` 40 - 16 - 0.25 = 23.75 ns to every scan flop and clock gate, as in release 1.2
      - not timed in ``func``
@@ -515,20 +515,20 @@ The budgets below are for the slow corner (1.08 V, 125 C) with 5% derate on cell
 
 Sign-off's extraction does not count the fill, and in release 1.2 the project's grounded-fill timing took 0.136 ns from the worst path at slow (+0.346 to +0.210 ns). Run G3, the first with the lead, lost 0.083 ns to fill on its worst path, a gain memory read bit fanned out to lane 0 through a string of the smallest inverters, which the repair had left because the path met timing with 0.168 ns. The grade's flow therefore repairs setup to a margin of 0.15 ns after the clock tree, on global routes and in the ECO (``flow/settings_133.tcl``), so that the fill leaves every path positive. Sign-off times the unfilled layout. ``make grade133-fill-timing`` times the filled layout as sign-off does, once with the fill left out and once with every fill shape grounded, for setup and hold in both modes at slow and fast, and the grade is held to 0 ns or more there.
 
-Two abutted copies share each stream port path: the sending copy's register to its east pin and the receiving copy's west pin to its register. Each side is budgeted 4.45 ns against a 7.25 ns path, so the pair closes only if the two sides use 7.25 ns together. In run G4 the slowest stream output path has 1.180 ns of slack and the slowest stream input path 1.247 ns, so the pair path has 7.25 - (4.45 - 1.180) - (4.45 - 1.247) = 0.78 ns in hand. ``make pair-check`` times the routed pair flat at 7.5 ns at slow and fast.
+Two abutted copies share each stream port path: the sending copy's register to its east pin and the receiving copy's west pin to its register. Each side is budgeted 4.45 ns against a 7.25 ns path, so the pair closes only if the two sides use 7.25 ns together. In run G7 the slowest stream output path has 1.180 ns of slack and the slowest stream input path 1.247 ns, so the pair path has 7.25 - (4.45 - 1.180) - (4.45 - 1.247) = 0.78 ns in hand. ``make pair-check`` times the routed pair flat at 7.5 ns at slow and fast.
 
 Memory clock lead
 ~~~~~~~~~~~~~~~~~
 
 The SRAM read cannot be shortened in logic: DOUT goes straight into a register beside the pins, with no gate between. The read is closed in the clock tree instead. After the tree is built, each memory's clock pin is moved from its own leaf to the input of the clock gate of its read registers (``u_dout_gate`` in each bank, ``u_gain_dout_gate`` and ``u_state_dout_gate`` in the Kalman memory control). The memory and its registers then share the tree down to that gate, so the derate acts only on the gate, its subtree and the memory's own buffers. At the gate's input the memory leads its registers by the gate and its subtree, 0.67 to 0.76 ns at slow (run G3). Buffers in front of the memory's clock pin then cut the lead to 0.25 ns at slow, measured against the mean of its read registers, within one buffer's delay (0.21 to 0.29 ns in run G3). The read registers of one memory sit in one band and on one gated subtree, and their arrivals spread by 0.01 to 0.06 ns, so the earliest of them still sees a lead of 0.19 ns or more. In run G1, without the lead, the tree happened to give the memories leads from 0.01 to 0.36 ns. The worst read in G1 had 0.21 ns of lead and +0.057 ns of slack, because its memory and registers shared the tree only near the root.
 
-With the lead, the read has 0.12 + 0.25 = 0.37 ns for its wire and the unshared clock paths, which took 0.16 ns in run G4 (+0.208 ns slack with fill). The lead fits in the clock targets as follows.
+With the lead, the read has 0.12 + 0.25 = 0.37 ns for its wire and the unshared clock paths, which took 0.16 ns in run G7 (+0.208 ns slack with fill). The lead fits in the clock targets as follows.
 
-* Skew. The register tree is built to a skew of 0.3 ns. A memory sits about 0.25 ns before its own read registers, so the skew over all sinks stays under 0.3 + 0.29 = 0.59 ns against 0.6 ns in the worst case, where a memory's registers are the earliest registers. The read registers lie in the middle of the spread, and the measured skew is 0.40 ns at slow and 0.24 ns at fast (run G4, flow's extraction with fill). ``make check-clock`` fails on a skew over 0.6 ns or a sink outside the window.
-* Insertion. The delay chain at the clock pin centres the earliest and latest sink, memories included, near 2.6 ns at slow, with the measured offset of 0.28 ns between the placement estimate and sign-off's extraction. Run G4 has ``clk`` from 2.375 to 2.773 ns at slow with fill, inside the window of 2.2 to 3.0 ns by 0.175 ns at the early end.
-* Alignment with ``axi_clk``. The crossing is timed as synchronous, so the register arrivals of both clocks should agree. At slow they agree within 0.03 ns (means of 2.664 and 2.634 ns in run G4), but at fast the ``axi_clk`` registers lead by 0.11 ns, because the ``clk`` tree has far more wire, whose delay falls less at the fast corner than that of cells. Chains of buffers in place of delay cells did not change this (run G6). The crossing from ``axi_clk`` to ``clk`` keeps 0.032 ns of hold at fast after repair (run G4), and sign-off's hold at fast is the check.
+* Skew. The register tree is built to a skew of 0.3 ns. A memory sits about 0.25 ns before its own read registers, so the skew over all sinks stays under 0.3 + 0.29 = 0.59 ns against 0.6 ns in the worst case, where a memory's registers are the earliest registers. The read registers lie in the middle of the spread, and the measured skew is 0.40 ns at slow and 0.24 ns at fast (run G7, flow's extraction with fill). ``make check-clock`` fails on a skew over 0.6 ns or a sink outside the window.
+* Insertion. The delay chain at the clock pin centres the earliest and latest sink, memories included, near 2.6 ns at slow, with the measured offset of 0.28 ns between the placement estimate and sign-off's extraction. Run G7 has ``clk`` from 2.375 to 2.773 ns at slow with fill, inside the window of 2.2 to 3.0 ns by 0.175 ns at the early end.
+* Alignment with ``axi_clk``. The crossing is timed as synchronous, so the register arrivals of both clocks should agree. At slow they agree within 0.03 ns (means of 2.664 and 2.634 ns in run G7), but at fast the ``axi_clk`` registers lead by 0.11 ns, because the ``clk`` tree has far more wire, whose delay falls less at the fast corner than that of cells. Chains of buffers in place of delay cells did not change this (run G6). The crossing from ``axi_clk`` to ``clk`` keeps 0.032 ns of hold at fast after repair (run G7), and sign-off's hold at fast is the check.
 * Hold at fast. The tree scales to about 45% at the fast corner, so the lead is about 0.11 ns there. It makes hold at the memory's inputs easier by that much, since the memory now captures before the registers that drive it. The read registers' hold is held by the memory's clock to DOUT at fast, over 2 ns.
-* Setup at the memory's inputs. The address, data and select registers lose the lead. In run G4 they keep 0.939 ns or more.
+* Setup at the memory's inputs. The address, data and select registers lose the lead. In run G7 they keep 0.937 ns or more.
 
 RTL
 ~~~

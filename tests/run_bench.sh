@@ -1,6 +1,7 @@
 #!/usr/bin/env bash
 # usage: tests/run_bench.sh [run ...], with DESIGN, THREADS and BENCH_BUILD in place of design.json, 4 build
-# threads and build/bench, and SIM_HOOK naming a script that defines bench_build and bench_run for another simulator
+# threads and build/bench, SIM_HOOK naming a script that defines bench_build and bench_run for another simulator,
+# and BENCH_TIMESCALE (such as 1ns/1fs) putting a finer time precision on every file
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
@@ -72,7 +73,11 @@ bench=("$bench_dir/lqg_bench_pkg.sv" "$bench_dir/bank_load_check.sv" "$bench_dir
 
 # the simulator: Verilator here, or the functions of the hook named by SIM_HOOK
 bench_build() {
-  if ! verilator --binary --timing -j "$threads" --top-module lqg_slice_tb --x-initial unique \
+  local precision=()
+  if [[ -n ${BENCH_TIMESCALE:-} ]]; then
+    precision=(--timescale-override "$BENCH_TIMESCALE")
+  fi
+  if ! verilator --binary --timing -j "$threads" --top-module lqg_slice_tb --x-initial unique "${precision[@]}" \
       -Wno-fatal -Wno-lint -Wno-style +define+FUNCTIONAL "-I$bench_dir" \
       "${rtl[@]}" "${models[@]}" "${bench[@]}" \
       --Mdir "$build/obj" -o lqg_slice_tb >"$build/verilator.log" 2>&1; then
