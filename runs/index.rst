@@ -151,7 +151,70 @@ Each row is a run of the flow at full size (``MODES`` = 32, ten SRAMs). Slacks a
      - 0
      - 0 router, 0 antenna
      - no cell changed; 882,754 metal and 23,507 Activ fill shapes
+   * - G1
+     - release 2.0: release 1.1's RTL and the flow of ``92fe7a1``, clocks at 7.5 and 15 ns
+     - synthesis to final
+     - +0.038
+     - 0
+     - +0.240 slow, +0.042 fast
+     - 0
+     - 0 router, 0 antenna
+     - 2.800, 62.5%; memory read +0.057
+   * - G2
+     - release 2.0: memory clocks at their read gates
+     - global route (stopped)
+     - +0.048 (clock tree)
+     - 0
+     - +0.238 slow
+     - 1 edge
+     - not routed
+     - skew 0.784 ns, over 0.6
+   * - G3
+     - release 2.0: lead trimmed to 0.25 ns, Metal3 reserve 5%
+     - final, fill
+     - +0.168 (+0.085 with fill)
+     - 0
+     - +0.217 slow, +0.062 fast
+     - 0
+     - 0 router, 0 antenna
+     - gain distribution lost 0.083 ns to fill
+   * - G4
+     - release 2.0: setup repair margin 0.15 ns, 6 threads
+     - final, fill
+     - +0.210 (+0.203 with fill)
+     - 0
+     - +0.256 slow, +0.028 fast
+     - 0
+     - 0 router, 0 antenna
+     - ECO read settings changed during the run
+   * - G5
+     - release 2.0: ``scan_en`` relaxed in the flow (dropped)
+     - clock tree (stopped)
+     - +0.019
+     - 0
+     - +0.234 slow
+     - not routed
+     - not routed
+     - see ``grade133.rst``
+   * - G6
+     - release 2.0: delay chains of buffers (dropped)
+     - final, fill
+     - +0.226 (+0.224 with fill)
+     - 0
+     - +0.227 slow, +0.023 fast
+     - 0
+     - 0 router, 0 antenna
+     - ``axi_clk`` still 0.11 ns ahead at fast
+   * - G7
+     - release 2.0: the flow and settings of ``d12237c``
+     - final, fill, GDS with Activ fill
+     - +0.210 (+0.203 with fill)
+     - 0
+     - +0.256 slow, +0.028 fast (+0.032 with fill)
+     - 0
+     - 0 router, 0 antenna
+     - 2.800, 62.5% at placement; 893,732 metal fill shapes
 
-From run 8 on, the routed stages read sign-off's RC corners (slow with max RC, fast with min RC), so their slacks and the hold column are on the parasitics that sign-off times.
+From run 8 on, the routed stages read sign-off's RC corners (slow with max RC, fast with min RC), so their slacks and the hold column are on the parasitics that sign-off times. Runs G1 to G7 are timed at 7.5 ns; "with fill" is the fill stage's extraction, which counts the fill as grounded metal.
 
-Records: synthesis (``synthesis.rst``), the placement runs (``placement.rst``), the first routed run (``routing.rst``), the outline at 62% (``outline.rst``, runs 5 to 7), the flow on sign-off's RC corners with its correlation table (``corners.rst``, runs 7 to 9), the sign-off runs (``signoff.rst``), the ECO of release 1.1 (``eco1.rst``, runs E1 to E11), the fill of release 1.2 (``fill.rst``, runs F1 to F9), the timing of the test mode (``test_mode.rst``, sign-off runs T1 and T2 on run E11), the timing with fill (``fill_timing.rst``, run FT1) and the checks seen to fail (``checks.rst``). The picture ``place.png`` is run 7's placement, drawn by ``flow/image.tcl`` and scaled by ``make runs/place.png``; ``layout.png`` is run 9's routed macro, drawn the same way and scaled by ``make runs/layout.png``. ``eco1_cells.png`` is run E11's macros and added cells, drawn the same way and scaled by ``make runs/eco1_cells.png``. ``fill.png`` is a 60 by 40 um crop of run F9's metal fill and ``fill_layout.png`` the whole filled die, drawn by ``flow/image_crop.tcl`` with fill shown and scaled by ``make runs/fill.png`` and ``make runs/fill_layout.png``.
+Records: synthesis (``synthesis.rst``), the placement runs (``placement.rst``), the first routed run (``routing.rst``), the outline at 62% (``outline.rst``, runs 5 to 7), the flow on sign-off's RC corners with its correlation table (``corners.rst``, runs 7 to 9), the sign-off runs (``signoff.rst``), the ECO of release 1.1 (``eco1.rst``, runs E1 to E11), the fill of release 1.2 (``fill.rst``, runs F1 to F9), the timing of the test mode (``test_mode.rst``, sign-off runs T1 and T2 on run E11), the timing with fill (``fill_timing.rst``, run FT1), the runs of the 133 MHz grade of release 2.0 (``grade133.rst``, runs G1 to G7) and the checks seen to fail (``checks.rst``). The picture ``place.png`` is run 7's placement, drawn by ``flow/image.tcl`` and scaled by ``make runs/place.png``; ``layout.png`` is run 9's routed macro, drawn the same way and scaled by ``make runs/layout.png``. ``eco1_cells.png`` is run E11's macros and added cells, drawn the same way and scaled by ``make runs/eco1_cells.png``. ``fill.png`` is a 60 by 40 um crop of run F9's metal fill and ``fill_layout.png`` the whole filled die, drawn by ``flow/image_crop.tcl`` with fill shown and scaled by ``make runs/fill.png`` and ``make runs/fill_layout.png``.
