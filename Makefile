@@ -374,6 +374,28 @@ shift-pair-check: $(PAIR_DIR)/lqg_pair.v $(SHIFT_VIEW_LIBS) $(VIEW_KIT_LIBS) con
 	grep "FAIL" $(SHIFT_PAIR_DIR)/bad/compare.txt
 	@echo "shift-pair-check: pass, and a view with one scan output arc 200 ps late fails as it must"
 
+# The pair at the typical corner in both modes, flat and from the typical
+# views, compared as at slow and fast
+TYP_PAIR_DIR = $(PAIR_DIR)/typ
+TYP_PAIR_TABLES = $(TYP_PAIR_DIR)/$(1)/flat_typ.slack $(TYP_PAIR_DIR)/$(1)/views_typ.slack
+
+.PHONY: typ-pair-check
+typ-pair-check: $(PAIR_DIR)/lqg_pair.v $(VIEWS_DIR)/$(DESIGN_TOP)_typ_1p20V_25C.lib $(VIEWS_DIR)/$(DESIGN_TOP)_shift_typ_1p20V_25C.lib \
+    $(VIEW_KIT_LIBS) constraints/pair_test.sdc flow/pair.tcl
+	rm -rf $(TYP_PAIR_DIR) && mkdir -p $(TYP_PAIR_DIR)/func $(TYP_PAIR_DIR)/shift
+	for mode in flat views; do \
+	    $(call PAIR_STEP,$$mode,typ,$(TYP_PAIR_DIR)/func,$(VIEWS_DIR)/$(DESIGN_TOP)_typ_1p20V_25C.lib) \
+	        > $(TYP_PAIR_DIR)/func/$${mode}_typ.log 2>&1 || { tail -20 $(TYP_PAIR_DIR)/func/$${mode}_typ.log; exit 1; }; \
+	    $(call SHIFT_PAIR_STEP,$$mode,typ,$(TYP_PAIR_DIR)/shift,$(VIEWS_DIR)/$(DESIGN_TOP)_shift_typ_1p20V_25C.lib) \
+	        > $(TYP_PAIR_DIR)/shift/$${mode}_typ.log 2>&1 || { tail -20 $(TYP_PAIR_DIR)/shift/$${mode}_typ.log; exit 1; }; \
+	done
+	status=0; \
+	for mode in func shift; do \
+	    python3 scripts/compare_pair.py $(call TYP_PAIR_TABLES,$$mode) > $(TYP_PAIR_DIR)/$$mode/compare.txt || status=1; \
+	    echo "$$mode:"; cat $(TYP_PAIR_DIR)/$$mode/compare.txt; \
+	done; \
+	exit $$status
+
 # the kit's main DRC rules on a strip across the boundary of two abutted
 # copies, then on the same strip with the west copy's fill shape nearest the
 # boundary moved 0.1 um from the east copy's nearest metal on its layer, which
@@ -580,7 +602,7 @@ G133_CHECK_VARS = VIEWS_DB=$(G133_FILL)/6_final.odb VIEWS_DIR=$(G133_VIEWS) PAIR
     VIEWS_SDC=$(G133_SDC) PAIR_SDC=constraints/pair_133.sdc CLOCK_DEF=$(G133_DEF) SCAN_DEF=$(G133_DEF) \
     SCAN_BUILD=$(G133_DIR)/scan DESIGN=$(G133_DESIGN) PIN_REFERENCE=$(REL12_VIEWS)/$(DESIGN_TOP).lef
 
-.PHONY: grade133-early grade133-floorplan grade133-views grade133-checks grade133-pair-drc grade133-fill-timing \
+.PHONY: grade133-early grade133-floorplan grade133-views grade133-checks grade133-typ-pair-check grade133-pair-drc grade133-fill-timing \
     grade133-signoff grade133-handoff grade133-release
 
 grade133-early:
@@ -603,6 +625,9 @@ $(G133_VIEWS)/$(DESIGN_TOP)_shift.sdc: $(G133_VIEWS)/$(DESIGN_TOP).lef $(VIEW_KI
 grade133-checks:
 	$(MAKE) $(REL12_VIEWS)/$(DESIGN_TOP).lef $(REL12_VIEW_VARS)
 	$(G133_MAKE) -k check-clock scan-sim xcheck pin-check pair-check shift-pair-check $(G133_CHECK_VARS)
+
+grade133-typ-pair-check:
+	$(G133_MAKE) typ-pair-check $(G133_CHECK_VARS)
 
 grade133-pair-drc:
 	$(MAKE) release12-pair-drc STRIP_GDS=$(G133_FILL)/6_final.gds STRIP_DIR=$(G133_DIR)/strip

@@ -193,6 +193,8 @@ Loop latency
 
 With no upstream commands, the last own beat is on the east pins in cycle 24. A frame of 512 slopes takes 536 cycles from its first slope on the west pins to its last own beat on the east pins, counting both.
 
+The 133 MHz grade of release 2.0 has the same RTL and therefore the same latencies in cycles: passthrough of exactly four cycles on both streams, the last own beat in cycle 24 and 536 cycles for a frame of 512 slopes. At 7.5 ns a cycle is 0.5 ns shorter, so a 512-slope frame takes 4.02 us from its first slope to its last own beat, against 4.288 us at 8 ns.
+
 Address map
 -----------
 
@@ -388,6 +390,8 @@ Timing at the ports
      - 2.8 ns input and output delay on ``clk``, minimum 0, against the mean clock arrival
    * - ``axi_*``
      - 7.2 ns input and output delay on ``axi_clk``, minimum 0
+   * - ``clk`` and ``axi_clk`` periods
+     - 8 ns and 16 ns; in the 133 MHz grade of release 2.0, 7.5 ns and 15 ns, with every budget of this table unchanged in nanoseconds
    * - ``clk`` to ``axi_clk`` at the pins
      - at most 0.20 ns of skew between the two pins, either sign; the crossing paths are closed with this allowance
    * - clock insertion delay

@@ -30,6 +30,11 @@ if {![file readable $pair_sdc]} { fail "can't read $pair_sdc" }
 switch -- $corner {
     slow { set cell_lib $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib; set copy_libs $slow_libs }
     fast { set cell_lib $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib; set copy_libs $fast_libs }
+    typ {
+        set cell_lib $platform/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+        set copy_libs [list $cell_lib]
+        foreach master $macro_masters { lappend copy_libs $build_dir/kit/${master}_typ_1p20V_25C.lib }
+    }
     default { fail "no corner $corner" }
 }
 
