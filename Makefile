@@ -626,6 +626,13 @@ grade133-checks:
 	$(MAKE) $(REL12_VIEWS)/$(DESIGN_TOP).lef $(REL12_VIEW_VARS)
 	$(G133_MAKE) -k check-clock scan-sim xcheck pin-check pair-check shift-pair-check $(G133_CHECK_VARS)
 
+# the picture of the grade's routed macro in runs/, drawn as release 1.0's
+$(G133_FLOW)/final.png: $(G133_FLOW)/6_final.def flow/image.tcl
+	$(call logged,QT_QPA_PLATFORM=offscreen IMAGE_DEF=$< IMAGE_PNG=$@ openroad -no_splash -exit flow/image.tcl,$(G133_FLOW)/final_image.log)
+
+runs/grade133.png: $(G133_FLOW)/final.png
+	convert $< -resize 640x -colors 64 $@
+
 grade133-typ-pair-check:
 	$(G133_MAKE) typ-pair-check $(G133_CHECK_VARS)
 
