@@ -18,6 +18,25 @@ lqg_slice,setup_slack_ns,0.346269
 lqg_slice,synth_cells,150728
 lqg_slice,timed_endpoints,94238
 lqg_slice,wire_length_um,9.66793e+06
+lqg_slice_133,bench_cmd_latency,4
+lqg_slice_133,bench_cycles,182806
+lqg_slice_133,bench_frame_cycles,536
+lqg_slice_133,bench_loop_latency,24
+lqg_slice_133,bench_slope_latency,4
+lqg_slice_133,bench_workload_end_ns,1.35683e+06
+lqg_slice_133,bench_workload_start_ns,588649
+lqg_slice_133,cell_area_um2,2.88314e+06
+lqg_slice_133,core_area_um2,6.66611e+06
+lqg_slice_133,die_area_um2,6.81477e+06
+lqg_slice_133,excepted_endpoints,0
+lqg_slice_133,exceptions,3
+lqg_slice_133,hold_slack_ns,0.022648
+lqg_slice_133,period_ns,7.5
+lqg_slice_133,power_mw,186.844
+lqg_slice_133,setup_slack_ns,0.213251
+lqg_slice_133,synth_cells,151858
+lqg_slice_133,timed_endpoints,117388
+lqg_slice_133,wire_length_um,9.86413e+06
 lqg_slice_eco1,bench_cmd_latency,4
 lqg_slice_eco1,bench_cycles,182806
 lqg_slice_eco1,bench_frame_cycles,536

@@ -36,6 +36,8 @@ MEMORY_PREFIX = "RM_IHPSG13_"
 MISPLACED_LAYERS = [((30, 22), (30, 0)), ((10, 22), (10, 0)), ((50, 22), (50, 0)), ((67, 22), (67, 0)),
                     ((10, 0), (10, 0))]
 MISPLACED_GAP_UM = 0.1
+# copy 0's own metal must lie this far from the moved shape, beyond the largest metal spacing
+MISPLACED_CLEAR_UM = 0.5
 
 # Each side of the boundary is kept to this width, over the die's full height.
 HALF_WIDTH_UM = 50.0
@@ -75,12 +77,14 @@ def die_area(def_path):
 
 def misplace_shape(layout, strip, boundary):
     """Moves copy 0's fill shape nearest its east edge to 0.1 um short of copy 1's nearest drawn shape on the
-    same metal, or else a drawn Metal2 box. Returns what was moved."""
+    same metal, or else a drawn Metal2 box. A shape of copy 1 whose gap holds copy 0's own metal, such as an east
+    pin facing its west partner, is passed over, since the moved shape would join that metal and break no rule.
+    Returns what was moved."""
     for moved_layer, target_layer in MISPLACED_LAYERS:
         moved_index, target_index = layout.find_layer(*moved_layer), layout.find_layer(*target_layer)
         if moved_index is None or target_index is None:
             continue
-        nearest_west, nearest_east = None, None
+        nearest_west = None
         shapes = strip.begin_shapes_rec(moved_index)
         while not shapes.at_end():
             shape = shapes.shape()
@@ -89,20 +93,32 @@ def misplace_shape(layout, strip, boundary):
                 if nearest_west is None or outline.right > nearest_west[1].right:
                     nearest_west = (shape, outline)
             shapes.next()
-        shapes = strip.begin_shapes_rec(target_index)
-        while not shapes.at_end():
-            shape = shapes.shape()
-            outline = shape.dbbox().transformed(shapes.dtrans())
-            if (shape.is_box() or shape.is_polygon() or shape.is_path()) and outline.left >= boundary:
-                if nearest_east is None or outline.left < nearest_east.left:
-                    nearest_east = outline
-            shapes.next()
-        if nearest_west is None or nearest_east is None:
+        if nearest_west is None:
             continue
         shape, outline = nearest_west
+        east, west = [], []
+        shapes = strip.begin_shapes_rec(target_index)
+        while not shapes.at_end():
+            drawn = shapes.shape()
+            if drawn.is_box() or drawn.is_polygon() or drawn.is_path():
+                box = drawn.dbbox().transformed(shapes.dtrans())
+                if box.left >= boundary:
+                    east.append(box)
+                elif box.right > boundary - outline.width() - MISPLACED_CLEAR_UM:
+                    west.append(box)
+            shapes.next()
+        moved = None
+        for nearest_east in sorted(east, key=lambda box: (box.left, box.bottom)):
+            candidate = db.DBox(0, 0, outline.width(), outline.height())
+            candidate = candidate.moved(nearest_east.left - MISPLACED_GAP_UM - candidate.right,
+                                        nearest_east.center().y - candidate.center().y)
+            reach = candidate.enlarged(MISPLACED_CLEAR_UM, MISPLACED_CLEAR_UM)
+            if not any(reach.touches(box) for box in west):
+                moved = candidate
+                break
+        if moved is None:
+            continue
         shape.delete()
-        moved = db.DBox(0, 0, outline.width(), outline.height())
-        moved = moved.moved(nearest_east.left - MISPLACED_GAP_UM - moved.right, nearest_east.center().y - moved.center().y)
         strip.shapes(moved_index).insert(moved)
         return (f"{moved_layer[0]}/{moved_layer[1]} shape {outline} moved to {moved}, "
                 f"{MISPLACED_GAP_UM} um from copy 1's {target_layer[0]}/{target_layer[1]} shape {nearest_east}")
