@@ -95,6 +95,41 @@ Release 1.2 adds fill to the routed layout of release 1.1 and times and models t
    * - ``constraints/*.sdc``
      - ``test.sdc`` added; the others are identical
 
+Release 2.0, the 133 MHz grade
+------------------------------
+
+Release 2.0 is the same slice closed with ``clk`` at 7.5 ns and ``axi_clk`` at 15 ns. Its function, ports, register map, latencies in cycles, outline and pins are release 1.2's, so it drops into the same row, but a row runs at one clock, so every copy of a row clocked at 7.5 ns must be of this grade. ``make grade133-handoff`` builds its set into ``build/grade133/handoff/``, with the file names of release 1.2 and its own ``MANIFEST.txt``. For the chip:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 42 58
+
+   * - item
+     - release 2.0 against release 1.2
+   * - clocks
+     - ``clk`` 7.5 ns and ``axi_clk`` 15 ns, divided from it as before; the 0.20 ns limit on the skew between the two pins of each copy holds unchanged, and so do the port budgets in nanoseconds (2.8 ns on the stream ports, 7.2 ns on AXI4-Lite, 16 ns on every port in test at 40 ns)
+   * - insertion delay at slow (hand-off SPEF)
+     - ``clk`` 2.374 to 2.772 ns, mean 2.663 ns, skew 0.398 ns; ``axi_clk`` 2.618 to 2.676 ns, mean 2.634 ns, skew 0.058 ns. The earliest ``clk`` sinks are the memories (2.374 to 2.489 ns), which lead their read registers by 0.25 ns inside the macro.
+   * - insertion delay at fast
+     - ``clk`` 1.059 to 1.297 ns, mean 1.203 ns, skew 0.238 ns; ``axi_clk`` 1.081 to 1.110 ns, mean 1.090 ns, skew 0.029 ns
+   * - ``lqg_slice.lef``
+     - the size, every pin and the obstructions of release 1.2; the file differs in the pins' antenna figures, which follow the new routing, so the chip's antenna check must read this abstract
+   * - ``lqg_slice.v``, ``lqg_slice_power.v``, ``lqg_slice.gds``, SPEF
+     - new: a new synthesis and layout
+   * - Liberty views
+     - both modes at slow, typical and fast, written from the grade's layout; the functional views carry the constraints at 7.5 ns
+   * - ``lqg_slice_func.sdc``
+     - written from ``constraints/func_133.sdc``
+   * - ``constraints/*.sdc``
+     - ``func_133.sdc``, ``test.sdc`` and ``common.sdc``; ``func.sdc`` and ``shift.sdc`` of the 8 ns releases are left out
+   * - ``rtl/*.sv``
+     - identical to release 1.2's
+   * - abutted pair
+     - views against flat timing within 17.8 ps at slow, 10.5 ps at fast and 11.8 ps at typical in both modes; stream paths between two copies keep 1.881 ns of setup at slow and 0.401 ns of hold at fast
+   * - supply
+     - 186.8 mW in the bench's workload at 7.5 ns; static drop 1.79% on ``VDD`` and 1.44% on ``VSS``, fed at the north pins only, within the 3% limit that the chip shares between its levels
+
+
 Ends of the row
 ---------------
 

@@ -261,3 +261,66 @@ Open in release 1.2, beside the items of releases 1.0 and 1.1:
 * the kit's main deck has no rule for the spacing between two fill shapes (that rule is in its extra rules), so the strip check's bad input moves a fill shape next to a pin; a strip with the extra rules passed in one run outside the make target, and the whole macro was not run with them;
 * markers of the strip check inside a memory's outline are not counted, because the memories' own layouts give 80 off-grid pin markers there;
 * the typical views of both modes are written but not compared with flat timing.
+
+Release 2.0
+-----------
+
+Release 2.0 is a 133 MHz speed grade of the slice: release 1.1's RTL, laid out again from synthesis with ``clk`` at 7.5 ns and ``axi_clk`` at 15 ns, in the die and with the pins of release 1.2, so that it drops into the same row. The specification's *The 133 MHz grade* derives its budgets and the one change that the period needs: each memory's clock pin is taken from the input of the clock gate of its read registers and trimmed to lead them by 0.25 ns, since the memory read takes 6.78 ns of the 7.5 ns. No RTL change is made, so every latency in cycles is release 1.1's. The grade's flow also repairs setup to a margin of 0.15 ns, for the fill that sign-off's extraction does not count, and cuts the Metal3 reserve of global routing to 5% (``flow/settings_133.tcl``). ``runs/grade133.rst`` records the runs that led there, G1 to G7. The plan was read by a reviewer who had no part in it (rows P1 to P9 of ``doc/design_review.rst``).
+
+Release 2.0 is built from commit ``9f1d6ba``. ``make grade133-release`` in a clean checkout of it, beside the locked files, rebuilt releases 1.0 to 1.2, synthesized and laid out the grade, drew its fill, ran sign-off on ``signoff/lqg_slice_133.toml`` with ``--record`` (the rows of ``lqg_slice_133`` in ``runs/signoff.csv``), ran the own checks, the strip DRC and the fill timing, and built the hand-off set, in 83 minutes. Its layout is run G7's, byte for byte. Sign-off gave SIGNOFF FAIL with 26 checks passed. The failed check was ``gatesim``, on the bench's ``resets`` run on both netlists; the open ones were ``drc`` (TM2.c), ``bench``, ``coverage`` and ``mutants``, all on the same ``resets`` run but for TM2.c. The ``gatesim`` items were then listed as pending (``4d3662d``), and ``--only gatesim`` gives OPEN. Release 2.0 is therefore **not signed off**.
+
+The bench's ``resets`` run fails at 7.5 ns in both simulators, on the RTL and on both netlists, because the bench drives and samples its pins period/8 after each clock edge, 0.9375 ns at 7.5 ns, and its 1 ps time precision rounds that, so that its AXI master samples ``axi_awready`` at the clock edge itself, misses a handshake and waits for a response that never comes. With the precision at 1 fs every run passes in both simulators (``make grade133-bench`` and ``make grade133-bench-verilator``). The bench is locked and is not changed, so the grade's coverage and mutants, which need every run to pass, are not judged; the same RTL and bench pass both at 8 ns in the sign-off of releases 1.1 and 1.2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 26 40
+
+   * - target
+     - required
+     - measured
+   * - core clock, slow corner, 5% OCV
+     - 7.5 ns
+     - +0.213 ns worst setup slack in sign-off, on the memory read of bank 6
+   * - hold, slow and fast corners
+     - 0 ns or more
+     - +0.251 ns slow, +0.023 ns fast, on the crossing from ``axi_clk`` to ``clk``
+   * - with every fill shape grounded (``make grade133-fill-timing``)
+     - 0 ns or more
+     - setup +0.212 ns at slow, hold +0.270 ns at slow and +0.024 ns at fast, in both modes
+   * - test mode
+     - setup, hold, recovery and removal at slow and fast
+     - setup +16.799 and +20.949 ns, hold +0.251 and +0.023 ns, recovery +15.437 and +20.410 ns, removal +0.564 and +0.201 ns
+   * - clock insertion and skew (``make check-clock``, hand-off SPEF)
+     - 2.2 to 3.0 ns, 0.6 ns
+     - ``clk`` 2.374 to 2.772 ns, skew 0.398 ns at slow, 0.238 ns at fast; the memories from 2.374 to 2.489 ns; ``axi_clk`` 2.618 to 2.676 ns
+   * - passthrough, loop latency, 512-slope frame
+     - 4, 26 at most, 538 at most
+     - 4, 24, 536
+   * - cells, utilization
+     - 
+     - 151,858 synthesized, 172,361 in the final layout, 63.7%
+   * - outline, pins
+     - release 1.2's
+     - sign-off's ``frozen``: 0 changes to ports, pins, pin order and outline; every pin and the size of the abstract equal release 1.2's
+   * - abutted pair against the views
+     - within 100 ps
+     - 17.8 ps at slow, 10.4 to 10.5 ps at fast, 11.8 ps at typical, in both modes
+   * - strip DRC across two copies
+     - no marker
+     - pass, and fails as it must with one fill shape moved 0.1 um from the neighbour's metal
+   * - IR drop, power
+     - 3% per rail
+     - 1.79% on ``VDD``, 1.44% on ``VSS``; 186.8 mW in the bench's workload at 7.5 ns
+   * - DRC, LVS, density
+     - clean
+     - LVS clean; DRC clean on the kit's main and density rules but TM2.c (no extra rules); Activ 37.11%, Metal1 46.25%, Metal2 36.83%, Metal3 36.88%, Metal4 40.52%, Metal5 45.55%, TopMetal1 35.82%
+   * - equivalence with release 1.1's RTL
+     - proved
+     - synthesized and routed netlists EQUIVALENT
+   * - scan and reset
+     - every chain shifts; no unknown control output after reset
+     - 16 chains shifted; the four-state check passes on the filled layout's netlist
+
+The grade's abstract has release 1.2's size, pins and obstructions, but the file differs in the pins' antenna figures, which follow the new routing. Its hand-off set has 33 files: release 1.2's set without ``constraints/func.sdc`` and ``constraints/shift.sdc``, with ``constraints/func_133.sdc`` in their place (``doc/integration.rst``).
+
+Releases 1.0 to 1.2 stay as they were. Their flows, rebuilt with the grade's scripts in this work, gave synthesized netlists and final DEFs byte-identical to those of release 1.2's run, and ``make release12-signoff`` in the clean checkout of ``4d3662d`` ran again after the grade (``runs/signoff.rst``, *Releases after release 2.0*). ``make signoff`` and ``make eco1-signoff`` were not run again after the grade.
