@@ -73,3 +73,12 @@ Each check that the project writes was run once on a bad input and failed there.
    * - ``scripts/pair_strip.py`` (``make release12-pair-drc``)
      - the strip of two abutted filled copies with one Metal3 fill shape of the west copy moved 0.1 um from the east copy's pin (every run of the target); on release 1.1's unfilled layout, a Metal2 shape moved the same way
      - 1 marker of M3Fil.c in the counted band; on release 1.1, 2 markers of M2.b
+   * - ``scripts/check_pins.py`` with a reference abstract (``make pin-check`` with ``PIN_REFERENCE``)
+     - release 1.2's abstract with ``axi_awaddr[3]`` moved 0.48 um east, against the original; the grade's abstract with ``slope_out_data[0]`` moved a track north, against release 1.2's (every run of ``make grade133-checks``)
+     - exit 1: "axi_awaddr[3] has other shapes"; "slope_out_data[0] has other shapes"
+   * - ``scripts/pair_strip.py`` on the grade (``make grade133-pair-drc``)
+     - the strip of two abutted copies of the grade with one Metal3 fill shape moved 0.1 um from the east copy's metal. In the release run the shape went beside an east pin whose west partner lay in the same gap, joined the pair and broke no rule, so the bad input passed: the target now skips such shapes
+     - first run: passed, a miss of the check; after the change: 1 marker of M3Fil.c in the counted band
+   * - ``make typ-pair-check``
+     - none of its own; it runs ``scripts/compare_pair.py``, seen to fail at slow in every run of the pair checks
+     - 

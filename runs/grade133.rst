@@ -124,3 +124,83 @@ The settings of G4, from synthesis, on 6 threads, with no other run touching its
      - 0 router, 0 antenna
 
 With fill, ``clk`` spans 2.375 to 2.773 ns at slow (mean 2.664 ns) and ``axi_clk`` 2.618 to 2.676 ns (mean 2.634 ns); at fast the means are 1.203 and 1.090 ns. The fill stage drew 893,732 metal shapes (138,824 on Metal1, 227,928 on Metal2, 177,855 on Metal3, 167,096 on Metal4, 160,763 on Metal5, 21,266 on TopMetal1) and kept 1 um from 6,366 clock and critical nets. The worst classes with fill are the MAC's first stage (+0.203 ns), the memory read (+0.208 ns), the Kalman partial products (+0.402 ns) and the own commands to the east output (+0.466 ns); the gain distribution has +0.915 ns.
+
+The bench at 7.5 ns
+-------------------
+
+Run ``resets`` of the bench fails at 7.5 ns in both simulators, and passes at 8 ns::
+
+    BENCH FAIL: write to 2144 not answered in 1200 axi_clk cycles (test resets, case 1, cycle 17824, segment 3 cycle 2452)
+
+The traces of both periods agree pin for pin up to cycle 15419. In cycle 15420 the AXI master at 7.5 ns still holds ``axi_awvalid`` after a handshake. A print of its sample times showed that it sampled ``axi_awready`` at 115,653,751 ps, 1 ps after the clock edge, where at 8 ns it samples 1 ns before the edge. The bench drives and samples its pins period/8 after each edge, 0.9375 ns at 7.5 ns, which its ``timescale`` of 1 ns/1 ps rounds, and one host wait lands on the edge itself. Built with the precision at 1 fs (Verilator's ``--timescale-override``, the same option in the other simulator), every run passes at 7.5 ns in both simulators. The bench is locked, so sign-off runs it as it stands, and its bench, gate-level, coverage and mutant checks of the grade stand open on that run (``signoff/pending``). ``make grade133-bench`` and ``make grade133-bench-verilator`` run all eleven runs at 1 fs.
+
+Release run
+-----------
+
+``make grade133-release`` in a clean checkout of ``9f1d6ba`` took 83 minutes. Its layout equals run G7's (the same final DEF of the flow and of the fill stage). Sign-off's summary::
+
+    OPEN  bench        14 of 15 items passed
+    OPEN  coverage     1 of 2 items passed
+    OPEN  mutants      0 of 1 items passed
+    PASS  slack        42 of 42 items passed
+    FAIL  gatesim      20 of 22 items passed
+    PASS  frozen       4 of 4 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  lvs          12 of 12 items passed
+    OPEN  drc          3 of 4 items passed
+    PASS  faults       3 of 3 items passed
+    SIGNOFF FAIL lqg_slice_133 (not signed off): 26 passed; failed: gatesim; open: bench, coverage, mutants, drc
+
+    setup/func/slow_1p08V_125C   0.21325 ns, u_bank6.u_sram.u_macro/A_DOUT[32] to u_bank6.dout[32]$_DFF_P_/D
+    hold/func/fast_1p32V_m40C    0.022656 ns, u_axi.req_addr[15]$_SDFFE_PP0P_/Q to u_csr.bank_req[1]$_DFFE_PN0P_/D
+    drop/VDD                     1.785 %, drop/VSS 1.4418 %
+    rule/TM2.c                   1 of '5.25. TM2.c: Min. global TopMetal2 density [%]: 25.00.'
+
+The ``gatesim`` items are the ``resets`` run on the synthesized and the final netlist, which the pending list did not yet name; with the row added (``4d3662d``), ``--only gatesim`` on the same layout gives OPEN. The faults were caught by runs ``workload`` and ``saturation``. Sign-off's worst setup (+0.213 ns) lies 3 ps above the flow's, and its fast hold (+0.023 ns) 5 ps below.
+
+Own checks on the filled layout, in the same run: ``check-clock`` passes (``clk`` 2.374 to 2.772 ns, skew 0.398 ns at slow, 0.238 ns at fast), all 16 chains shift, the four-state check passes, ``pin-check`` passes with every pin and the size equal to release 1.2's abstract, and the pair checks of both modes pass (17.8 ps at slow, 10.5 ps at fast), each seen to fail on its bad input. The typical pair check, run after the release run on the same layout, gives 11.8 ps in both modes. The fill timing:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 12 14 14 14 14
+
+   * - mode, corner
+     - check
+     - no fill
+     - fill as sign-off extracts it
+     - every fill shape grounded
+     - change
+   * - func, slow
+     - setup
+     - +0.213
+     - +0.213
+     - +0.212
+     - -0.001
+   * - func, slow
+     - hold
+     - +0.251
+     - +0.251
+     - +0.270
+     - +0.019
+   * - func, fast
+     - hold
+     - +0.023
+     - +0.023
+     - +0.024
+     - +0.001
+   * - shift, slow
+     - setup
+     - +16.799
+     - +16.799
+     - +16.673
+     - -0.126
+   * - shift, fast
+     - hold
+     - +0.023
+     - +0.023
+     - +0.024
+     - +0.001
+
+The fill costs the worst setup path 1 ps, against 136 ps in release 1.2, because the repair margin left the paths near fill with more slack and the keep-outs cover 6,366 clock and critical nets.
+
+The strip DRC of the release run passed on the abutted strip, but its bad input passed too: the fill shape was moved 0.1 um from copy 1's Metal3 pin at y 1057.88 um, whose partner pin of copy 0 lies in the same gap, so the shape joined the abutted pin pair and broke no rule. The bad input now passes over copy 1 shapes whose gap holds copy 0's own metal. Run again on the grade's layout, the strip passes and the moved shape gives one M3Fil.c marker, as it must.
