@@ -323,4 +323,4 @@ The bench's ``resets`` run fails at 7.5 ns in both simulators, on the RTL and on
 
 The grade's abstract has release 1.2's size, pins and obstructions, but the file differs in the pins' antenna figures, which follow the new routing. Its hand-off set has 33 files: release 1.2's set without ``constraints/func.sdc`` and ``constraints/shift.sdc``, with ``constraints/func_133.sdc`` in their place (``doc/integration.rst``).
 
-Releases 1.0 to 1.2 stay as they were. Their flows, rebuilt with the grade's scripts in this work, gave synthesized netlists and final DEFs byte-identical to those of release 1.2's run, and ``make release12-signoff`` in the clean checkout of ``4d3662d`` ran again after the grade (``runs/signoff.rst``, *Releases after release 2.0*). ``make signoff`` and ``make eco1-signoff`` were not run again after the grade.
+Releases 1.0 to 1.2 stay as they were. Their flows, rebuilt with the grade's scripts in this work, gave synthesized netlists and final DEFs byte-identical to those of release 1.2's run, and ``make release12-signoff`` in the clean checkout of ``4d3662d`` ran again after the grade: SIGNOFF OPEN lqg_slice_release12 with 31 checks passed, open on TM2.c alone, ``record`` 21 of 21 equal, and every own check passing. ``make signoff`` and ``make eco1-signoff`` were not run again after the grade.

@@ -510,3 +510,8 @@ Release 2.0 run
 ---------------
 
 ``make grade133-release`` in a clean checkout of ``9f1d6ba``, beside the locked files, in 83 minutes: SIGNOFF FAIL lqg_slice_133 with 26 checks passed, failed ``gatesim`` and open ``bench``, ``coverage``, ``mutants`` and ``drc``. Every failing item is the bench's ``resets`` run, which fails at 7.5 ns for the bench's time precision, or TM2.c. The ``gatesim`` rows were added after the run (``4d3662d``), and ``signoff run signoff/lqg_slice_133.toml --only gatesim`` on the same layout then gave OPEN. The excerpts, the own checks and the fill timing are in ``grade133.rst``. The run wrote the 19 rows of ``lqg_slice_133`` in ``signoff.csv``.
+
+Release 1.2 after release 2.0
+-----------------------------
+
+``make release12-signoff`` in the clean checkout of ``4d3662d``: SIGNOFF OPEN lqg_slice_release12, 31 passed, open ``drc`` (TM2.c), ``record`` 21 of 21 items passed; check-clock, pin, both pair checks and the strip DRC pass. ``make signoff`` and ``make eco1-signoff`` were not run again after release 2.0.
