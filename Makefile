@@ -511,12 +511,14 @@ release12-handoff: release12-fill
 	cp $(CONSTRAINTS) constraints/test.sdc $(REL12_HANDOFF)/constraints/
 	python3 scripts/write_manifest.py $(REL12_HANDOFF)
 
-# the release run of a clean checkout: releases 1.0 and 1.1 rebuilt, then
-# release 1.2 signed off with its figures recorded, and its hand-off set
+# the release run of a clean checkout: releases 1.0 and 1.1 rebuilt, release
+# 1.2's hand-off set, then its sign-off with the figures recorded. The set
+# comes first because --record rewrites runs/signoff.csv, and the manifest
+# must name the commit with no change.
 release12-release:
 	status=0; \
-	$(MAKE) release12-signoff SIGNOFF_FLAGS=--record || status=1; \
 	$(MAKE) release12-handoff || status=1; \
+	$(MAKE) release12-signoff SIGNOFF_FLAGS="--record $(SIGNOFF_FLAGS)" || status=1; \
 	exit $$status
 
 # Release 2.0, the 133 MHz grade: release 1.1's patched sources synthesized
@@ -544,10 +546,10 @@ G133_SIGNOFF := signoff run signoff/lqg_slice_133.toml
 
 # The bench of release 1.1 at 7.5 ns, in both simulators. The bench drives
 # and samples its pins period/8 after each clock edge, 0.9375 ns at 7.5 ns,
-# which its 1 ps precision cannot hold: its AXI master then samples at the
-# clock edge in run resets. These runs take the precision to 1 fs; sign-off's
-# bench runs at the bench's own precision.
-G133_BENCH = DESIGN=$(G133_DESIGN) BENCH_BUILD=$(G133_DIR)/bench BENCH_TIMESCALE=1ns/1fs
+# which its own 1 ps precision cannot hold, so these runs and sign-off take
+# the precision of the grade's description (100 fs) for every file.
+G133_TIMESCALE := $(shell python3 -c 'import json; print(json.load(open("$(G133_DESIGN)"))["bench"]["timescale"])')
+G133_BENCH = DESIGN=$(G133_DESIGN) BENCH_BUILD=$(G133_DIR)/bench BENCH_TIMESCALE=$(G133_TIMESCALE)
 grade133-bench: $(ECO1_SOURCES)
 	$(G133_BENCH) SIM_HOOK=$(BENCH_HOOK) tests/run_bench.sh
 
@@ -668,11 +670,27 @@ grade133-handoff: grade133-fill
 	cp $(G133_SDC) constraints/test.sdc constraints/common.sdc $(G133_HANDOFF)/constraints/
 	python3 scripts/write_manifest.py $(G133_HANDOFF)
 
-# the release run of a clean checkout: releases 1.0 to 1.2 rebuilt for the
-# frozen start, the grade signed off with its figures recorded, and its
-# hand-off set
+# the release run of a clean checkout: the grade's hand-off set, then
+# releases 1.0 to 1.2 rebuilt for the frozen start and the grade signed off
+# with its figures recorded, after the manifest as for release 1.2
 grade133-release:
 	status=0; \
-	$(MAKE) grade133-signoff SIGNOFF_FLAGS=--record || status=1; \
 	$(MAKE) grade133-handoff || status=1; \
+	$(MAKE) grade133-signoff SIGNOFF_FLAGS="--record $(SIGNOFF_FLAGS)" || status=1; \
+	exit $$status
+
+# Every release's verdict from one clean checkout. The layouts are built side
+# by side and the grade's hand-off set before any record is written. The
+# sign-off runs then go one after another, since a single run of the grade
+# takes about 30 GB at its peak.
+.PHONY: release-run
+RELEASE_SIGNOFF_JOBS := 8
+release-run:
+	$(MAKE) eco1-sources
+	$(MAKE) -j 2 release12-fill grade133-fill
+	status=0; \
+	$(MAKE) grade133-release SIGNOFF_FLAGS="-j $(RELEASE_SIGNOFF_JOBS)" || status=1; \
+	$(MAKE) signoff SIGNOFF_FLAGS="--record -j $(RELEASE_SIGNOFF_JOBS)" || status=1; \
+	$(MAKE) eco1-signoff SIGNOFF_FLAGS="--record -j $(RELEASE_SIGNOFF_JOBS)" || status=1; \
+	$(MAKE) release12-signoff SIGNOFF_FLAGS="--record -j $(RELEASE_SIGNOFF_JOBS)" || status=1; \
 	exit $$status

@@ -30,6 +30,7 @@
     "inc": ["build/eco1/tb"],
     "data": ["build/eco1/tests/cases"],
     "seconds": 20,
+    "timescale": "1ns/100fs",
     "plusargs": ["+test=workload",
                   "+test=frames128",
                   "+test=host",
