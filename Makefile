@@ -291,7 +291,7 @@ REL12_PAIR := $(REL12_DIR)/pair
 
 release12-fill: $(REL12_FLOW)/6_final.gds
 
-$(REL12_DEF): $(ECO1_DEF) $(ECO1_FLOW)/6_final.odb $(STAGE_SCRIPTS) flow/fill.tcl flow/fill_rules.json
+$(REL12_DEF): $(ECO1_DEF) $(STAGE_SCRIPTS) flow/fill.tcl flow/fill_rules.json
 	mkdir -p $(REL12_FLOW)
 	$(call logged,FILL_DIR=$(REL12_FLOW) FILL_START=$(ECO1_FLOW)/6_final.odb $(LAYPNR_PINNED) flow/fill.tcl,$(REL12_FLOW)/6_final.log)
 	cat $(REL12_FLOW)/6_final.rpt
@@ -683,14 +683,20 @@ grade133-release:
 # by side and the grade's hand-off set before any record is written. The
 # sign-off runs then go one after another, since a single run of the grade
 # takes about 30 GB at its peak.
-.PHONY: release-run
+.PHONY: release-run release-run-releases release-run-grade133
 RELEASE_SIGNOFF_JOBS := 8
 release-run:
 	$(MAKE) eco1-sources
-	$(MAKE) -j 2 release12-fill grade133-fill
+	$(MAKE) -j 2 release-run-releases release-run-grade133
 	status=0; \
 	$(MAKE) grade133-release SIGNOFF_FLAGS="-j $(RELEASE_SIGNOFF_JOBS)" || status=1; \
 	$(MAKE) signoff SIGNOFF_FLAGS="--record -j $(RELEASE_SIGNOFF_JOBS)" || status=1; \
 	$(MAKE) eco1-signoff SIGNOFF_FLAGS="--record -j $(RELEASE_SIGNOFF_JOBS)" || status=1; \
 	$(MAKE) release12-signoff SIGNOFF_FLAGS="--record -j $(RELEASE_SIGNOFF_JOBS)" || status=1; \
 	exit $$status
+
+release-run-releases:
+	$(MAKE) -j 1 release12-fill
+
+release-run-grade133:
+	$(MAKE) -j 1 grade133-fill
