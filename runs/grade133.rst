@@ -132,7 +132,7 @@ Run ``resets`` of the bench fails at 7.5 ns in both simulators, and passes at 8 
 
     BENCH FAIL: write to 2144 not answered in 1200 axi_clk cycles (test resets, case 1, cycle 17824, segment 3 cycle 2452)
 
-The traces of both periods agree pin for pin up to cycle 15419. In cycle 15420 the AXI master at 7.5 ns still holds ``axi_awvalid`` after a handshake. A print of its sample times showed that it sampled ``axi_awready`` at 115,653,751 ps, 1 ps after the clock edge, where at 8 ns it samples 1 ns before the edge. The bench drives and samples its pins period/8 after each edge, 0.9375 ns at 7.5 ns, which its ``timescale`` of 1 ns/1 ps rounds, and one host wait lands on the edge itself. Built with the precision at 1 fs (Verilator's ``--timescale-override``, the same option in the other simulator), every run passes at 7.5 ns in both simulators. The bench is locked, so sign-off runs it as it stands, and its bench, gate-level, coverage and mutant checks of the grade stand open on that run (``signoff/pending``). ``make grade133-bench`` and ``make grade133-bench-verilator`` run all eleven runs at 1 fs.
+The traces of both periods agree pin for pin up to cycle 15419. In cycle 15420 the AXI master at 7.5 ns still holds ``axi_awvalid`` after a handshake. A print of its sample times showed that it sampled ``axi_awready`` at 115,653,751 ps, 1 ps after the clock edge, where at 8 ns it samples 1 ns before the edge. The bench drives and samples its pins period/8 after each edge, 0.9375 ns at 7.5 ns, which its ``timescale`` of 1 ns/1 ps rounds, and one host wait lands on the edge itself. Built with the precision at 1 fs (Verilator's ``--timescale-override``, the same option in the other simulator), every run passes at 7.5 ns in both simulators. The bench is locked, so sign-off runs it as it stands, and its bench, gate-level, coverage and mutant checks of the grade stand open on that run (``signoff/pending``). In release 2.0 ``make grade133-bench`` and ``make grade133-bench-verilator`` ran all eleven runs at 1 fs. Release 2.0.1 sets the bench's precision to 100 fs in the grade's description, for sign-off and for both targets (``release201.rst``).
 
 Release run
 -----------

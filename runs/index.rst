@@ -214,7 +214,43 @@ Each row is a run of the flow at full size (``MODES`` = 32, ten SRAMs). Slacks a
      - 0
      - 0 router, 0 antenna
      - 2.800, 62.5% at placement; 893,732 metal fill shapes
+   * - V1
+     - release 2.0.1: the grade's release run in the clean checkout of ``70eb86e``, bench at 100 fs
+     - sign-off, SIGNOFF OPEN (TM2.c)
+     - +0.213
+     - 0
+     - +0.251 slow, +0.023 fast
+     - 0
+     - TM2.c only
+     - run G7's layout; 63.7%
+   * - V2
+     - release 1.0 (``make signoff``) in the same checkout
+     - sign-off, SIGNOFF PASS
+     - +0.346
+     - 0
+     - +0.221 slow, +0.042 fast
+     - 0
+     - clean
+     - run 9's layout
+   * - V3
+     - release 1.1 (``make eco1-signoff``) in the same checkout
+     - sign-off, SIGNOFF PASS
+     - +0.346
+     - 0
+     - +0.216 slow, +0.043 fast
+     - 0
+     - clean
+     - run E11's layout
+   * - V4
+     - release 1.2 (``make release12-signoff``) in the same checkout
+     - sign-off, SIGNOFF OPEN (TM2.c)
+     - +0.346
+     - 0
+     - +0.216 slow, +0.043 fast
+     - 0
+     - TM2.c only
+     - run F9's layout
 
-From run 8 on, the routed stages read sign-off's RC corners (slow with max RC, fast with min RC), so their slacks and the hold column are on the parasitics that sign-off times. Runs G1 to G7 are timed at 7.5 ns; "with fill" is the fill stage's extraction, which counts the fill as grounded metal.
+From run 8 on, the routed stages read sign-off's RC corners (slow with max RC, fast with min RC), so their slacks and the hold column are on the parasitics that sign-off times. Runs G1 to G7 are timed at 7.5 ns; "with fill" is the fill stage's extraction, which counts the fill as grounded metal. Runs V1 to V4 are sign-off runs, and their slacks are sign-off's.
 
-Records: synthesis (``synthesis.rst``), the placement runs (``placement.rst``), the first routed run (``routing.rst``), the outline at 62% (``outline.rst``, runs 5 to 7), the flow on sign-off's RC corners with its correlation table (``corners.rst``, runs 7 to 9), the sign-off runs (``signoff.rst``), the ECO of release 1.1 (``eco1.rst``, runs E1 to E11), the fill of release 1.2 (``fill.rst``, runs F1 to F9), the timing of the test mode (``test_mode.rst``, sign-off runs T1 and T2 on run E11), the timing with fill (``fill_timing.rst``, run FT1), the runs of the 133 MHz grade of release 2.0 (``grade133.rst``, runs G1 to G7) and the checks seen to fail (``checks.rst``). The picture ``place.png`` is run 7's placement, drawn by ``flow/image.tcl`` and scaled by ``make runs/place.png``; ``layout.png`` is run 9's routed macro, drawn the same way and scaled by ``make runs/layout.png``. ``eco1_cells.png`` is run E11's macros and added cells, drawn the same way and scaled by ``make runs/eco1_cells.png``. ``fill.png`` is a 60 by 40 um crop of run F9's metal fill and ``fill_layout.png`` the whole filled die, drawn by ``flow/image_crop.tcl`` with fill shown and scaled by ``make runs/fill.png`` and ``make runs/fill_layout.png``.
+Records: synthesis (``synthesis.rst``), the placement runs (``placement.rst``), the first routed run (``routing.rst``), the outline at 62% (``outline.rst``, runs 5 to 7), the flow on sign-off's RC corners with its correlation table (``corners.rst``, runs 7 to 9), the sign-off runs (``signoff.rst``), the ECO of release 1.1 (``eco1.rst``, runs E1 to E11), the fill of release 1.2 (``fill.rst``, runs F1 to F9), the timing of the test mode (``test_mode.rst``, sign-off runs T1 and T2 on run E11), the timing with fill (``fill_timing.rst``, run FT1), the runs of the 133 MHz grade of release 2.0 (``grade133.rst``, runs G1 to G7), the bench's precision and the verdicts of every release from one checkout in release 2.0.1 (``release201.rst``, runs V1 to V4) and the checks seen to fail (``checks.rst``). The picture ``place.png`` is run 7's placement, drawn by ``flow/image.tcl`` and scaled by ``make runs/place.png``; ``layout.png`` is run 9's routed macro, drawn the same way and scaled by ``make runs/layout.png``. ``eco1_cells.png`` is run E11's macros and added cells, drawn the same way and scaled by ``make runs/eco1_cells.png``. ``fill.png`` is a 60 by 40 um crop of run F9's metal fill and ``fill_layout.png`` the whole filled die, drawn by ``flow/image_crop.tcl`` with fill shown and scaled by ``make runs/fill.png`` and ``make runs/fill_layout.png``.

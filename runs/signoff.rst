@@ -515,3 +515,8 @@ Release 1.2 after release 2.0
 -----------------------------
 
 ``make release12-signoff`` in the clean checkout of ``4d3662d``: SIGNOFF OPEN lqg_slice_release12, 31 passed, open ``drc`` (TM2.c), ``record`` 21 of 21 items passed; check-clock, pin, both pair checks and the strip DRC pass. ``make signoff`` and ``make eco1-signoff`` were not run again after release 2.0.
+
+Release 2.0.1 run
+-----------------
+
+``make release-run`` in a clean checkout of ``70eb86e``, beside the locked files, ran the four sign-off runs one after another, each with ``--record`` and ``-j 8`` and each followed by its own checks: SIGNOFF OPEN lqg_slice_133 (30 passed, open on TM2.c alone), SIGNOFF PASS lqg_slice (30 passed), SIGNOFF PASS lqg_slice_eco1 (31 passed) and SIGNOFF OPEN lqg_slice_release12 (30 passed, open on TM2.c alone). ``record`` is not applicable in a run that writes the record, and every record that the four runs wrote equals the committed rows, so ``signoff.csv`` did not change. The excerpts are in ``release201.rst``.
