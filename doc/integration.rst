@@ -129,6 +129,8 @@ Release 2.0 is the same slice closed with ``clk`` at 7.5 ns and ``axi_clk`` at 1
    * - supply
      - 186.8 mW in the bench's workload at 7.5 ns; static drop 1.79% on ``VDD`` and 1.44% on ``VSS``, fed at the north pins only, within the 3% limit that the chip shares between its levels
 
+Release 2.0.1 hands off the grade again, built from a clean checkout of ``70eb86e`` with a manifest that names that commit. Nothing changes for the chip. Of the 33 files, 32 equal release 2.0's byte for byte, and the GDS holds the same layout and differs only in the time stamps of its headers. What release 2.0.1 adds is that sign-off now judges the grade's function at 7.5 ns with its bench, gate-level, coverage and mutant checks.
+
 
 Ends of the row
 ---------------

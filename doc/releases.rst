@@ -324,3 +324,38 @@ The bench's ``resets`` run fails at 7.5 ns in both simulators, on the RTL and on
 The grade's abstract has release 1.2's size, pins and obstructions, but the file differs in the pins' antenna figures, which follow the new routing. Its hand-off set has 33 files: release 1.2's set without ``constraints/func.sdc`` and ``constraints/shift.sdc``, with ``constraints/func_133.sdc`` in their place (``doc/integration.rst``).
 
 Releases 1.0 to 1.2 stay as they were. Their flows, rebuilt with the grade's scripts in this work, gave synthesized netlists and final DEFs byte-identical to those of release 1.2's run, and ``make release12-signoff`` in the clean checkout of ``4d3662d`` ran again after the grade: SIGNOFF OPEN lqg_slice_release12 with 31 checks passed, open on TM2.c alone, ``record`` 21 of 21 equal, and every own check passing. ``make signoff`` and ``make eco1-signoff`` were not run again after the grade.
+
+Release 2.0.1
+-------------
+
+Release 2.0.1 is release 2.0 with the grade's bench run at a time precision of 100 fs, so that sign-off judges the grade's function at 7.5 ns. The RTL, the bench, the model, the constraints, the flow and the layout are release 2.0's. The grade's description (``eco/design_133.json``) gives the bench's ``timescale`` as 1 ns/100 fs, the coarsest precision at which every wait of the bench is exact at 7.5 and 15 ns, and sign-off's simulator then runs the whole model at 100 fs, although the bench's files state 1 ps. ``make grade133-bench`` and ``make grade133-bench-verilator`` read the same precision. Releases 1.0 to 1.2 keep 1 ns/1 ps. ``runs/release201.rst`` records the change, with the failing lines before it and the figures after it.
+
+Release 2.0.1 is built from commit ``70eb86e``. ``make release-run`` in a clean checkout of it, beside the locked files, built the layouts of releases 1.0 to 1.2 and of the grade, the grade's hand-off set, and then ran the grade's release run, ``make signoff``, ``make eco1-signoff`` and ``make release12-signoff``, one after another, each with ``--record``, ``-j 8`` and its own checks. Every layout is byte for byte that of release 2.0's run and of the releases before it. The grade's sign-off gave SIGNOFF OPEN lqg_slice_133 with 30 checks passed, open on TM2.c alone, and its record equals the committed rows. Release 2.0.1 is therefore **not signed off**, for the same TopMetal2 rule as release 1.2, and it is the release of the grade for the chip. In the same checkout ``make signoff`` gave SIGNOFF PASS lqg_slice with 30 checks passed, ``make eco1-signoff`` gave SIGNOFF PASS lqg_slice_eco1 with 31 checks passed, and ``make release12-signoff`` gave SIGNOFF OPEN lqg_slice_release12 with 30 checks passed, open on TM2.c alone. Each record equals the committed rows of its release, and every own check passed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - check of the grade
+     - release 2.0 (1 ps)
+     - release 2.0.1 (100 fs)
+   * - bench, RTL
+     - run ``resets`` fails
+     - all 11 runs pass
+   * - gate-level runs, synthesized and final netlists
+     - ``resets`` fails on both
+     - 22 of 22 items, each from three random starts and from all ones
+   * - coverage of lines and branches
+     - not judged
+     - 100% and 100% (774 lines, 294 branches)
+   * - mutants
+     - not judged
+     - release 1.1's draw: 30 of 30 caught, 2 equivalent; control 19 of 20, the survivor of release 1.0
+   * - planted faults
+     - 3 of 3, caught by ``workload`` and ``saturation``
+     - 3 of 3, caught by the same runs, with ``resets`` now passing on every netlist
+   * - verdict
+     - SIGNOFF FAIL, then OPEN with the ``gatesim`` row
+     - SIGNOFF OPEN on TM2.c alone
+
+Every other figure of the grade is release 2.0's (setup +0.213 ns at slow, hold +0.251 ns at slow and +0.023 ns at fast, IR 1.79% and 1.44%, 186.8 mW). The grade's hand-off set was built before any record was written, and its manifest names ``70eb86e`` with no uncommitted change. Of its 33 files, 32 equal release 2.0's byte for byte. The GDS holds the same layout but differs in the time stamps of its library and structure headers, which the stream writer sets when it writes the file.
