@@ -77,9 +77,12 @@ ci-releases:
 	$(MAKE) -j 1 model-test bench signoff-quick mutants coverage place equiv-synth early check-floorplan check-supply scan-sim xcheck \
 	    check-route equiv-route eco1-model-test eco1-bench eco1-quick eco1-route equiv-eco1 release12-quick release12-fill-check
 
+# The second make runs the grade's checks on the sources and release 2.1's
+# flow, which is the grade's with the spare stage; release 2.0.1's own
+# flow is left to make grade133-route.
 ci-grade133:
-	$(MAKE) -j 1 grade133-quick grade133-bench grade133-mutants grade133-coverage grade133-synth grade133-route \
-	    grade133-early grade133-floorplan grade133-equiv
+	$(MAKE) -j 1 grade133-quick release21-quick grade133-bench grade133-mutants grade133-coverage release21-synth release21-route \
+	    release21-early release21-floorplan release21-spare-check release21-equiv
 
 # every check of the sign-off command on the routed layout, then the own
 # checks that the command does not make; the own checks run whatever the
@@ -700,3 +703,192 @@ release-run-releases:
 
 release-run-grade133:
 	$(MAKE) -j 1 grade133-fill
+
+# Release 2.1: the grade with clusters of spare cells, so that a later logic
+# fix can be made in metal alone. The floorplan is made in a folder of its
+# own; the spare stage reads it and writes the floorplan database from which
+# the grade's placement and later stages run in the release's make. The
+# spare stage's prerequisites hold every input of the floorplan, so it always
+# runs ahead of the inner make, which then finds its floorplan up to date.
+G21_DIR := $(BUILD_DIR)/release21
+G21_SETTINGS := flow/settings_21.tcl
+G21_FLOW := $(G21_DIR)/flow
+G21_FLOOR := $(G21_DIR)/floorplan
+G21_FILL := $(G21_DIR)/fill
+G21_DEF := $(G21_FILL)/6_final.def
+G21_VIEWS := $(G21_DIR)/views
+G21_PAIR := $(G21_DIR)/pair
+G21_MAKE_VARS = THREADS=$(G133_THREADS) LAYOUT_THREADS=$(G133_THREADS) \
+    DESIGN_FILES="$(ECO1_FILES)" CONSTRAINTS="$(G133_SDC) constraints/test.sdc constraints/common.sdc" \
+    SYNTH_SDC=$(G133_SDC) FLOW_SETTINGS=$(G21_SETTINGS)
+G21_MAKE = $(MAKE) BUILD_DIR=$(G21_DIR) $(G21_MAKE_VARS)
+G21_KIT_LIBS := $(foreach size,512x64 256x64 256x48,$(G21_DIR)/kit/RM_IHPSG13_1P_$(size)_c2_bm_bist_slow_1p08V_125C.lib)
+G21_FLOOR_INPUTS := $(ECO1_SOURCES) tools/synth.tcl $(G133_SDC) constraints/test.sdc constraints/common.sdc \
+    flow/settings.tcl $(G133_SETTINGS) $(G21_SETTINGS) flow/floorplan.tcl flow/macros.tcl flow/pins.tcl \
+    flow/scan_swap.tcl flow/read_bands.tcl flow/pdn.tcl
+G21_SIGNOFF := signoff run signoff/lqg_slice_133_spares.toml
+
+.PHONY: release21-synth release21-spares release21-place release21-route release21-fill release21-fill-check \
+    release21-floorplan release21-spare-check release21-equiv release21-early
+
+$(G21_FLOW)/2_floorplan.def: $(G21_FLOOR_INPUTS) flow/spares.tcl
+	$(G21_MAKE) synth $(G21_KIT_LIBS)
+	mkdir -p $(G21_FLOOR) && ln -sfn ../synth $(G21_FLOOR)/synth
+	$(MAKE) BUILD_DIR=$(G21_FLOOR) $(G21_MAKE_VARS) floorplan
+	mkdir -p $(G21_FLOW)
+	$(call logged,SPARE_START=$(G21_FLOOR)/flow/2_floorplan.odb FLOW_SETTINGS=$(G21_SETTINGS) $(call layout_session,$(G21_DIR),$(G133_THREADS)) flow/spares.tcl,$(G21_FLOW)/2_spares.log)
+	grep "^spares:" $(G21_FLOW)/2_spares.log
+
+release21-spares: $(ECO1_SOURCES)
+	$(MAKE) $(G21_FLOW)/2_floorplan.def
+
+release21-synth: release21-spares
+	$(G21_MAKE) equiv-synth
+
+release21-place: release21-spares
+	$(G21_MAKE) place
+
+# the flow through detailed routing, the ECO stage and filler cells, held to
+# the flow's bars
+release21-route: release21-spares
+	$(G21_MAKE) check-route
+
+# the placed layout against the floorplan and scan targets, the function's
+# cells to 62% and the spares to their own area
+G21_SETTINGS_FILES := flow/settings.tcl $(G133_SETTINGS) $(G21_SETTINGS)
+release21-floorplan:
+	python3 scripts/check_floorplan.py $(G21_FLOW)/3_place.def $(G21_SETTINGS_FILES)
+
+release21-early:
+	$(G21_SIGNOFF) --early $(G21_FLOW)/3_place.def --out $(SIGNOFF_DIR)/release21_early
+
+release21-equiv:
+	$(G21_MAKE) equiv-route
+
+# Every register within reach of a spare of each type, on the placed layout
+# and on the latest layout; then once on the placed layout with the
+# two-input NAND spares of the west half left out, which must fail
+SPARE_DEF ?= $(lastword $(wildcard $(G21_FLOW)/3_place.def $(G21_FLOW)/6_final.def $(G21_DEF)))
+release21-spare-check:
+	python3 scripts/check_spares.py $(G21_FLOW)/3_place.def $(G21_SETTINGS_FILES)
+	test "$(SPARE_DEF)" = "$(G21_FLOW)/3_place.def" || python3 scripts/check_spares.py $(SPARE_DEF) $(G21_SETTINGS_FILES)
+	python3 scripts/check_spares.py --drop-west sg13g2_nand2_1 $(G21_FLOW)/3_place.def $(G21_SETTINGS_FILES) \
+	    > $(G21_FLOW)/spares_bad.txt; status=$$?; tail -3 $(G21_FLOW)/spares_bad.txt; \
+	    if [ $$status -ne 1 ]; then echo "release21-spare-check: FAIL, the layout without west NAND spares gave $$status"; exit 1; fi
+	@echo "release21-spare-check: pass, and the layout without the west NAND spares fails as it must"
+
+# metal fill as in release 1.2, Activ fill in the streamed layout, and the
+# stream written again with its time stamps at zero, so that two builds of
+# one layout give one checksum
+release21-fill: release21-spares
+	$(G21_MAKE) final
+	$(MAKE) $(G21_FILL)/6_final.gds
+
+$(G21_DEF): $(G21_FLOW)/6_final.def $(STAGE_SCRIPTS) $(G133_SETTINGS) $(G21_SETTINGS) flow/fill.tcl flow/fill_rules.json
+	mkdir -p $(G21_FILL)
+	$(call logged,FILL_DIR=$(G21_FILL) FILL_START=$(G21_FLOW)/6_final.odb FLOW_SETTINGS=$(G21_SETTINGS) \
+	    $(call layout_session,$(G21_DIR),$(G133_THREADS)) flow/fill.tcl,$(G21_FILL)/6_final.log)
+	cat $(G21_FILL)/6_final.rpt
+
+$(G21_FILL)/6_final.gds: $(G21_DEF) scripts/merge_gds.py scripts/activ_fill.py flow/fill_rules.json scripts/gds_without_time.py
+	$(call logged,$(PYTHON_EXE) scripts/merge_gds.py $< $(G21_FILL)/6_final_metal.gds,$(G21_FILL)/6_final_gds.log)
+	$(call logged,$(PYTHON_EXE) scripts/activ_fill.py $< $(G21_FILL)/6_final_metal.gds flow/fill_rules.json $(G21_FILL)/6_final_stamped.gds,$(G21_FILL)/6_final_activ.log)
+	cat $(G21_FILL)/6_final_activ.log
+	python3 scripts/gds_without_time.py $(G21_FILL)/6_final_stamped.gds $@
+	rm -f $(G21_FILL)/6_final_stamped.gds
+	sha256sum $@
+
+release21-fill-check: release21-fill
+	python3 scripts/check_route.py $(G21_FILL)/6_final.rpt
+
+# the stream written twice from the filled layout, which must give one checksum
+release21-gds-repeat: release21-fill
+	rm -rf $(G21_DIR)/gds_repeat && mkdir -p $(G21_DIR)/gds_repeat
+	$(call logged,$(PYTHON_EXE) scripts/merge_gds.py $(G21_DEF) $(G21_DIR)/gds_repeat/metal.gds,$(G21_DIR)/gds_repeat/merge.log)
+	$(call logged,$(PYTHON_EXE) scripts/activ_fill.py $(G21_DEF) $(G21_DIR)/gds_repeat/metal.gds flow/fill_rules.json $(G21_DIR)/gds_repeat/stamped.gds,$(G21_DIR)/gds_repeat/activ.log)
+	python3 scripts/gds_without_time.py $(G21_DIR)/gds_repeat/stamped.gds $(G21_DIR)/gds_repeat/6_final.gds
+	sha256sum $(G21_FILL)/6_final.gds $(G21_DIR)/gds_repeat/6_final.gds | tee $(G21_DIR)/gds_repeat/sha256.txt
+	test "$$(cut -d' ' -f1 $(G21_DIR)/gds_repeat/sha256.txt | sort -u | wc -l)" -eq 1
+	@echo "release21-gds-repeat: two builds of the stream give one checksum"
+
+# the views and checks of release 2.1's filled layout in the release's make;
+# pins against release 1.2's abstract
+G21_CHECK_VARS = VIEWS_DB=$(G21_FILL)/6_final.odb VIEWS_DIR=$(G21_VIEWS) PAIR_DIR=$(G21_PAIR) \
+    VIEWS_SDC=$(G133_SDC) PAIR_SDC=constraints/pair_133.sdc CLOCK_DEF=$(G21_DEF) SCAN_DEF=$(G21_DEF) \
+    SCAN_BUILD=$(G21_DIR)/scan DESIGN=$(G133_DESIGN) PIN_REFERENCE=$(REL12_VIEWS)/$(DESIGN_TOP).lef
+
+.PHONY: release21-views release21-checks release21-pair-drc release21-fill-timing release21-signoff \
+    release21-handoff release21-release
+
+release21-views:
+	$(G21_MAKE) views shift-views $(G21_VIEWS)/$(DESIGN_TOP)_func.sdc $(G21_CHECK_VARS)
+	$(MAKE) $(G21_VIEWS)/$(DESIGN_TOP)_shift.sdc
+
+$(G21_VIEWS)/$(DESIGN_TOP)_shift.sdc: $(G21_VIEWS)/$(DESIGN_TOP).lef $(VIEW_KIT_LIBS) flow/views.tcl \
+    constraints/test.sdc constraints/common.sdc
+	$(call logged,VIEWS_SDC=constraints/test.sdc VIEWS_DB=$(G21_FILL)/6_final.odb VIEWS_DIR=$(G21_VIEWS) VIEWS_STEP=shift \
+	    $(VIEW_SESSION) flow/views.tcl,$(G21_VIEWS)/shift_sdc.log)
+	grep "^views:" $(G21_VIEWS)/shift_sdc.log
+
+release21-checks:
+	$(MAKE) $(REL12_VIEWS)/$(DESIGN_TOP).lef $(REL12_VIEW_VARS)
+	$(G21_MAKE) -k check-clock scan-sim xcheck pin-check pair-check shift-pair-check $(G21_CHECK_VARS)
+	$(MAKE) release21-spare-check SPARE_DEF=$(G21_DEF)
+
+release21-pair-drc:
+	$(MAKE) release12-pair-drc STRIP_GDS=$(G21_FILL)/6_final.gds STRIP_DIR=$(G21_DIR)/strip
+
+release21-fill-timing:
+	$(MAKE) -j 3 release12-fill-timing FILL_TIMING_DIR=$(G21_DIR)/fill_timing FILL_TIMING_BEFORE=$(G21_FLOW)/6_final.def \
+	    FILL_TIMING_AFTER=$(G21_DEF) FILL_TIMING_FUNC_SDC=$(G133_SDC)
+
+# sign-off of release 2.1, which needs release 1.2's layout for its frozen
+# outline and pins, then the own checks on the filled layout
+release21-signoff: $(REL12_DEF)
+	$(MAKE) release21-fill
+	status=0; \
+	$(G21_SIGNOFF) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/lqg_slice_133_spares || status=1; \
+	$(MAKE) -k release21-checks release21-pair-drc release21-fill-timing || status=1; \
+	exit $$status
+
+# the hand-off set of release 2.1: the grade's set and the spare list
+G21_HANDOFF := $(G21_DIR)/handoff
+release21-handoff: release21-fill
+	$(MAKE) release21-views
+	rm -rf $(G21_HANDOFF) && mkdir -p $(G21_HANDOFF)/rtl $(G21_HANDOFF)/constraints
+	cp $(ECO1_FILES) $(G21_HANDOFF)/rtl/
+	cp $(G21_FILL)/6_final.gds $(G21_HANDOFF)/$(DESIGN_TOP).gds
+	cd $(G21_VIEWS) && cp $(REL12_VIEW_FILES) $(CURDIR)/$(G21_HANDOFF)/
+	for corner in $(VIEW_CORNERS); do \
+	    cp $(G21_FILL)/6_final_$${corner%%_*}.spef $(G21_HANDOFF)/$(DESIGN_TOP)_$$corner.spef || exit 1; \
+	done
+	cp $(G133_SDC) constraints/test.sdc constraints/common.sdc $(G21_HANDOFF)/constraints/
+	python3 scripts/spare_list.py $(G21_DEF) spare_ $(G21_HANDOFF)/$(DESIGN_TOP)_spares.csv
+	python3 scripts/write_manifest.py $(G21_HANDOFF)
+
+# the release run of a clean checkout: the hand-off set, then sign-off with
+# the figures recorded and the own checks
+release21-release:
+	status=0; \
+	$(MAKE) release21-handoff || status=1; \
+	$(MAKE) release21-signoff SIGNOFF_FLAGS="--record $(SIGNOFF_FLAGS)" || status=1; \
+	exit $$status
+
+# the placed spares over the macros, for runs/
+$(G21_FLOW)/spares.def: $(G21_FLOW)/3_place.def scripts/eco_cells_def.py
+	python3 scripts/eco_cells_def.py --prefix spare_ $< $@
+
+$(G21_FLOW)/spares.png: $(G21_FLOW)/spares.def flow/image.tcl
+	$(call logged,QT_QPA_PLATFORM=offscreen IMAGE_DEF=$< IMAGE_PNG=$@ openroad -no_splash -exit flow/image.tcl,$(G21_FLOW)/spares_image.log)
+
+runs/spares.png: $(G21_FLOW)/spares.png
+	convert $< -resize 960x -colors 64 $@
+
+$(G21_FLOW)/final.png: $(G21_FLOW)/6_final.def flow/image.tcl
+	$(call logged,QT_QPA_PLATFORM=offscreen IMAGE_DEF=$< IMAGE_PNG=$@ openroad -no_splash -exit flow/image.tcl,$(G21_FLOW)/final_image.log)
+
+runs/release21.png: $(G21_FLOW)/final.png
+	convert $< -resize 640x -colors 64 $@
+
+release21-quick: $(ECO1_SOURCES)
+	$(G21_SIGNOFF) --only lock,design,bench --out $(SIGNOFF_DIR)/release21_quick

@@ -1,7 +1,12 @@
 #!/usr/bin/env python3
 """Hold a placed DEF and the flow's settings to the floorplan and scan targets.
 
-Usage: check_floorplan.py PLACED.def [flow/settings.tcl]
+Usage: check_floorplan.py PLACED.def [SETTINGS.tcl ...]
+
+Settings files are read in order, a later value over an earlier one, with
+flow/settings.tcl alone by default. Where the settings name a spare prefix,
+the spares are held to their own stated area and the function's cells alone
+to the target utilization.
 
 Prints each miss and exits 1 if there is any, or if a file can't be read.
 """
@@ -188,6 +193,18 @@ def check_outline(design, masters, settings, macros, cells):
     cell_area = sum(masters[design["components"][name][0]]["size"][0] * masters[design["components"][name][0]]["size"][1]
                     for name in cells)
     macro_area = sum((box[2] - box[0]) * (box[3] - box[1]) for box in macros.values())
+    prefix = settings.get("spare_prefix")
+    if prefix:
+        spare_area = sum(masters[design["components"][name][0]]["size"][0] * masters[design["components"][name][0]]["size"][1]
+                         for name in cells if name.startswith(prefix))
+        limit = number(settings, "spare_area_limit")
+        print(f"spares {spare_area:.0f} um2 ({100 * spare_area / core_area:.2f}% of the core), limit {limit:.0f} um2")
+        if spare_area == 0:
+            miss(f"no cell carries the spare prefix {prefix}")
+        if spare_area > limit:
+            miss(f"spares take {spare_area:.0f} um2, over their limit of {limit:.0f} um2")
+        print(f"utilization with the spares {100 * (cell_area + macro_area) / core_area:.1f}%")
+        cell_area -= spare_area
     utilization = (cell_area + macro_area) / core_area
     target = number(settings, "target_utilization")
     print(f"utilization {100 * utilization:.1f}% ({cell_area:.0f} um2 of cells, {macro_area:.0f} um2 of macros, core {core_area:.0f} um2)")
@@ -464,10 +481,12 @@ def check_scan(design, masters, settings):
 
 
 def main():
-    if len(sys.argv) not in (2, 3):
+    if len(sys.argv) < 2:
         raise SystemExit(__doc__)
     def_path = sys.argv[1]
-    settings = read_settings(sys.argv[2] if len(sys.argv) == 3 else "flow/settings.tcl")
+    settings = {}
+    for path in sys.argv[2:] or ["flow/settings.tcl"]:
+        settings.update(read_settings(path))
     platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "ihp-sg13g2", "lef")
     masters = {}
     read_lef(os.path.join(platform, "sg13g2_stdcell.lef"), masters)

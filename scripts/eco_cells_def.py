@@ -3,9 +3,10 @@
 that the ECO added, for a picture of where the ECO placed them.
 
 usage: eco_cells_def.py START.def ECO.def OUT.def
+       eco_cells_def.py --prefix PREFIX LAYOUT.def OUT.def
 
-A cell is added when its name is in ECO.def and not in START.def; fill and
-decap cells are left out. Pins, nets and special nets are dropped. The script
+A cell is added when its name is in ECO.def and not in START.def, or, with
+--prefix, when its name starts with PREFIX; fill and decap cells are left out. Pins, nets and special nets are dropped. The script
 prints the counts, and fails if it finds no added cell or no macro.
 """
 import sys
@@ -47,17 +48,26 @@ def without_sections(lines):
 
 
 def main():
-    if len(sys.argv) != 4:
+    arguments = sys.argv[1:]
+    prefix = None
+    if arguments[:1] == ['--prefix'] and len(arguments) == 4:
+        prefix = arguments[1]
+        eco, out = arguments[2:]
+        old = set()
+    elif len(arguments) == 3:
+        start, eco, out = arguments
+        old = {entry[0].split()[1] for entry in components(start)[1]}
+    else:
         sys.exit(__doc__)
-    start, eco, out = sys.argv[1:]
-    old = {entry[0].split()[1] for entry in components(start)[1]}
     header, entries = components(eco)
     macros, added = [], []
     for entry in entries:
         name, master = entry[0].split()[1:3]
         if master.startswith('RM_IHPSG13'):
             macros.append(entry)
-        elif name not in old and 'fill' not in master.lower() and 'decap' not in master.lower():
+        elif 'fill' in master.lower() or 'decap' in master.lower():
+            continue
+        elif (prefix is None and name not in old) or (prefix is not None and name.startswith(prefix)):
             added.append(entry)
     with open(out, 'w') as handle:
         handle.writelines(without_sections(header))
