@@ -892,3 +892,17 @@ runs/release21.png: $(G21_FLOW)/final.png
 
 release21-quick: $(ECO1_SOURCES)
 	$(G21_SIGNOFF) --only lock,design,bench --out $(SIGNOFF_DIR)/release21_quick
+
+# Release 2.1's verdict and release 1.0's from one clean checkout: the
+# layouts of releases 1.0 to 1.2 (1.2's is the frozen start) beside release
+# 2.1's hand-off set, then release 2.1's sign-off and release 1.0's, one
+# after the other, since a single run of the grade takes most of the
+# machine's memory
+.PHONY: release21-run
+release21-run:
+	$(MAKE) eco1-sources
+	$(MAKE) -j 2 release-run-releases release21-handoff
+	status=0; \
+	$(MAKE) release21-signoff SIGNOFF_FLAGS="--record -j $(RELEASE_SIGNOFF_JOBS)" || status=1; \
+	$(MAKE) signoff SIGNOFF_FLAGS="--record -j $(RELEASE_SIGNOFF_JOBS)" || status=1; \
+	exit $$status
