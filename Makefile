@@ -906,3 +906,16 @@ release21-run:
 	$(MAKE) release21-signoff SIGNOFF_FLAGS="--record -j $(RELEASE_SIGNOFF_JOBS)" || status=1; \
 	$(MAKE) signoff SIGNOFF_FLAGS="--record -j $(RELEASE_SIGNOFF_JOBS)" || status=1; \
 	exit $$status
+
+# The reach derivation of the specification: the delay of each spare type
+# over a wire at slow, and the control registers' setup slack on release
+# 2.0.1's routed layout, which this target does not rebuild
+REACH_DEF ?= $(G133_FLOW)/6_final.def
+release21-reach:
+	@test -f $(REACH_DEF) || (echo "release21-reach: $(REACH_DEF) not found"; exit 1)
+	mkdir -p $(G21_DIR)/reach
+	$(call logged,REACH_DIR=$(G21_DIR)/reach FLOW_BUILD=$(G133_DIR) openroad -no_splash -exit scripts/spare_reach.tcl,$(G21_DIR)/reach/cells.log)
+	cat $(G21_DIR)/reach/cells.txt
+	$(call logged,REACH_STEP=control REACH_DIR=$(G21_DIR)/reach REACH_DEF=$(REACH_DEF) FLOW_BUILD=$(G133_DIR) FLOW_SETTINGS=$(G133_SETTINGS) \
+	    openroad -no_splash -threads 4 -exit scripts/spare_reach.tcl,$(G21_DIR)/reach/control.log)
+	cat $(G21_DIR)/reach/control_slack.txt

@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was read against the requirements by reviewers who had no part in it, working concrete cases through it. Each row gives the failing case they showed, its severity, the change made to the plan, and the test or run that covers it. Rows R1 to R12 come from the first reading, S1 to S4 from a second one, and F1 to F4 from a reading of the outline change that brought the south channel from 200 to 120 um for 62% starting utilization. Rows H1 to H3 are not from these readings: they are gaps in release 1.1's hand-off set, found by reading it as a chip team reads a hand-off, and release 1.2 closes them. Rows P1 to P9 come from a reading of the plan for the 133 MHz grade (the specification's *The 133 MHz grade*) by a reviewer who had no part in it and was given the requirements, the grade's targets and the specification only. "Bench" names a run of the top-level testbench (``tb/lqg_slice_tb.sv``, plusarg ``+test=NAME``).
+The plan was read against the requirements by reviewers who had no part in it, working concrete cases through it. Each row gives the failing case they showed, its severity, the change made to the plan, and the test or run that covers it. Rows R1 to R12 come from the first reading, S1 to S4 from a second one, and F1 to F4 from a reading of the outline change that brought the south channel from 200 to 120 um for 62% starting utilization. Rows H1 to H3 are not from these readings: they are gaps in release 1.1's hand-off set, found by reading it as a chip team reads a hand-off, and release 1.2 closes them. Rows P1 to P9 come from a reading of the plan for the 133 MHz grade (the specification's *The 133 MHz grade*) by a reviewer who had no part in it and was given the requirements, the grade's targets and the specification only. Rows W1 to W5 come from a reading of the request for spare cells in release 2.1, before the plan was written, and rows Q1 and on from a reading of the plan (the specification's *Spare cells*) by a reviewer who had no part in it, who worked five fixes through it on release 2.1's layout. "Bench" names a run of the top-level testbench (``tb/lqg_slice_tb.sv``, plusarg ``+test=NAME``).
 
 .. list-table::
    :header-rows: 1
@@ -172,5 +172,30 @@ The plan was read against the requirements by reviewers who had no part in it, w
      - low
      - The specification states the gaps as counted on the abstract: 93 one-track and 58 two-track gaps.
      - ``make pin-check`` with every pin compared with release 1.2's abstract
+   * - W1
+     - Spare flops with a tied scan enable that the stitch picks up load their tied data on every shift, so their chain carries a constant; left out of the stitch, they fail the check that every flop lies on a chain.
+     - high
+     - Spare flops are stitched like any other flop, scan enable on ``scan_en``, with only the data pin tied.
+     - ``make scan-sim`` through all 16 chains of release 2.1; the floorplan check's chain count
+   * - W2
+     - A spare flop with a tied clock can't be clocked later in metal alone. Joining it to a distant leaf late skewed that leaf's sinks by 0.34 ns and failed hold in release 1.1's run E9, a full leaf of 8 sinks needs a new buffer, and a spare on ``clk`` can't serve a fix in the AXI slave on ``axi_clk``.
+     - high
+     - Spare flops and the spare clock gate are sinks of their domain's tree at their fixed places, and the host clusters carry ``axi_clk`` flops.
+     - ``make check-clock`` counting the spare sinks; ``make release21-spare-check`` per clock
+   * - W3
+     - The placed design leaves about 35,000 um2 under the floorplan check's 63%, and a 200 um pitch with one tie per input would exceed it.
+     - high
+     - Ties are shared within a cluster. The check holds the function's cells to 62% within a point and the spares to their own 45,000 um2, because the outline is frozen and the spares (41,132 um2) need the pitch that the reach sets.
+     - ``make release21-floorplan`` in CI
+   * - W4
+     - A cluster with one buffer and no delay cell can't serve a fix between leaves at fast (0.238 ns of skew, worst hold +0.023 ns), which can need hold repair, and no cell can be added under ``base_layers``.
+     - medium
+     - Two delay cells and two buffers in each cluster.
+     - the specification's cell mix; rows Q1 to Q5
+   * - W5
+     - The merge and the Activ fill step write the GDS time stamps and are inputs of every release's GDS, so removing the stamps there would change and rerun releases 1.0 to 2.0.1.
+     - medium
+     - A step that only release 2.1's rule uses writes its stream again with the stamps at zero.
+     - ``make release21-gds-repeat``: two builds, one checksum
 
 Checked and found sound by the first reading: SRAM sizes and timing against the kit files; the address map at 40 modes; the 40-bit accumulator at full scale; the number formats through the filter; passthrough of exactly four cycles; port budgets of 4.95 and 8.55 ns inside; pin counts on each edge; static drop with a north-only feed if TopMetal1 covers about 7% of the area per rail. The south channel was widened from 150 um to about 200 um to fit the south pins at more than a one-track pitch; the outline change brought it to 120 um, where one- and two-track gaps alternate. The reading of that change also found sound the pin counts (152 south, 86 west and east pairs), the channel's routing capacity (about 160 nets against some 370 tracks), the AXI budget of 8.55 ns over at most 700 um, passthrough hops of about 1.1 mm, the clock insertion and the static drop, which scales with the strap length and stays near 1.3%.

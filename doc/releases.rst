@@ -359,3 +359,12 @@ Release 2.0.1 is built from commit ``70eb86e``. ``make release-run`` in a clean 
      - SIGNOFF OPEN on TM2.c alone
 
 Every other figure of the grade is release 2.0's (setup +0.213 ns at slow, hold +0.251 ns at slow and +0.023 ns at fast, IR 1.79% and 1.44%, 186.8 mW). The grade's hand-off set was built before any record was written, and its manifest names ``70eb86e`` with no uncommitted change. Of its 33 files, 32 equal release 2.0's byte for byte. The GDS holds the same layout but differs in the time stamps of its library and structure headers, which the stream writer sets when it writes the file.
+
+Release 2.1
+-----------
+
+Release 2.1 is the 133 MHz grade laid out again with 155 clusters of spare cells, so that a logic fix found after the chip's masks are made can be made in metal and vias alone. The RTL, the constraints and the bench are release 2.0.1's, and the outline and pins release 1.2's. The specification's *Spare cells* derives the plan: the cell mix from the logic that a fix is likely to touch, a reach of 200 um from every register to a spare of each type, and a grid of 196.12 by 180 um that meets it. The spare stage (``flow/spares.tcl``) runs between the floorplan and global placement. It places the clusters at fixed, legal sites found by query, ties every logic input to its cluster's tie low, and puts each spare flop and clock gate on its domain's clock, reset, scan enable and scan chain, so that a later fix needs no new cell and moves none. The grade's flow then runs unchanged, but for the Metal3 reserve of global routing, cut from 5% to 0% for the state memory's corner that run G3 met (``runs/release21.rst``, run K1). The spares are not part of the function. The function's cells are those of release 2.0.1's synthesis (151,858), and the layout adds 2,955 spare cells (41,132 um2, 0.62% of the core), which the floorplan check holds to their own limit of 45,000 um2 while it holds the function's cells to 62% of the core. ``signoff/lqg_slice_133_spares.toml`` signs it off with the grade's locked limits and a ``[frozen]`` table that keeps release 1.2's ports, pins, pin order and outline. Its GDS is written with its time stamps at zero by a step that only release 2.1 uses, so two builds of one layout give one checksum, while releases 1.0 to 2.0.1 keep their streams as they were.
+
+The plan was read by a reviewer who had no part in it, who worked five fixes through it on release 2.1's layout (rows Q1 and on of ``doc/design_review.rst``), after a first reading of the request (rows W1 to W5).
+
+CI runs release 2.1's flow through detailed routing in place of release 2.0.1's, with the spare check, the floorplan check, the early sign-off check and the equivalence proof of the routed netlist with its spares. Release 2.0.1's flow stays buildable with ``make grade133-route`` and its release targets, and its inputs are unchanged.

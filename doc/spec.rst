@@ -539,3 +539,143 @@ Power and IR drop
 ~~~~~~~~~~~~~~~~~
 
 Dynamic power scales with the clock. Release 1.2 draws 175.9 mW in the bench's workload at 8 ns, with a static drop of 1.80% on ``VDD`` and 1.48% on ``VSS``, so the grade is expected near 188 mW and near 1.92% and 1.58%, within the 3% limit with the same grid.
+
+Spare cells
+-----------
+
+Release 2.1 is the 133 MHz grade laid out again with clusters of spare cells, so that a logic fix found after the masks are made can be made in metal and vias alone. The RTL is release 1.1's and the outline and pins are release 1.2's, as for release 2.0.1. The spares are not part of the function: they take no part in any functional path, and the counts of this section give them apart from the function's cells. A fix under sign-off's ``base_layers`` can add no cell and move none, so everything that such a fix may need must already stand in the layout, placed, powered, tied and, for a flop or a clock gate, on its clock tree.
+
+Cell mix
+~~~~~~~~
+
+A late fix most often touches the control logic: counters, decodes, enables and multiplexers in the AXI slave, the registers, the frame sequencer, the Kalman memory control and the command pipe. The cells that synthesis and repair use there were counted in the fan-in, up to eight cells deep, of the 587 control registers of release 2.0.1's placed netlist (``scripts/control_cells.py``). Of 3,093 cells, 25% are inverters, 23% buffers, 19% two-by-two AND-OR-inverts (a22oi, the multiplexer form of the read and write selects), 11% NAND and 7% NOR gates of two to four inputs, 8% other AND-OR and OR-AND inverts, 4% XOR and XNOR gates and 3% AND gates. Each cluster therefore holds the following cells. The inputs of the larger gates can be tied so that one serves as a smaller one (a22oi as a two-input NAND, mux2 as an AND-OR).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 10 15
+
+   * - role
+     - cell
+     - count
+     - area (um2)
+   * - two-input NAND, NOR
+     - sg13g2_nand2_1, sg13g2_nor2_1
+     - 2 each
+     - 29.0
+   * - inverter
+     - sg13g2_inv_1
+     - 2
+     - 10.9
+   * - AND-OR-invert
+     - sg13g2_a21oi_1, sg13g2_a22oi_1
+     - 1 each
+     - 20.0
+   * - OR-AND-invert
+     - sg13g2_o21ai_1
+     - 1
+     - 9.1
+   * - multiplexer
+     - sg13g2_mux2_1
+     - 1
+     - 18.1
+   * - XNOR
+     - sg13g2_xnor2_1
+     - 1
+     - 14.5
+   * - buffer
+     - sg13g2_buf_2
+     - 2
+     - 18.1
+   * - delay cell for hold repair
+     - sg13g2_dlygate4sd3_1
+     - 2
+     - 32.7
+   * - scan flop on ``clk``
+     - sg13g2_sdfrbpq_1
+     - 1
+     - 63.5
+   * - clock gate on ``clk``
+     - sg13g2_slgcp_1
+     - 1
+     - 30.8
+   * - tie low and tie high
+     - sg13g2_tielo, sg13g2_tiehi
+     - 1 each
+     - 14.5
+   * - scan flop on ``axi_clk``, host clusters only
+     - sg13g2_sdfrbpq_1
+     - 1
+     - 63.5
+
+A cluster holds 19 cells in 261.3 um2, and a host cluster 20 cells in 324.8 um2. The scan flop is the kind that the control registers use. The delay cells are there because a fix at a new flop can need hold repair at the fast corner, where the trees' arrivals spread by about 0.24 ns (release 1.1's ECO needed delay cells at its new flops, runs E10 and E11), and no cell can be added later.
+
+Reach and pitch
+~~~~~~~~~~~~~~~
+
+A fix that takes a spare at a distance d from the registers it serves adds, in the worst case, a wire of length d on the original driver and a wire of length d driven by the spare. ``scripts/spare_reach.tcl`` gives the delay at slow of each spare driving a wire of length L to one load (0.3 ns input slew, the flow's wire estimate at sign-off's max-RC scale, the wire's resistance as an Elmore term):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 12 12 12 12 12
+
+   * - cell (ns at slow)
+     - 0 um
+     - 100 um
+     - 200 um
+     - 250 um
+     - 300 um
+   * - sg13g2_inv_1
+     - 0.114
+     - 0.275
+     - 0.380
+     - 0.429
+     - 0.480
+   * - sg13g2_nand2_1
+     - 0.146
+     - 0.344
+     - 0.491
+     - 0.563
+     - 0.636
+   * - sg13g2_o21ai_1, the slowest
+     - 0.225
+     - 0.459
+     - 0.673
+     - 0.780
+     - 0.889
+   * - sg13g2_mux2_1
+     - 0.273
+     - 0.384
+     - 0.468
+     - 0.509
+     - 0.552
+   * - sg13g2_buf_2
+     - 0.213
+     - 0.262
+     - 0.317
+     - 0.345
+     - 0.372
+
+At 200 um the slowest spare takes 0.673 ns, and a two-input NAND driving the first 200 um takes 0.345 ns more than unloaded, so a fix costs about 1.02 ns at slow. The same script times the control registers of release 2.0.1's routed layout at slow: the worst has 0.942 ns of setup slack, 5% have less than 1.190 ns, 10% less than 1.412 ns, and the median is 3.883 ns. A fix at 200 um therefore closes on 95% of the control registers, with a buffer or a closer spare on the rest, which are the 64-bit read word of the registers (``u_csr.ack_rdata``). At 250 um it costs about 1.20 ns, over the 5th percentile. The reach is set to 200 um, Manhattan, from every standard-cell register to the nearest spare of each type, and for a flop or a clock gate to the nearest one on the register's own clock.
+
+The clusters stand on a grid. Its columns are 196.12 um apart, a quarter of a bank's width, counted from the south channel's centre line, so that one column runs up the channel beside the host interface and four stand over each bank column. Its rows are 180 um apart, counted from the core's centre line. On a full grid the farthest point lies half a pitch from a cluster in each direction, (196.12 + 180) / 2 = 188 um, inside the reach. A cluster is placed at the nearest legal site within half a pitch of its grid point, and a grid point with no room that near (inside a memory and its halo) gets none. In the placed layout every register has a spare of each type within 190 um (``scripts/check_spares.py``). Clusters within one column of the channel's centre line and south of the state memory are host clusters and carry the ``axi_clk`` flop. The ``axi_clk`` registers lie there, by the south pins, and each has such a flop within 180 um.
+
+Area
+~~~~
+
+The grid has 17 columns and 11 rows. 155 of its 187 points get a cluster, 10 of them host clusters, so the layout holds 2,955 spare cells in 41,132 um2: 310 each of NAND2, NOR2, inverters, buffers and delay cells, 155 each of a21oi, a22oi, o21ai, mux2, xnor2, clock gates and ties of each kind, and 165 scan flops. That is 0.62% of the core. The function's cells take 62.5% of the core with the memories at placement, as in release 2.0.1, and the two together 63.1%.
+
+The floorplan check holds the function's cells to 62% within one point, and the spares to their own stated area of at most 45,000 um2 (``spare_area_limit``). The outline is frozen at release 1.2's, so the spares cannot grow the core, and the 62% starting utilization is the function's. The function leaves about 0.5 points, some 35,000 um2, under 63%. Spares sized to that would need a wider pitch or a smaller mix, and a wider pitch misses the reach.
+
+Connection
+~~~~~~~~~~
+
+Every spare instance, every tie cell that holds spare inputs and every net between them has a name that starts with ``spare_``. A cluster's members are ``spare_cNNN_ROLE`` (for example ``spare_c017_nand2_0``, ``spare_c017_flop_axi_clk``), and its ties drive ``spare_cNNN_lo`` and ``spare_cNNN_hi``. The spare stage (``flow/spares.tcl``) runs between the floorplan and global placement. It finds the rows, the memories and their halos, the placement blockages, the read bands, the south channel and the pin rows by query, and places each cluster's cells at fixed, legal sites in two rows of at most 44 um, clear of all of these and 20 um clear of every pin.
+
+* Logic cells have every input on the cluster's low tie and their outputs open. A fix cuts one input from the tie and joins it to its own net, so one tie serves the whole cluster. The ties and their nets are marked dont_touch, which keeps the flow's tie repair from giving each input a tie of its own.
+* Each scan flop is a full member of its domain: its clock pin is on the tree of its clock, its scan enable on ``scan_en``, its reset on the domain's reset net, and it is stitched into a scan chain of its domain by location like any other flop. Only its data pin is tied low. A metal fix can neither add a clock buffer nor move a flop, and joining a distant leaf late skews that leaf's other sinks (release 1.1, run E9), so the flop is on the tree from the start.
+* The clock gate's clock pin is on the ``clk`` tree, its enable tied low and its test enable on ``scan_en``, as the function's gates. Its gated clock is open.
+* The flops and the clock gate are not marked dont_touch, since the tree builder refuses such a sink.
+
+The clock tree counts the 165 spare flops as sinks (155 on ``clk``, 10 on ``axi_clk``), and the insertion, skew, scan and reset checks count them with the function's flops. Chains 0 to 14 hold the ``clk`` flops and chain 15 the 291 ``axi_clk`` flops.
+
+A fix made with the spares is a metal-only ECO on the final database: its script cuts the chosen inputs from their ties, joins the spares to the nets of the fix, and routes only the touched nets, with sign-off's ``[frozen]`` table keeping ``base_layers`` (the same cells in the same places, fill too) and listing the spares and ties it rewires under ``except``.

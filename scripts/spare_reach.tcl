@@ -14,82 +14,82 @@ file mkdir $reach_dir
 set step [expr {[info exists ::env(REACH_STEP)] ? $::env(REACH_STEP) : "cells"}]
 if {$step ni {cells control}} { fail "no step $step" }
 if {$step eq "cells"} {
-set lengths {0 50 100 150 200 250 300 400}
-set input_slew 0.3
-set load_pin_cap 0.004
-set drivers {
-    sg13g2_inv_1 A Y
-    sg13g2_nand2_1 A Y
-    sg13g2_nor2_1 A Y
-    sg13g2_a21oi_1 A1 Y
-    sg13g2_a22oi_1 A1 Y
-    sg13g2_o21ai_1 A1 Y
-    sg13g2_xnor2_1 A Y
-    sg13g2_mux2_1 A0 X
-    sg13g2_buf_2 A X
-    sg13g2_dlygate4sd3_1 A X
-}
-
-# wire per micron from the platform's signal estimate
-set wire_resistance 2.07259e-3
-set wire_capacitance 1.73072e-4
-set rc_scale [dict get $rc_corner_scales slow]
-
-set verilog [open $reach_dir/cells.v w]
-puts $verilog "module reach ("
-set ports {}
-foreach {cell input output} $drivers { lappend ports "input a_$cell" "output y_$cell" }
-puts $verilog "    [join $ports ",\n    "]);"
-foreach {cell input output} $drivers {
-    puts $verilog "    $cell u_$cell (.$input\(a_$cell), .$output\(y_$cell));"
-}
-puts $verilog "endmodule"
-close $verilog
-
-read_lef $tech_lef
-read_lef $cell_lef
-read_liberty [lindex $slow_libs 0]
-read_verilog $reach_dir/cells.v
-link_design reach
-create_clock -name reach -period 7.5
-set_input_delay 0 -clock reach [all_inputs]
-set_output_delay 0 -clock reach [all_outputs]
-set_input_transition $input_slew [all_inputs]
-
-# the other inputs of each cell are tied by constant
-foreach {cell input output} $drivers {
-    foreach pin [get_pins u_$cell/* -filter "direction == input"] {
-        if {[get_property $pin lib_pin_name] ne $input} { set_case_analysis 0 $pin }
+    set lengths {0 50 100 150 200 250 300 400}
+    set input_slew 0.3
+    set load_pin_cap 0.004
+    set drivers {
+        sg13g2_inv_1 A Y
+        sg13g2_nand2_1 A Y
+        sg13g2_nor2_1 A Y
+        sg13g2_a21oi_1 A1 Y
+        sg13g2_a22oi_1 A1 Y
+        sg13g2_o21ai_1 A1 Y
+        sg13g2_xnor2_1 A Y
+        sg13g2_mux2_1 A0 X
+        sg13g2_buf_2 A X
+        sg13g2_dlygate4sd3_1 A X
     }
-}
-set_case_analysis 1 [get_pins u_sg13g2_nand2_1/B]
-set_case_analysis 1 [get_pins u_sg13g2_a22oi_1/B1]
-set_case_analysis 0 [get_pins u_sg13g2_a22oi_1/B2]
-set_case_analysis 1 [get_pins u_sg13g2_a22oi_1/A2]
-set_case_analysis 1 [get_pins u_sg13g2_a21oi_1/A2]
-set_case_analysis 1 [get_pins u_sg13g2_o21ai_1/B1]
-set_case_analysis 0 [get_pins u_sg13g2_o21ai_1/A2]
 
-set table [open $reach_dir/cells.txt w]
-puts $table [format "%-22s %s" cell [join [lmap length $lengths { format "%7s" ${length}um }] ""]]
-foreach {cell input output} $drivers {
-    set delays {}
-    set slews {}
-    foreach length $lengths {
-        set capacitance [expr {$length * $wire_capacitance * $rc_scale + $load_pin_cap}]
-        set_load $capacitance [get_ports y_$cell]
-        set path [find_timing_paths -from [get_ports a_$cell] -to [get_ports y_$cell]]
-        if {$path eq ""} { fail "no path through $cell" }
-        set elmore [expr {$length * $wire_resistance * ($length * $wire_capacitance * $rc_scale / 2.0 + $load_pin_cap)}]
-        lappend delays [expr {7.5 - [get_property $path slack] + $elmore}]
-        lappend slews [get_property [get_pins u_$cell/$output] slew_max]
+    # wire per micron from the platform's signal estimate
+    set wire_resistance 2.07259e-3
+    set wire_capacitance 1.73072e-4
+    set rc_scale [dict get $rc_corner_scales slow]
+
+    set verilog [open $reach_dir/cells.v w]
+    puts $verilog "module reach ("
+    set ports {}
+    foreach {cell input output} $drivers { lappend ports "input a_$cell" "output y_$cell" }
+    puts $verilog "    [join $ports ",\n    "]);"
+    foreach {cell input output} $drivers {
+        puts $verilog "    $cell u_$cell (.$input\(a_$cell), .$output\(y_$cell));"
     }
-    puts $table [format "%-22s %s" $cell [join [lmap delay $delays { format "%7.3f" $delay }] ""]]
-    puts $table [format "%-22s %s" "  slew" [join [lmap slew $slews { format "%7.3f" $slew }] ""]]
-}
-close $table
-puts [read [open $reach_dir/cells.txt]]
-exit 0
+    puts $verilog "endmodule"
+    close $verilog
+
+    read_lef $tech_lef
+    read_lef $cell_lef
+    read_liberty [lindex $slow_libs 0]
+    read_verilog $reach_dir/cells.v
+    link_design reach
+    create_clock -name reach -period 7.5
+    set_input_delay 0 -clock reach [all_inputs]
+    set_output_delay 0 -clock reach [all_outputs]
+    set_input_transition $input_slew [all_inputs]
+
+    # the other inputs of each cell are tied by constant
+    foreach {cell input output} $drivers {
+        foreach pin [get_pins u_$cell/* -filter "direction == input"] {
+            if {[get_property $pin lib_pin_name] ne $input} { set_case_analysis 0 $pin }
+        }
+    }
+    set_case_analysis 1 [get_pins u_sg13g2_nand2_1/B]
+    set_case_analysis 1 [get_pins u_sg13g2_a22oi_1/B1]
+    set_case_analysis 0 [get_pins u_sg13g2_a22oi_1/B2]
+    set_case_analysis 1 [get_pins u_sg13g2_a22oi_1/A2]
+    set_case_analysis 1 [get_pins u_sg13g2_a21oi_1/A2]
+    set_case_analysis 1 [get_pins u_sg13g2_o21ai_1/B1]
+    set_case_analysis 0 [get_pins u_sg13g2_o21ai_1/A2]
+
+    set table [open $reach_dir/cells.txt w]
+    puts $table [format "%-22s %s" cell [join [lmap length $lengths { format "%7s" ${length}um }] ""]]
+    foreach {cell input output} $drivers {
+        set delays {}
+        set slews {}
+        foreach length $lengths {
+            set capacitance [expr {$length * $wire_capacitance * $rc_scale + $load_pin_cap}]
+            set_load $capacitance [get_ports y_$cell]
+            set path [find_timing_paths -from [get_ports a_$cell] -to [get_ports y_$cell]]
+            if {$path eq ""} { fail "no path through $cell" }
+            set elmore [expr {$length * $wire_resistance * ($length * $wire_capacitance * $rc_scale / 2.0 + $load_pin_cap)}]
+            lappend delays [expr {7.5 - [get_property $path slack] + $elmore}]
+            lappend slews [get_property [get_pins u_$cell/$output] slew_max]
+        }
+        puts $table [format "%-22s %s" $cell [join [lmap delay $delays { format "%7.3f" $delay }] ""]]
+        puts $table [format "%-22s %s" "  slew" [join [lmap slew $slews { format "%7.3f" $slew }] ""]]
+    }
+    close $table
+    puts [read [open $reach_dir/cells.txt]]
+    exit 0
 }
 
 # control registers of a routed layout
