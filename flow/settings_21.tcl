@@ -10,7 +10,6 @@ set spare_pitch_x 196.12
 set spare_pitch_y 180.0
 set spare_cluster_width 44.0
 set spare_pin_keepout 20.0
-set spare_flop sg13g2_sdfrbpq_1
 set spare_cells {
     nand2_0 sg13g2_nand2_1
     nand2_1 sg13g2_nand2_1
@@ -29,13 +28,24 @@ set spare_cells {
     delay_1 sg13g2_dlygate4sd3_1
     tielo sg13g2_tielo
     tiehi sg13g2_tiehi
-    gate sg13g2_slgcp_1
+    gate_clk sg13g2_slgcp_1
     flop_clk sg13g2_sdfrbpq_1
 }
+# the clusters by the host interface and the registers add these, and the
+# check holds the registers of both units to them
+set spare_host_cells {
+    gate_axi_clk sg13g2_slgcp_1
+    flop_axi_clk sg13g2_sdfrbpq_1
+}
+set spare_host_registers {u_axi.* u_csr.*}
+# The registers unit spreads 380 um east of the channel's centre line (run
+# K3), and a bank request can follow its bank north past the gain memory
+# (run K4)
+set spare_host_columns 2
 # the spares' own area, apart from the function's 62% of the core
 set spare_area_limit 45000.0
 
 # With the spares placed, the Metal3 edge at the north-east corner of the
 # state memory that run G3 met went one track over the 5% reserve again,
-# with free tracks left (run K1), so the reserve on Metal3 goes
+# with free tracks left (run K1), so the reserve on Metal3 is taken off
 set layer_adjustments {Metal2 0.2 Metal3 0.0 Metal4 0.0 Metal5 0.0}

@@ -146,12 +146,14 @@ proc overlaps_any {box boxes} {
     return 0
 }
 
-# a cluster's cells in order, each with its role; the flops and the clock
-# gate of a cluster take their clock from the domain named in the role
-proc cluster_cells {with_host_flop} {
+# a cluster's cells in order, each with its role; the flops and clock
+# gates take their clock from the domain named in the role
+proc cluster_cells {host} {
     set cells {}
     foreach {role master} $::spare_cells { lappend cells $role $master }
-    if {$with_host_flop} { lappend cells flop_axi_clk $::spare_flop }
+    if {$host} {
+        foreach {role master} $::spare_host_cells { lappend cells $role $master }
+    }
     return $cells
 }
 proc cells_width {cells} {
@@ -224,8 +226,9 @@ proc nearest_layout {cells x y} {
 
 # Cluster grid: columns at a pitch from the south channel's centre line, so
 # that one column runs up the channel, and rows at a pitch from the core's
-# centre line. Clusters within a pitch of the channel's centre and south of
-# the state memory stand by the host interface and carry an axi_clk flop.
+# centre line. Clusters within spare_host_columns pitches of the channel's
+# centre line, up to the first row past the gain memory, stand by the host
+# interface and the registers, and carry an axi_clk flop and clock gate.
 set core [$block getCoreArea]
 set bank_spans {}
 foreach inst [$block getInsts] {
@@ -244,11 +247,11 @@ foreach west [lrange $bank_spans 0 end-1] east [lrange $bank_spans 1 end] {
 if {!$widest} { error "spares: no channel between the banks" }
 puts [format "spares: south channel %.2f um wide, centre line at x %.2f um" [micron $widest] [micron $centre_x]]
 set centre_y [expr {([$core yMin] + [$core yMax]) / 2.0}]
-set state_bottom ""
+set gain_top ""
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] eq $state_master} { set state_bottom [[$inst getBBox] yMin] }
+    if {[[$inst getMaster] getName] eq $gain_master} { set gain_top [[$inst getBBox] yMax] }
 }
-if {$state_bottom eq ""} { error "spares: no state memory" }
+if {$gain_top eq ""} { error "spares: no gain memory" }
 set pitch_x [dbu $spare_pitch_x]
 set pitch_y [dbu $spare_pitch_y]
 set columns {}
@@ -267,7 +270,7 @@ set clusters {}
 set dropped 0
 foreach x $columns {
     foreach y $grid_rows {
-        set host [expr {abs($x - $centre_x) <= $pitch_x + $site_step && $y < $state_bottom}]
+        set host [expr {abs($x - $centre_x) <= $spare_host_columns * $pitch_x + $site_step && $y < $gain_top + $pitch_y / 2.0}]
         set cells [cluster_cells $host]
         set found [nearest_layout $cells $x $y]
         if {![llength $found]} {
@@ -320,8 +323,8 @@ foreach cluster $clusters {
                 [$inst findITerm SCE] connect $scan_enable_net
                 [$inst findITerm D] connect $low
             }
-            gate {
-                [$inst findITerm CLK] connect [dict get $clock_nets clk]
+            gate_* {
+                [$inst findITerm CLK] connect [dict get $clock_nets [string range $role 5 end]]
                 [$inst findITerm SCE] connect $scan_enable_net
                 [$inst findITerm GATE] connect $low
             }
@@ -335,7 +338,7 @@ foreach cluster $clusters {
 }
 foreach inst [$block getInsts] {
     if {![string match ${spare_prefix}* [$inst getName]]} continue
-    if {[string match *_flop_* [$inst getName]] || [string match *_gate [$inst getName]]} continue
+    if {[string match *_flop_* [$inst getName]] || [string match *_gate_* [$inst getName]]} continue
     set_dont_touch [get_cells [$inst getName]]
 }
 foreach net [$block getNets] {
