@@ -766,12 +766,14 @@ release21-equiv:
 	$(G21_MAKE) equiv-route
 
 # Every register within reach of a spare of each type, on the placed layout
-# and on the latest layout; then once on the placed layout with the
-# two-input NAND spares of the west half left out, which must fail
+# and on the latest final layout, which must exist; then once on the placed
+# layout with the two-input NAND spares of the west half left out, which
+# must fail
 SPARE_DEF ?= $(lastword $(wildcard $(G21_FLOW)/3_place.def $(G21_FLOW)/6_final.def $(G21_DEF)))
 release21-spare-check:
 	python3 scripts/check_spares.py $(G21_FLOW)/3_place.def $(G21_SETTINGS_FILES)
-	test "$(SPARE_DEF)" = "$(G21_FLOW)/3_place.def" || python3 scripts/check_spares.py $(SPARE_DEF) $(G21_SETTINGS_FILES)
+	@test "$(SPARE_DEF)" != "$(G21_FLOW)/3_place.def" || (echo "release21-spare-check: FAIL, no final layout in $(G21_FLOW) or $(G21_FILL)"; exit 1)
+	python3 scripts/check_spares.py $(SPARE_DEF) $(G21_SETTINGS_FILES)
 	python3 scripts/check_spares.py --drop-west sg13g2_nand2_1 $(G21_FLOW)/3_place.def $(G21_SETTINGS_FILES) \
 	    > $(G21_FLOW)/spares_bad.txt; status=$$?; tail -3 $(G21_FLOW)/spares_bad.txt; \
 	    if [ $$status -ne 1 ]; then echo "release21-spare-check: FAIL, the layout without west NAND spares gave $$status"; exit 1; fi

@@ -1,10 +1,11 @@
 #!/usr/bin/env python3
-"""Reach of the spare cells from every register, and the spares' own ties and clocks.
+"""Reach of the spare cells from every register, and the spares' own ties, clocks, resets and scan enable.
 
 Usage: check_spares.py [--drop-west MASTER] DEF SETTINGS.tcl [SETTINGS.tcl ...]
 
-Prints each miss and exits 1 if there is any, if a register lies farther than
-spare_reach (um) from every spare of one type, or if a file can't be read.
+Prints each miss and exits 1 if there is any, if a type of spare_cells or
+spare_host_cells has no spare, if a register lies farther than spare_reach (um)
+from every spare of one type, or if a file can't be read.
 """
 import argparse
 import os
@@ -15,8 +16,13 @@ from collections import Counter, defaultdict
 import numpy
 
 CLOCK_PORTS = ("clk", "axi_clk")
+HOST_CLOCK = "axi_clk"
+SCAN_ENABLE = "scan_en"
 TIE_MASTERS = ("sg13g2_tielo", "sg13g2_tiehi")
+TIE_ROLES = ("tielo", "tiehi")
+CLOCKED_ROLES = ("flop", "gate")
 CLOCK_PATH = re.compile(r"sg13g2_(buf|inv|dlygate)")
+BUFFER_PATH = re.compile(r"sg13g2_(buf_|inv_|dlygate)")
 LIBERTY = "sg13g2_stdcell_slow_1p08V_125C.lib"
 SWAPPED = ("E", "W", "FE", "FW")
 SHOWN_PER_KIND = 10
@@ -41,6 +47,34 @@ def read_settings(paths):
                 value = " ".join(value[1:-1].split())
             settings[match.group(1)] = value
     return settings
+
+
+# role and master of every cluster member, and the type that each role adds
+def read_roles(settings):
+    if "spare_cells" not in settings:
+        raise SystemExit("check_spares: the settings give no spare_cells")
+    roles = {}
+    expected = {}
+    for name in ("spare_cells", "spare_host_cells"):
+        words = settings.get(name, "").split()
+        if len(words) % 2:
+            raise SystemExit(f"check_spares: {name} is not a list of role and master pairs")
+        for role, master in zip(words[0::2], words[1::2]):
+            roles[role] = master
+            kind, _, clock = role.partition("_")
+            if role in TIE_ROLES:
+                continue
+            expected.setdefault(f"{master}@{clock}" if kind in CLOCKED_ROLES and clock else master, role)
+    return roles, expected
+
+
+def host_pattern(settings):
+    if "spare_host_registers" not in settings:
+        return None, []
+    patterns = settings["spare_host_registers"].split()
+    if not patterns:
+        raise SystemExit("check_spares: spare_host_registers is empty")
+    return re.compile("|".join("(?:" + re.escape(pattern).replace(r"\*", ".*") + ")" for pattern in patterns)), patterns
 
 
 def read_lef(path):
@@ -99,11 +133,15 @@ def unescape(name):
     return name.replace("\\", "") if "\\" in name else name
 
 
+# A plain search, since a lazy regular expression takes seconds over a
+# routed DEF.
 def section(text, name, path):
-    found = re.search(rf"^{name} (\d+) ;(.*?)^END {name}", text, re.M | re.S)
-    if not found:
+    start = text.find(f"\n{name} ")
+    end = text.find(f"\nEND {name}", start)
+    header = re.match(rf"\n{name} (\d+) ;", text[start:start + 64]) if start >= 0 else None
+    if not header or end < 0:
         raise SystemExit(f"check_spares: {path} has no {name} section")
-    return int(found.group(1)), found.group(2)
+    return int(header.group(1)), text[start + header.end():end + 1]
 
 
 def read_def(path):
@@ -218,6 +256,34 @@ class Netlist:
             self.roots[visited] = root
         return root
 
+    # Root net behind a net through the cells that path matches, and the
+    # parity of the inverters on the way.
+    def trace(self, net, path, memo):
+        visited = []
+        parity = 0
+        root = None
+        while net is not None and len(visited) < 1000:
+            if net in memo:
+                root, tail = memo[net]
+                parity ^= tail
+                break
+            visited.append((net, parity))
+            source = self.driver(net)
+            master = self.components[source[0]][0] if source and source[0] != "PIN" else None
+            if master is None or not path.match(master):
+                root = net
+                break
+            parity ^= master.startswith("sg13g2_inv")
+            net = self.net_of.get((source[0], "A"))
+        for name, at in visited:
+            memo[name] = (root, parity ^ at)
+        return root, parity
+
+
+def described(source):
+    root, parity = source
+    return f"{root}{' inverted' if parity else ''}" if root else "no net"
+
 
 def nearest(registers, spares):
     best = numpy.empty(len(registers))
@@ -243,6 +309,8 @@ def main():
             raise SystemExit(f"check_spares: the settings give no {name}")
     prefix = settings["spare_prefix"]
     reach = float(settings["spare_reach"])
+    roles, expected = read_roles(settings)
+    host, host_patterns = host_pattern(settings)
     if "FLOW_HOME" not in os.environ:
         raise SystemExit("check_spares: FLOW_HOME is not set")
     platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "ihp-sg13g2")
@@ -287,10 +355,12 @@ def main():
 
     netlist = Netlist(design, masters, gates)
 
-    # register clocks
+    # register clocks and resets
     register_places = []
     register_roots = []
     kept = []
+    reset_memo = {}
+    resets = defaultdict(Counter)
     for name in registers:
         master, place = components[name][0], placement(components[name])
         if place is None:
@@ -298,7 +368,14 @@ def main():
             continue
         kept.append(name)
         register_places.append(centre(masters, master, place, dbu))
-        register_roots.append(netlist.clock_root(netlist.net_of.get((name, sequential[master]["clock"]))))
+        clock = netlist.clock_root(netlist.net_of.get((name, sequential[master]["clock"])))
+        register_roots.append(clock)
+        net = netlist.net_of.get((name, "RESET_B"))
+        if net is None:
+            continue
+        root, parity = netlist.trace(net, BUFFER_PATH, reset_memo)
+        if root is not None and not netlist.tied(root):
+            resets[clock][(root, parity)] += 1
     registers = kept
     register_places = numpy.array(register_places).reshape(-1, 2)
     register_roots = numpy.array([root or "no port" for root in register_roots])
@@ -309,6 +386,25 @@ def main():
     for root in sorted(set(by_root) - set(CLOCK_PORTS)):
         example = registers[list(register_roots).index(root)]
         miss("register clock", f"{by_root[root]} registers have a clock from {root}, not {' or '.join(CLOCK_PORTS)}, such as {example}")
+    for clock in CLOCK_PORTS:
+        for (root, parity), count in resets[clock].most_common():
+            print(f"{clock} resets from {described((root, parity))} on {count} registers")
+
+    # host registers
+    names = numpy.array(registers)
+    host_chosen = numpy.zeros(len(registers), bool)
+    if host:
+        host_chosen = numpy.array([bool(host.fullmatch(name)) for name in registers], bool)
+        for pattern in host_patterns:
+            single = host_pattern({"spare_host_registers": pattern})[0]
+            if not any(single.fullmatch(name) for name in names[host_chosen]):
+                miss("host", f"spare_host_registers pattern {pattern} matches no register")
+        others = int((host_chosen & (register_roots != HOST_CLOCK)).sum())
+        print(f"host registers {int(host_chosen.sum())} matched by {' '.join(host_patterns)}, {others} of them not on {HOST_CLOCK}")
+    scan_enable = netlist.net_of.get(("PIN", SCAN_ENABLE))
+    if scan_enable is None:
+        miss("scan enable", f"{def_path} has no net on the port {SCAN_ENABLE}")
+    scan_memo = {}
 
     # spare structure and types
     types = {}
@@ -321,6 +417,11 @@ def main():
             miss("place", f"{name} is not placed")
         elif place[0] != "FIXED":
             miss("fixed", f"{name} is {place[0]}, not FIXED")
+        cluster, _, role = name[len(prefix):].partition("_")
+        if not re.fullmatch(r"c\d+", cluster) or role not in roles:
+            miss("role", f"{name} has no role of spare_cells or spare_host_cells")
+        elif roles[role] != master:
+            miss("role", f"{name} is of {master}, while its role {role} takes {roles[role]}")
         kind_of[name] = master
         if master in TIE_MASTERS:
             continue
@@ -332,8 +433,23 @@ def main():
             if root not in CLOCK_PORTS:
                 miss("clock", f"{name} ({master}) has {clock} from {root or 'no port'}, not {' or '.join(CLOCK_PORTS)}")
                 continue
+            if role in roles and role.partition("_")[0] in CLOCKED_ROLES and role.partition("_")[2] != root:
+                miss("clock", f"{name} ({master}) has {clock} from {root}, not from the clock of its role {role}")
             if not netlist.tied(netlist.net_of.get((name, data))):
                 miss("data", f"{name} ({master}) has {data} on {netlist.net_of.get((name, data))}, which no tie cell drives")
+
+            # The placed scan enable tree is buffered with pairs of inverters,
+            # so an even count of them is taken as a buffer.
+            net = netlist.net_of.get((name, "SCE"))
+            source = netlist.trace(net, BUFFER_PATH, scan_memo) if net else (None, 0)
+            if scan_enable is not None and source != (scan_enable, 0):
+                miss("scan enable", f"{name}/SCE is not on {SCAN_ENABLE} through buffers, it comes from {described(source)}")
+
+            if master in sequential:
+                net = netlist.net_of.get((name, "RESET_B"))
+                source = netlist.trace(net, BUFFER_PATH, reset_memo) if net else (None, 0)
+                if source not in resets[root]:
+                    miss("reset", f"{name}/RESET_B is not on the {root} domain's reset, it comes from {described(source)}")
         else:
             for pin, direction in pins.items():
                 net = netlist.net_of.get((name, pin))
@@ -344,6 +460,13 @@ def main():
                     miss("output", f"{name} ({master}) drives {net}, which has loads such as {load[0]} {load[1]}")
         if place is not None:
             types.setdefault(kind_of[name], []).append(centre(masters, master, place, dbu))
+
+    # expected types
+    for kind in sorted(expected):
+        if kind not in types:
+            miss("type", f"no spare of type {kind} (role {expected[kind]})")
+    for kind in sorted(set(types) - set(expected)):
+        miss("type", f"{len(types[kind])} spares of type {kind}, which spare_cells and spare_host_cells do not name")
 
     # figures
     clusters = {prefix + name[len(prefix):].split("_")[0] for name in spares}
@@ -358,11 +481,12 @@ def main():
     print(f"spare area {area['cells'] + area['ties']:.1f} um2 with ties, {area['cells']:.1f} um2 without")
 
     # reach of each type
-    names = numpy.array(registers)
     for kind in sorted(types):
         places = numpy.array(types[kind])
         root = kind.split("@")[1] if "@" in kind else None
         chosen = register_roots == root if root else numpy.ones(len(registers), bool)
+        if root == HOST_CLOCK:
+            chosen = chosen | host_chosen
         if not chosen.any():
             print(f"{kind} count {len(places)} has no register" + (f" on {root}" if root else ""))
             continue
