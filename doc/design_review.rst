@@ -197,5 +197,129 @@ The plan was read against the requirements by reviewers who had no part in it, w
      - medium
      - A step that only release 2.1's rule uses writes its stream again with the stamps at zero.
      - ``make release21-gds-repeat``: two builds, one checksum
+   * - Q1
+     - A spare clock gate hangs on a leaf of the ``clk`` tree, so registers moved onto its gated clock arrive a gate and an unbuffered net later than their neighbours. Gating the 16 bits of ``u_frame.dropped`` through the nearest gate (farthest clock pin 216 um away) puts them at 3.113 to 3.128 ns at slow, outside the window of 2.2 to 3.0 ns, with ``clk`` skew at 0.791 ns, and hold into the group at fast falls from 0.271 to 0.005 ns (estimate). Eight registers give 2.90 ns and 0.564 ns, four give 2.80 ns and 0.460 ns.
+     - medium
+     - The plan limits a spare gate to eight registers. A fix that gates a larger group changes the enable of that group's own clock gate, which has its own subtree, with spare logic. A spare gate with a load of its own on the tree was also proposed; it was not built, since the group's load would still hang on one unbuffered gated net.
+     - the review's 4, 8 and 16 register cases (estimate, release 2.1's layout); ``make check-clock`` on any fixed layout
+   * - Q2
+     - The 200 um reach costs 1.018 ns at slow by the plan's own table, more than the worst control register's slack (0.942 ns in release 2.0.1, 0.767 ns at ``u_csr.bank_req[3]`` in release 2.1, routed), so a fix at the bound on that register through the slowest spare misses by 0.25 ns. The same fix through the nearest o21ai (114 um) was timed at +0.096 ns (estimate). The plan's control figures were release 2.0.1's.
+     - medium
+     - The plan gives release 2.1's control figures, names the registers with less slack than a fix at the full reach costs and the length that their slack affords, and keeps the reach of 200 um for the rest. The check does not hold those registers to the shorter length; the README lists it.
+     - ``make release21-reach`` on release 2.1's routed layout; fix case 1 of the review
+   * - Q3
+     - ``scripts/check_spares.py`` checked only the types that it found: with every XNOR2 spare taken out of the placed DEF it passed.
+     - medium
+     - The check takes the roles and masters from the settings and fails on an expected type with no spare, or a type that is not expected.
+     - ``make release21-spare-check``; the placed DEF without its XNOR2 spares, which now fails (``runs/checks.rst``)
+   * - Q4
+     - No spare clock gate was on ``axi_clk``, so a fix that gates a group of AXI slave registers (as ``clockgate$_1`` to ``clockgate$_3`` gate ``u_axi.write_address``) had none to take, and moving a ``clk`` spare gate onto an ``axi_clk`` leaf is the late join of release 1.1's run E9.
+     - low
+     - Each host cluster holds an ``axi_clk`` clock gate on the ``axi_clk`` tree, held to the reach like the other types.
+     - ``make release21-spare-check`` (type ``sg13g2_slgcp_1@axi_clk``); run K3
+   * - Q5
+     - The request puts ``axi_clk`` flops beside the registers as well as the AXI slave, but host clusters stopped south of the state memory while ``u_csr`` reaches the centre channel. Six ``u_csr`` registers lay more than 200 um from every ``axi_clk`` spare flop, ``u_csr.bank_req[0]`` at 390 um.
+     - low
+     - Host clusters are those within two columns of the channel's centre line and south of the gain memory, and the check holds every ``u_axi`` and ``u_csr`` register to the ``axi_clk`` flops and gates as well. Within one column, as first proposed, two ``u_csr`` registers at the east end of the unit stayed out of reach (run K3).
+     - ``make release21-spare-check`` with ``spare_host_registers``; run K3
+   * - Q6
+     - No check covered the spare flops' resets: with one spare flop's reset moved onto its cluster's high tie, every check passed.
+     - low
+     - The check traces each spare flop's reset through buffers and inverters to the root of its domain's reset, as the function's flops have it, and each spare scan enable to ``scan_en``.
+     - ``make release21-spare-check``; the placed DEF with the tied reset, which now fails (``runs/checks.rst``)
+   * - Q7
+     - The fix procedure as written cannot cut a spare input: the database refuses to disconnect a pin of a dont_touch instance (ODB-0370) or net (ODB-0372), and the spares, their ties and tie nets are dont_touch.
+     - low
+     - The plan's fix procedure clears dont_touch on the spares that a fix takes and on their tie net before it cuts, and sets it again on what stays tied.
+     - the review's trial fixes in a scratch copy of the final database
+   * - Q8
+     - ``make release21-spare-check`` measured the placed layout alone, and passed, when no final layout was present.
+     - low
+     - The target fails when no final layout is present.
+     - ``make release21-spare-check`` after ``release21-place`` alone
 
 Checked and found sound by the first reading: SRAM sizes and timing against the kit files; the address map at 40 modes; the 40-bit accumulator at full scale; the number formats through the filter; passthrough of exactly four cycles; port budgets of 4.95 and 8.55 ns inside; pin counts on each edge; static drop with a north-only feed if TopMetal1 covers about 7% of the area per rail. The south channel was widened from 150 um to about 200 um to fit the south pins at more than a one-track pitch; the outline change brought it to 120 um, where one- and two-track gaps alternate. The reading of that change also found sound the pin counts (152 south, 86 west and east pairs), the channel's routing capacity (about 160 nets against some 370 tracks), the AXI budget of 8.55 ns over at most 700 um, passthrough hops of about 1.1 mm, the clock insertion and the static drop, which scales with the strap length and stays near 1.3%.
+
+Fix cases of the spare plan
+---------------------------
+
+Each fix was made by database edits on a scratch copy of run K2's final database (release 2.1 before rows Q4 and Q5 were fixed). The chosen spare inputs were cut from their cluster's tie and joined to the nets of the fix, and the fix's loads were moved onto the spare outputs. Dont_touch was cleared on the spares and tie nets first (row Q7). Each spare taken is the nearest of its type to the register that the fix serves. A wire length is the Manhattan distance, from pin centre to pin centre, between a spare pin and the nearest other pin of the net that it joins, or between a spare output and each load.
+
+Parasitics were estimated from placement with the platform's wire values, the capacitance scaled by 1.12 at slow and 0.88 at fast, as the flow scales its extraction. Setup was timed at slow and hold at fast, with one corner's libraries loaded in each session, in ``func`` (``constraints/func_133.sdc``) and in ``shift`` (``constraints/test.sdc``), with both clocks propagated. A slack is the worst of any path through the nets that the fix touches. The figure in parentheses is the same before the fix on the flow's extraction of the routed layout (run K2's ``6_final_slow.spef`` and ``6_final_fast.spef``). Before the fix, the estimate on these nets lies within 0.03 ns of the routed figure at fast. At slow it lies from 0.48 ns below it (case 3) to 0.17 ns above it (case 2), and 0.82 ns below it at the enables of case 3's gates. The worst path of the whole layout is -0.867 ns on the estimate against +0.210 ns routed, on paths far from the fixes (``scan_out[1]`` and the lanes of bank 6). The fixes were not routed or extracted, and sign-off did not time them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 16 12 9 9 9 9
+
+   * - case
+     - change
+     - spares
+     - added wire (um)
+     - setup slow, func
+     - setup slow, shift
+     - hold fast, func
+     - hold fast, shift
+   * - 1, counter bit in ``u_csr``
+     - ``u_csr.saturated[31]`` holds while ``u_csr.ctrl_enable`` is 0. The multiplexer takes the old D net ``_064085_`` (A1), the bit's own Q (A0) and ``u_csr.ctrl_enable`` (S), and drives the bit's D.
+     - ``spare_c085_mux2_0`` at (1844.16, 669.06), 108 um from the register
+     - A1 105.7, A0 36.8, S 149.7, X to D 106.2
+     - 0.411 (1.017)
+     - 32.911 (33.517)
+     - 0.233 (0.220)
+     - 0.233 (0.220)
+   * - 2, decode term in ``u_axi``
+     - ``u_axi.axi_bresp[1]`` (SLVERR) is also set when ``u_axi.write_address[13]`` and ``[12]`` are both 1. The AND-OR-invert takes both address bits and the old D net ``_123621_``, and the inverter drives D.
+     - ``spare_c074_a21oi_0`` and ``spare_c074_inv_0`` at (1640.16, 491.4) and (1637.28, 491.4)
+     - A1 51.9, A2 31.9, B1 103.4, a21oi to inverter 3.3, inverter to D 105.5
+     - 2.640 (3.207)
+     - 34.299 (34.197)
+     - 0.334 (0.271)
+     - 0.334 (0.271)
+   * - 3, gated enable in ``u_frame``
+     - The enable ``_076236_`` of ``clockgate$_51`` and ``clockgate$_52``, which gate ``u_frame.frame_cycle``, also needs ``u_frame.enabled``. The NAND2 takes both, and the inverter drives the enables of both gates.
+     - ``spare_c076_nand2_0`` and ``spare_c076_inv_0`` at (1633.92, 808.92) and (1641.6, 808.92)
+     - A 53.2, B 33.6, NAND2 to inverter 7.2, inverter to the gates 100.9 and 60.6
+     - 0.749 (1.319)
+     - 33.249 (33.819)
+     - 0.331 (0.302)
+     - 0.331 (0.302)
+   * - 4, new flop in the Kalman control
+     - ``u_kalman.state_select`` reaches the state memory's select logic (``_139306_``, and ``hold53268`` in front of ``A_MEN`` and ``A_WEN``) one cycle later, through a spare flop.
+     - ``spare_c077_flop_clk`` at (1644.0, 1035.72), 66 um from ``u_kalman.state_select``
+     - D 38.7, Q to the loads 57.7 and 52.6
+     - 5.528 (5.499)
+     - 38.028 (37.999)
+     - 0.097 (0.090)
+     - 0.097 (0.090)
+   * - 5, new flop beside bank 4
+     - ``u_bank4.access_3`` reaches the enable of ``u_bank4.u_dout_gate`` one cycle later, through a spare flop.
+     - ``spare_c018_flop_clk`` at (467.04, 313.74), 118 um from ``u_bank4.access_3``
+     - D 93.9, Q to the gate 139.5
+     - 5.835 (6.041)
+     - 38.335 (38.541)
+     - 0.142 (0.100)
+     - 0.142 (0.100)
+
+Notes on the cases:
+
+* Case 1 costs 0.557 ns at slow on the estimate (0.968 to 0.411 ns), on the carry path from ``u_csr.saturated_beat[0]`` through the old XNOR (``_192974_``) and the multiplexer. The plan's table gives 0.58 ns for a multiplexer and a NAND2 at 100 um.
+* Case 2 is timed on the crossing from ``u_csr.ack`` to ``axi_clk``, a path of 7.5 ns between the clocks, on which the two spares cost 0.739 ns.
+* In case 3 the worst path after the fix is the added load on ``u_frame.enabled`` (to ``u_slope.column[2].copy_last``). At the gates' enables the slack is 0.766 ns at slow, from 1.100 ns before on the estimate (1.922 ns routed), and 0.331 ns of hold at fast.
+* In cases 4 and 5 the spare flop's clock arrives 0.03 to 0.05 ns after the source register's at slow (2.409 to 2.663 ns against 2.365 to 2.614 ns in case 4). Hold into the spare flop keeps 0.161 and 0.195 ns at fast, so no delay cell was needed, and setup into it keeps 6.432 and 6.420 ns at slow. Hold at the state memory's ``A_MEN`` stays at 0.097 ns through the hold buffer already in the path.
+* Hold at fast is the same in ``func`` and ``shift`` for every case, because the paths and arrivals are the same.
+
+Two further cases stand behind rows Q1 and Q2, timed the same way at slow and fast in ``func``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 34 42
+
+   * - case
+     - spares and wire
+     - figures
+   * - worst control register through the slowest spare (row Q2)
+     - ``spare_c095_o21ai_0`` as an inverter (A1 on the old D net ``_085489_``, 113.5 um; A2 left on its low tie; B1 moved to ``spare_c095_hi``, 20.2 um; Y to ``u_csr.bank_req[3]/D``, 114.6 um)
+     - setup at slow 0.096 ns (0.831 ns before on the estimate, 0.767 ns routed); hold at fast 0.324 ns (0.121 ns routed). Through ``spare_c095_nand2_0`` and ``spare_c095_inv_0`` in its place, 0.291 ns and 0.210 ns.
+   * - 16 registers gated through a spare gate (row Q1)
+     - ``spare_c085_gate``, its enable on ``u_frame.enabled`` (281.9 um) and its gated clock on the clock pins of ``u_frame.dropped[15:0]`` (farthest 216.2 um)
+     - group latency at slow 3.113 to 3.128 ns (2.511 to 2.569 ns before), ``clk`` sinks 2.336 to 3.128 ns, skew 0.791 ns (0.385 ns before); hold into the group at fast 0.005 ns (0.271 ns before); the gate's enable check 6.310 ns at slow and 0.177 ns at fast. With 8 registers 2.90 ns and 0.564 ns, with 4 registers 2.80 ns and 0.460 ns.

@@ -146,23 +146,23 @@ Release 2.1 is the 133 MHz grade laid out again with 155 clusters of spare cells
    * - ``lqg_slice.lef``
      - the size, every pin and the obstructions of release 1.2, as before (``make pin-check`` against release 1.2's abstract)
    * - ``lqg_slice.v``, ``lqg_slice_power.v``, ``lqg_slice.gds``, SPEF, Liberty views
-     - new: a new layout. The netlists hold the 2,955 spare cells with the function's cells, and the GDS draws them
+     - new: a new layout. The netlists hold the 3,007 spare cells with the function's cells, and the GDS draws them
    * - ``lqg_slice.gds``
      - written with the time stamps of its library and structure headers at zero, so two builds of one layout give one checksum
    * - ``lqg_slice_spares.csv``
      - new: one row a spare cell, with its instance, cell, place (lower left corner, um), orientation and the net on each pin
    * - scan chains
-     - 0 to 14 on ``clk`` with 1,495 to 1,497 flops each, 15 on ``axi_clk`` with 291, the spare flops included
+     - 0 to 14 on ``clk`` with 1,495 to 1,497 flops each, 15 on ``axi_clk`` with 312, the spare flops included
    * - clock sinks
-     - ``clk`` 22,439 (155 spare flops more), ``axi_clk`` 291 (10 more), and 155 spare clock gates on ``clk``
-   * - insertion delay at slow (flow's extraction with fill)
-     - ``clk`` 2.382 to 2.769 ns, skew 0.386 ns; ``axi_clk`` 2.658 to 2.697 ns, skew 0.039 ns
+     - ``clk`` 22,439 (155 spare flops more), ``axi_clk`` 312 (31 more), and 155 spare clock gates on ``clk`` and 31 on ``axi_clk``
+   * - insertion delay at slow (hand-off SPEF)
+     - CLOCK21
    * - ``rtl/*.sv``, constraints
      - identical to release 2.0.1's
 
-The spares are named by a common prefix, ``spare_``. A cluster's cells are ``spare_cNNN_ROLE``, and its two ties drive ``spare_cNNN_lo`` and ``spare_cNNN_hi``. Every logic input of a cluster is on ``spare_cNNN_lo``, and every logic output is open. Each cluster holds two each of nand2, nor2, inv and buf_2 cells and of the dlygate4sd3 delay cell, one each of a21oi, a22oi, o21ai, mux2 and xnor2, a scan flop (``spare_cNNN_flop_clk``) and a clock gate (``spare_cNNN_gate``) on ``clk``. The ten clusters by the host interface, along the south channel, also hold a scan flop on ``axi_clk`` (``spare_cNNN_flop_axi_clk``). Each spare flop has its clock on its domain's tree, its reset on the domain's reset, its scan enable on ``scan_en`` and its place in a scan chain, and only its data input is tied low. Each spare clock gate has its clock on the ``clk`` tree, its enable tied low and its test enable on ``scan_en``. Every register of the macro has a spare of each type within 200 um, Manhattan, and a spare flop of its own clock within that distance.
+The spares are named by a common prefix, ``spare_``. A cluster's cells are ``spare_cNNN_ROLE``, and its two ties drive ``spare_cNNN_lo`` and ``spare_cNNN_hi``. Every logic input of a cluster is on ``spare_cNNN_lo``, and every logic output is open. Each cluster holds two each of nand2, nor2, inv and buf_2 cells and of the dlygate4sd3 delay cell, one each of a21oi, a22oi, o21ai, mux2 and xnor2, a scan flop (``spare_cNNN_flop_clk``) and a clock gate (``spare_cNNN_gate_clk``) on ``clk``. The 31 clusters within two columns of the south channel's centre line, from the south edge to past the gain memory, by the host interface and the registers, also hold a scan flop and a clock gate on ``axi_clk`` (``spare_cNNN_flop_axi_clk``, ``spare_cNNN_gate_axi_clk``). Each spare flop has its clock on its domain's tree, its reset on the domain's reset, its scan enable on ``scan_en`` and its place in a scan chain, and only its data input is tied low. Each spare clock gate has its clock on its clock's tree, its enable tied low and its test enable on ``scan_en``, and it can clock at most eight registers near it, since it hangs at a leaf of the tree. Every register of the macro has a spare of each type within 200 um, Manhattan, and a spare flop and clock gate of its own clock within that distance; the registers of the AXI slave and of the registers unit have both an ``axi_clk`` and a ``clk`` flop and gate within it.
 
-A chip flow must keep the spares: they are marked dont_touch in the macro's database, and a chip tool that reads the netlist must not remove cells whose outputs are open. A fix is made by the block team on the macro's final database: the fix script cuts the chosen inputs from ``spare_cNNN_lo``, joins them and the outputs to the nets of the fix and routes only the touched nets, under sign-off's ``frozen`` check with the base layers kept. The chip then takes a new GDS that differs in metal and via layers alone, with new views, SPEF and netlists. The spare list says which cells a fix has used, since a used spare's pins are no longer on its cluster's tie.
+A chip flow must keep the spares: they are marked dont_touch in the macro's database, and a chip tool that reads the netlist must not remove cells whose outputs are open. A fix is made on the macro's final database: the fix script clears dont_touch on the spares it takes and on their tie net, cuts the chosen inputs from ``spare_cNNN_lo``, joins them and the outputs to the nets of the fix and routes only the touched nets, under sign-off's ``frozen`` check with the base layers kept. The chip then takes a new GDS that differs in metal and via layers alone, with new views, SPEF and netlists. The spare list says which cells a fix has used, since a used spare's pins are no longer on its cluster's tie.
 
 Ends of the row
 ---------------

@@ -602,12 +602,12 @@ A late fix most often touches the control logic: counters, decodes, enables and 
      - sg13g2_tielo, sg13g2_tiehi
      - 1 each
      - 14.5
-   * - scan flop on ``axi_clk``, host clusters only
-     - sg13g2_sdfrbpq_1
-     - 1
-     - 63.5
+   * - scan flop and clock gate on ``axi_clk``, host clusters only
+     - sg13g2_sdfrbpq_1, sg13g2_slgcp_1
+     - 1 each
+     - 94.3
 
-A cluster holds 19 cells in 261.3 um2, and a host cluster 20 cells in 324.8 um2. The scan flop is the kind that the control registers use. The delay cells are there because a fix at a new flop can need hold repair at the fast corner, where the trees' arrivals spread by about 0.24 ns (release 1.1's ECO needed delay cells at its new flops, runs E10 and E11), and no cell can be added later.
+A cluster holds 19 cells in 261.3 um2, and a host cluster 21 cells in 355.6 um2. The scan flop is the kind that the control registers use. The delay cells are there because a fix at a new flop can need hold repair at the fast corner, where the trees' arrivals spread by about 0.24 ns (release 1.1's ECO needed delay cells at its new flops, runs E10 and E11), and no cell can be added later.
 
 Reach and pitch
 ~~~~~~~~~~~~~~~
@@ -655,27 +655,29 @@ A fix that takes a spare at a distance d from the registers it serves adds, in t
      - 0.345
      - 0.372
 
-At 200 um the slowest spare takes 0.673 ns, and a two-input NAND driving the first 200 um takes 0.345 ns more than unloaded, so a fix costs about 1.02 ns at slow. The same script times the control registers of release 2.0.1's routed layout at slow: the worst has 0.942 ns of setup slack, 5% have less than 1.190 ns, 10% less than 1.412 ns, and the median is 3.883 ns. A fix at 200 um therefore closes on 95% of the control registers, with a buffer or a closer spare on the rest, which are the 64-bit read word of the registers (``u_csr.ack_rdata``). At 250 um it costs about 1.20 ns, over the 5th percentile. The reach is set to 200 um, Manhattan, from every standard-cell register to the nearest spare of each type, and for a flop or a clock gate to the nearest one on the register's own clock.
+At 200 um the slowest spare takes 0.673 ns, and a two-input NAND driving the first 200 um takes 0.345 ns more than unloaded, so a fix costs about 1.02 ns at slow, and at 250 um about 1.20 ns. The same script times the control registers of a routed layout at slow. In release 2.0.1 the worst of the 587 has 0.942 ns of setup slack, 5% have less than 1.190 ns, 10% less than 1.412 ns, and the median is 3.883 ns. In release 2.1 (run K6, ``make release21-reach`` on its routed layout) the worst has 0.616 ns, 1% less than 0.924 ns, 5% less than 1.168 ns, 10% less than 1.383 ns, and the median is 4.240 ns. A fix at 200 um therefore closes on 98% of the control registers, and a fix at 250 um misses on about 5% of them. The reach is set to 200 um, Manhattan, from every standard-cell register to the nearest spare of each type, and for a flop or a clock gate to the nearest one on the register's own clock. The host clusters' ``axi_clk`` flops and clock gates are held to the same reach from the ``axi_clk`` registers and from every register of the AXI slave and of the registers unit, whatever its clock, since a fix on the crossing between them takes a flop of either clock.
 
-The clusters stand on a grid. Its columns are 196.12 um apart, a quarter of a bank's width, counted from the south channel's centre line, so that one column runs up the channel beside the host interface and four stand over each bank column. Its rows are 180 um apart, counted from the core's centre line. On a full grid the farthest point lies half a pitch from a cluster in each direction, (196.12 + 180) / 2 = 188 um, inside the reach. A cluster is placed at the nearest legal site within half a pitch of its grid point, and a grid point with no room that near (inside a memory and its halo) gets none. In the placed layout every register has a spare of each type within 190 um (``scripts/check_spares.py``). Clusters within one column of the channel's centre line and south of the state memory are host clusters and carry the ``axi_clk`` flop. The ``axi_clk`` registers lie there, by the south pins, and each has such a flop within 180 um.
+The control registers with less slack than a fix at the full reach costs cannot take a spare that far away. In run K6 these are nine: seven bits of the registers' 64-bit read word (``u_csr.ack_rdata``), ``u_axi.axi_rdata[22]`` and ``u_axi.axi_awready``, with 0.616 to 0.993 ns. At 0.616 ns a fix affords about 80 um with the slowest spare and about 100 um with a multiplexer. Each of the nine has a multiplexer, an OAI and a buffer within 140 um, and the worst, ``u_csr.ack_rdata[59]``, a multiplexer at 102 um. A fix on one of them takes a spare within the length that its slack affords, or buffers its wire with a spare buffer. The check does not hold these registers to the shorter length.
+
+The clusters stand on a grid. Its columns are 196.12 um apart, a quarter of a bank's width, counted from the south channel's centre line, so that one column runs up the channel beside the host interface and four stand over each bank column. Its rows are 180 um apart, counted from the core's centre line. On a full grid the farthest point lies half a pitch from a cluster in each direction, (196.12 + 180) / 2 = 188 um, inside the reach. A cluster is placed at the nearest legal site within half a pitch of its grid point, and a grid point with no room that near (inside a memory and its halo) gets none. In the placed and final layouts of run K6 every register has a spare of each type within 192 um (``scripts/check_spares.py``). Clusters within two columns of the channel's centre line, up to the first grid row past the gain memory, are host clusters and carry the ``axi_clk`` flop and clock gate. The AXI slave lies there, by the south pins, and the registers unit north and east of it, up to the centre channel and 380 um east of the channel's centre line. A bank request of the registers unit can follow its bank past the gain memory, as in run K4, where ``u_csr.bank_req[0]`` stood north of it.
 
 Area
 ~~~~
 
-The grid has 17 columns and 11 rows. 155 of its 187 points get a cluster, 10 of them host clusters, so the layout holds 2,955 spare cells in 41,132 um2: 310 each of NAND2, NOR2, inverters, buffers and delay cells, 155 each of a21oi, a22oi, o21ai, mux2, xnor2, clock gates and ties of each kind, and 165 scan flops. That is 0.62% of the core. The function's cells take 62.5% of the core with the memories at placement, as in release 2.0.1, and the two together 63.1%.
+The grid has 17 columns and 11 rows. 155 of its 187 points get a cluster, 31 of them host clusters, so the layout holds 3,007 spare cells in 43,422 um2: 310 each of NAND2, NOR2, inverters, buffers and delay cells, 155 each of a21oi, a22oi, o21ai, mux2, xnor2 and ties of each kind, and 186 each of scan flops and clock gates. That is 0.65% of the core. The function's cells take 62.5% of the core with the memories at placement, as in release 2.0.1, and the two together 63.2%.
 
 The floorplan check holds the function's cells to 62% within one point, and the spares to their own stated area of at most 45,000 um2 (``spare_area_limit``). The outline is frozen at release 1.2's, so the spares cannot grow the core, and the 62% starting utilization is the function's. The function leaves about 0.5 points, some 35,000 um2, under 63%. Spares sized to that would need a wider pitch or a smaller mix, and a wider pitch misses the reach.
 
 Connection
 ~~~~~~~~~~
 
-Every spare instance, every tie cell that holds spare inputs and every net between them has a name that starts with ``spare_``. A cluster's members are ``spare_cNNN_ROLE`` (for example ``spare_c017_nand2_0``, ``spare_c017_flop_axi_clk``), and its ties drive ``spare_cNNN_lo`` and ``spare_cNNN_hi``. The spare stage (``flow/spares.tcl``) runs between the floorplan and global placement. It finds the rows, the memories and their halos, the placement blockages, the read bands, the south channel and the pin rows by query, and places each cluster's cells at fixed, legal sites in two rows of at most 44 um, clear of all of these and 20 um clear of every pin.
+Every spare instance, every tie cell that holds spare inputs and every net between them has a name that starts with ``spare_``. A cluster's members are ``spare_cNNN_ROLE`` (for example ``spare_c017_nand2_0``, ``spare_c017_gate_clk``, ``spare_c077_flop_axi_clk``), and its ties drive ``spare_cNNN_lo`` and ``spare_cNNN_hi``. The spare stage (``flow/spares.tcl``) runs between the floorplan and global placement. It finds the rows, the memories and their halos, the placement blockages, the read bands, the south channel and the pin rows by query, and places each cluster's cells at fixed, legal sites in two rows of at most 44 um, clear of all of these and 20 um clear of every pin.
 
 * Logic cells have every input on the cluster's low tie and their outputs open. A fix cuts one input from the tie and joins it to its own net, so one tie serves the whole cluster. The ties and their nets are marked dont_touch, which keeps the flow's tie repair from giving each input a tie of its own.
 * Each scan flop is a full member of its domain: its clock pin is on the tree of its clock, its scan enable on ``scan_en``, its reset on the domain's reset net, and it is stitched into a scan chain of its domain by location like any other flop. Only its data pin is tied low. A metal fix can neither add a clock buffer nor move a flop, and joining a distant leaf late skews that leaf's other sinks (release 1.1, run E9), so the flop is on the tree from the start.
-* The clock gate's clock pin is on the ``clk`` tree, its enable tied low and its test enable on ``scan_en``, as the function's gates. Its gated clock is open.
+* Each clock gate's clock pin is on the tree of its clock, its enable tied low and its test enable on ``scan_en``, as the function's gates. Its gated clock is open. A spare gate sits at a leaf of the tree, so registers moved onto its gated clock arrive a gate and an unbuffered net later than their neighbours. With four registers within about 200 um the ``clk`` tree stays inside its window (2.80 ns, skew 0.46 ns at slow, estimated on release 2.1's layout), with eight it reaches 2.90 ns and 0.56 ns, and with sixteen it leaves the window (3.13 ns, 0.79 ns). A spare gate therefore takes at most eight registers. A fix that gates a larger group changes the enable of the group's own clock gate with spare logic instead.
 * The flops and the clock gate are not marked dont_touch, since the tree builder refuses such a sink.
 
-The clock tree counts the 165 spare flops as sinks (155 on ``clk``, 10 on ``axi_clk``), and the insertion, skew, scan and reset checks count them with the function's flops. Chains 0 to 14 hold the ``clk`` flops and chain 15 the 291 ``axi_clk`` flops.
+The clock tree counts the 186 spare flops as sinks (155 on ``clk``, 31 on ``axi_clk``), and the insertion, skew, scan and reset checks count them with the function's flops. Chains 0 to 14 hold the ``clk`` flops and chain 15 the 312 ``axi_clk`` flops.
 
-A fix made with the spares is a metal-only ECO on the final database: its script cuts the chosen inputs from their ties, joins the spares to the nets of the fix, and routes only the touched nets, with sign-off's ``[frozen]`` table keeping ``base_layers`` (the same cells in the same places, fill too) and listing the spares and ties it rewires under ``except``.
+A fix made with the spares is a metal-only ECO on the final database: its script clears dont_touch on the spares that it takes and on their cluster's tie net, cuts the chosen inputs from the tie, joins the spares to the nets of the fix, sets dont_touch again on what stays tied, and routes only the touched nets, with sign-off's ``[frozen]`` table keeping ``base_layers`` (the same cells in the same places, fill too) and listing the spares and ties it rewires under ``except``.

@@ -250,7 +250,61 @@ Each row is a run of the flow at full size (``MODES`` = 32, ten SRAMs). Slacks a
      - 0
      - TM2.c only
      - run F9's layout
+   * - K1
+     - release 2.1: the spare stage in front of the grade's flow of ``d12237c``
+     - global route, stopped (one gcell edge over)
+     - +0.203 after the tree
+     - 0
+     - +0.223 slow, +0.100 fast after the tree
+     - 1 edge, 1 track, at the state memory's north-east corner
+     - not routed (a trial routed clean)
+     - 2.840 with 0.041 of spares; 62.5% for the function, 63.1% in all
+   * - K2
+     - release 2.1: the flow of ``c530015``, Metal3 reserve at 0%
+     - final, fill, GDS with Activ fill and no time stamps
+     - +0.210 (+0.181 with fill)
+     - 0
+     - +0.189 slow, +0.051 fast (+0.049 with fill)
+     - 0
+     - 0 router, 0 antenna
+     - as run K1; 2,955 spare cells in 155 clusters, every register within 190 um of each type
+   * - K3
+     - release 2.1: host clusters to the gain memory, with an ``axi_clk`` clock gate
+     - final, fill, GDS with Activ fill and no time stamps
+     - +0.151 (+0.150 with fill)
+     - 0
+     - +0.214 slow, +0.037 fast (+0.036 with fill)
+     - 0
+     - 0 router, 0 antenna
+     - 2,977 spare cells in 155 clusters, 16 host clusters; 62.4% for the function, 63.1% in all
+   * - K4
+     - release 2.1: host clusters two columns each side, south of the gain memory
+     - final, fill, GDS
+     - +0.209 (+0.207 with fill)
+     - 0
+     - +0.265 slow, +0.053 fast (+0.050 with fill)
+     - 0
+     - 0 router, 0 antenna
+     - 2,997 spare cells, 26 host clusters; the check missed ``u_csr.bank_req[0]`` by 22 um
+   * - K5
+     - release 2.1: host band over the whole height
+     - ECO stage, stopped (250 faults of wiring)
+     - +0.101 routed
+     - 0
+     - +0.231 slow, +0.033 fast
+     - 0
+     - 0 router violations, but 250 opens
+     - 44,932 um2 of spares; 0.9% of the die over routing capacity
+   * - K6
+     - release 2.1: host band to the first row past the gain memory, the flow of ``0628bfe``
+     - final, fill, GDS with Activ fill and no time stamps
+     - +0.182 (+0.159 with fill)
+     - 0
+     - +0.257 slow, +0.067 fast (+0.064 with fill)
+     - 0
+     - 0 router, 0 antenna
+     - 3,007 spare cells, 43,422 um2; 62.5% for the function, 63.2% in all
 
 From run 8 on, the routed stages read sign-off's RC corners (slow with max RC, fast with min RC), so their slacks and the hold column are on the parasitics that sign-off times. Runs G1 to G7 are timed at 7.5 ns; "with fill" is the fill stage's extraction, which counts the fill as grounded metal. Runs V1 to V4 are sign-off runs, and their slacks are sign-off's.
 
-Records: synthesis (``synthesis.rst``), the placement runs (``placement.rst``), the first routed run (``routing.rst``), the outline at 62% (``outline.rst``, runs 5 to 7), the flow on sign-off's RC corners with its correlation table (``corners.rst``, runs 7 to 9), the sign-off runs (``signoff.rst``), the ECO of release 1.1 (``eco1.rst``, runs E1 to E11), the fill of release 1.2 (``fill.rst``, runs F1 to F9), the timing of the test mode (``test_mode.rst``, sign-off runs T1 and T2 on run E11), the timing with fill (``fill_timing.rst``, run FT1), the runs of the 133 MHz grade of release 2.0 (``grade133.rst``, runs G1 to G7), the bench's precision and the verdicts of every release from one checkout in release 2.0.1 (``release201.rst``, runs V1 to V4) and the checks seen to fail (``checks.rst``). The picture ``place.png`` is run 7's placement, drawn by ``flow/image.tcl`` and scaled by ``make runs/place.png``; ``layout.png`` is run 9's routed macro, drawn the same way and scaled by ``make runs/layout.png``. ``eco1_cells.png`` is run E11's macros and added cells, drawn the same way and scaled by ``make runs/eco1_cells.png``. ``fill.png`` is a 60 by 40 um crop of run F9's metal fill and ``fill_layout.png`` the whole filled die, drawn by ``flow/image_crop.tcl`` with fill shown and scaled by ``make runs/fill.png`` and ``make runs/fill_layout.png``.
+Records: synthesis (``synthesis.rst``), the placement runs (``placement.rst``), the first routed run (``routing.rst``), the outline at 62% (``outline.rst``, runs 5 to 7), the flow on sign-off's RC corners with its correlation table (``corners.rst``, runs 7 to 9), the sign-off runs (``signoff.rst``), the ECO of release 1.1 (``eco1.rst``, runs E1 to E11), the fill of release 1.2 (``fill.rst``, runs F1 to F9), the timing of the test mode (``test_mode.rst``, sign-off runs T1 and T2 on run E11), the timing with fill (``fill_timing.rst``, run FT1), the runs of the 133 MHz grade of release 2.0 (``grade133.rst``, runs G1 to G7), the bench's precision and the verdicts of every release from one checkout in release 2.0.1 (``release201.rst``, runs V1 to V4), the spare cells of release 2.1 with its release run (``release21.rst``, runs K1 to K6, X1 and X2) and the checks seen to fail (``checks.rst``). The picture ``place.png`` is run 7's placement, drawn by ``flow/image.tcl`` and scaled by ``make runs/place.png``; ``layout.png`` is run 9's routed macro, drawn the same way and scaled by ``make runs/layout.png``. ``eco1_cells.png`` is run E11's macros and added cells, drawn the same way and scaled by ``make runs/eco1_cells.png``. ``fill.png`` is a 60 by 40 um crop of run F9's metal fill and ``fill_layout.png`` the whole filled die, drawn by ``flow/image_crop.tcl`` with fill shown and scaled by ``make runs/fill.png`` and ``make runs/fill_layout.png``. ``spares.png`` is run K6's memories and spare cells, drawn by ``flow/image.tcl`` and scaled by ``make runs/spares.png``.

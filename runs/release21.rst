@@ -6,21 +6,21 @@ Release 2.1 is the 133 MHz grade laid out again with 155 clusters of spare cells
 The spare stage
 ---------------
 
-``flow/spares.tcl`` reads the floorplan that ``flow/floorplan.tcl`` writes in ``build/release21/floorplan/``, places the clusters and writes the floorplan database from which the grade's placement runs. Its log in run K2 (``build/release21/flow/2_spares.log``)::
+``flow/spares.tcl`` reads the floorplan that ``flow/floorplan.tcl`` writes in ``build/release21/floorplan/``, places the clusters and writes the floorplan database from which the grade's placement runs. Its log in run K6 (``build/release21/flow/2_spares.log``)::
 
     spares: clk flops reset by _015920_ (780 flops)
     spares: axi_clk flops reset by _040619_ (43 flops)
     spares: 38 keep-outs
     spares: south channel 120.32 um wide, centre line at x 1651.04 um
     spares: 17 columns by 11 rows, 155 clusters placed, 32 grid points with no room within half a pitch
-    spares: 155 clusters, 41132 um2 of spare cells against a limit of 45000 um2
+    spares: 155 clusters, 43422 um2 of spare cells against a limit of 45000 um2
 
 The 32 grid points without a cluster lie inside the memories and their halos. The reset nets are the net that the ``clk`` synchronizer's bypass multiplexer drives, and for ``axi_clk`` the net behind the inverter pair after its multiplexer, each the reset net of most flops of its domain.
 
 .. image:: spares.png
    :alt: the ten memories and the 155 spare clusters on their grid, one column up the south channel, none inside a memory or its halo
 
-The picture shows run K2's placed layout with the memories and the spares alone (``make runs/spares.png``).
+The picture shows run K6's placed layout with the memories and the spares alone (``make runs/spares.png``).
 
 .. list-table::
    :header-rows: 1
@@ -28,46 +28,45 @@ The picture shows run K2's placed layout with the memories and the spares alone 
 
    * - figure
      - release 2.0.1 (run G7)
-     - release 2.1 (run K2)
+     - release 2.1 (run K6)
    * - spare cells, clusters
      - none
-     - 2,955 in 155 clusters, 10 of them with an ``axi_clk`` flop
+     - 3,007 in 155 clusters, 31 of them with an ``axi_clk`` flop and clock gate
    * - spare area
      - none
-     - 41,132 um2 (38,883 um2 without the ties), 0.62% of the core
+     - 43,422 um2 (41,172 um2 without the ties), 0.65% of the core
    * - cell area at placement, function and spares
      - 2,800,160 um2
-     - 2,799,059 um2 of function, 2,840,191 um2 in all
+     - 2,802,736 um2 of function, 2,846,159 um2 in all
    * - utilization at placement, memories in
      - 62.5%
-     - 62.5% for the function, 63.1% with the spares
+     - 62.5% for the function, 63.2% with the spares
    * - scan chains
      - 15 of 1,485 or 1,486 flops on ``clk``, 281 on ``axi_clk``
-     - 15 of 1,495 to 1,497 on ``clk``, 291 on ``axi_clk``
+     - 15 of 1,495 to 1,497 on ``clk``, 312 on ``axi_clk``
    * - clock sinks (registers and memories)
      - ``clk`` 22,284, ``axi_clk`` 281
-     - ``clk`` 22,439, ``axi_clk`` 291
+     - ``clk`` 22,439, ``axi_clk`` 312
 
 Reach
 -----
 
-``scripts/check_spares.py`` measures, on the placed and on the final DEF, the largest Manhattan distance from any standard-cell register to the nearest spare of each type, the flops and clock gates by the clock that their clock pin traces back to. On run K2 both layouts give the same bound-setting figures (``make release21-spare-check``, final DEF)::
+``scripts/check_spares.py`` measures, on the placed and on the final DEF, the largest Manhattan distance from any standard-cell register to the nearest spare of each type, the flops and clock gates by the clock that their clock pin traces back to, and the registers of the AXI slave and of the registers unit to the ``axi_clk`` types as well. It takes the expected types from the settings and traces every spare flop's reset and scan enable. On run K6's final DEF::
 
-    sg13g2_mux2_1 count 155 largest distance 189.8 um (bound 200) at u_kalman.u_lane1.g_slot[5].feedback_gain[9]$_DFF_P_
-    sg13g2_xnor2_1 count 155 largest distance 188.4 um (bound 200) at u_kalman.u_lane2.g_slot[3].feedback_gain[52]$_DFF_P_
-    sg13g2_sdfrbpq_1@clk count 155 largest distance 188.2 um (bound 200) at u_kalman.u_lane1.feedback_partial[167]$_DFF_P_
-    sg13g2_sdfrbpq_1@axi_clk count 10 largest distance 179.2 um (bound 200) at u_axi.req_wdata[3]$_SDFFE_PP0P_
-    sg13g2_slgcp_1@clk count 155 largest distance 188.2 um (bound 200) at u_kalman.u_lane2.g_slot[0].feedback_gain[52]$_DFF_P_
+    sg13g2_buf_2 count 310 largest distance 190.6 um (bound 200) at u_kalman.u_lane3.g_slot[7].states[66]$_DFF_P_
+    sg13g2_sdfrbpq_1@axi_clk count 31 largest distance 180.6 um (bound 200) at u_csr.host_wdata[11]$_DFFE_PP_
+    sg13g2_slgcp_1@axi_clk count 31 largest distance 176.3 um (bound 200) at u_csr.saturated[13]$_DFF_PN0_
+    sg13g2_slgcp_1@clk count 155 largest distance 191.5 um (bound 200) at u_kalman.u_lane3.g_slot[4].history[8]$_DFF_P_
     check_spares: build/release21/fill/6_final.def has every register within 200 um of a spare of each type
 
-Every other type lies between 185.8 and 188.4 um. The largest distances come close to the half-pitch sum of 188 um of the specification, and none is set by a memory. With the two-input NAND spares west of the die's middle left out, the check fails as it must (``spares_bad.txt``)::
+Every other type lies between 186.5 and 190.6 um, close to the half-pitch sum of 188 um of the specification. With the two-input NAND spares west of the die's middle left out, the check fails as it must (``spares_bad.txt``)::
 
     left out 166 spares of sg13g2_nand2_1 west of x 1650.96 um
-    sg13g2_nand2_1 count 144 largest distance 1907.2 um (bound 200) at u_bank4.lane[0].u_mac.partial_low[7]$_DFF_P_
-    MISS sg13g2_nand2_1: 11303 registers lie beyond 200 um of the nearest spare, the farthest u_bank4.lane[0].u_mac.partial_low[7]$_DFF_P_
+    sg13g2_nand2_1 count 144 largest distance 1913.7 um (bound 200) at u_bank4.lane[0].u_mac.accumulator[6]$_DFF_P_
+    MISS sg13g2_nand2_1: 11268 registers lie beyond 200 um of the nearest spare, the farthest u_bank4.lane[0].u_mac.accumulator[6]$_DFF_P_
     check_spares: 1 misses in build/release21/flow/3_place.def
 
-The reach bound comes from ``scripts/spare_reach.tcl`` (``REACH_STEP=cells``, and ``REACH_STEP=control`` on release 2.0.1's routed layout in ``build/grade133/flow/6_final.def``). Of 587 control registers, timed at slow on that layout's extraction, the worst has 0.942 ns of setup slack, the 5th percentile 1.190 ns, the 10th 1.412 ns and the median 3.883 ns. A fix at 200 um costs about 1.02 ns at slow with the slowest spare.
+The reach bound comes from ``scripts/spare_reach.tcl`` (``REACH_STEP=cells``, and ``REACH_STEP=control`` on a routed layout). Of 587 control registers, timed at slow on release 2.0.1's routed layout, the worst has 0.942 ns of setup slack, the 5th percentile 1.190 ns, the 10th 1.412 ns and the median 3.883 ns; on run K6's, 0.616, 1.168, 1.383 and 4.240 ns. A fix at 200 um costs about 1.02 ns at slow with the slowest spare.
 
 Run K1: the spare stage on the grade's flow
 -------------------------------------------
@@ -140,3 +139,124 @@ Sign-off checks on run K2 in the working folder (``--only`` with ``-j 8``, befor
     PASS  rtl          7 of 7 items passed, 785 s
 
 The spares, with their open outputs and tied inputs, needed no entry in the configuration: ``structure``, ``equiv`` and ``rtl`` pass with them. The routed netlist with the spares is proved equal to release 1.1's RTL by the equivalence checker as well (``make release21-equiv``, EQUIVALENT, exit 0). The own checks on the filled layout all passed: ``check-clock`` (the numbers above), the scan shift through all 16 chains with the spare flops in them, the four-state reset check, the pin check against release 1.2's abstract, and both pair checks within 33.3 ps at slow and 25.5 ps at fast, at ``scan_in[14]``.
+
+Run K3: host clusters by the registers, and an ``axi_clk`` clock gate
+--------------------------------------------------------------------
+
+The review of the plan (rows Q1 to Q8 of ``doc/design_review.rst``) was worked on run K2. Two of its rows changed the layout. Row Q5: host clusters stopped south of the state memory, while the registers unit reaches the centre channel, and six of its registers lay more than 200 um from every ``axi_clk`` flop (``u_csr.bank_req[0]`` at 390 um). Row Q4: no spare clock gate was on ``axi_clk``. In run K3 host clusters are those within one column of the channel's centre line and south of the gain memory, and each holds an ``axi_clk`` clock gate beside its ``axi_clk`` flop (``spare_host_cells``). The clock gate's role is renamed ``gate_clk``. Rows Q3 and Q6 changed the check, which now expects every type that the settings give, holds the registers of the AXI slave and of the registers unit to the ``axi_clk`` types, and traces every spare flop's reset and scan enable.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - figure
+     - run K2
+     - run K3
+   * - host clusters, spare cells, spare area
+     - 10, 2,955, 41,132 um2
+     - 16, 2,977, 42,007 um2
+   * - utilization at placement, function and all
+     - 62.5%, 63.1%
+     - 62.4%, 63.1%
+   * - ``axi_clk`` sinks, chain 15
+     - 291, 291 flops
+     - 297, 297 flops
+   * - clock tree, setup and hold slow / fast
+     - +0.203, +0.223 / +0.100 ns, 562 hold cells
+     - +0.154, +0.209 / +0.100 ns, 724 hold cells
+   * - global route
+     - 0 edges, +0.262 ns
+     - 0 edges, +0.166 ns, tightest area 117%
+   * - detailed route, setup, hold slow / fast
+     - +0.210, +0.189 / +0.051 ns
+     - +0.151, +0.214 / +0.037 ns, 0 router and 0 antenna violations
+   * - with fill, setup and hold slow / fast
+     - +0.181, +0.197 / +0.049 ns
+     - +0.150, +0.227 / +0.036 ns
+   * - ``clk`` at slow with fill
+     - 2.382 to 2.769 ns, skew 0.386 ns
+     - 2.415 to 2.817 ns, skew 0.402 ns
+   * - ``axi_clk`` at slow with fill
+     - 2.658 to 2.697 ns, skew 0.039 ns
+     - 2.693 to 2.770 ns, skew 0.077 ns
+
+The worst setup paths are bank reads into their read registers (``u_bank6.dout[32]``, +0.15 ns in the flow's final report), as in release 2.0.1. The ``axi_clk`` tree took a chain of ten cells for its 297 flops and 16 spare gates. The control registers of run K3, timed by ``make release21-reach``, give the figures of the specification's *Reach and pitch*: the worst 0.591 ns, at ``u_csr.ack_rdata[59]``, and five bits of that word under the 1.02 ns that a fix at the full reach costs.
+
+The check, with the registers unit now held to the ``axi_clk`` types, failed run K3 at the unit's east end::
+
+    MISS sg13g2_sdfrbpq_1@axi_clk: 2 registers lie beyond 200 um of the nearest spare, the farthest u_csr.bank_req[3]$_DFFE_PN0P_
+    MISS sg13g2_slgcp_1@axi_clk: 1 registers lie beyond 200 um of the nearest spare, the farthest u_csr.bank_req[3]$_DFFE_PN0P_
+
+``u_csr.bank_req[3]`` and ``[7]`` stand at x 2,029 and 2,031 um, 380 um east of the channel's centre line, and the nearest ``axi_clk`` flop lay 261.5 um away. Host clusters were widened to two columns each side (``spare_host_columns``, run K4).
+
+Run K4: two host columns each side
+----------------------------------
+
+With host clusters within two columns of the channel's centre line and south of the gain memory, 26 clusters carried the ``axi_clk`` flop and gate (2,997 spare cells, 42,950 um2), and the flow closed better than run K3: +0.209 ns routed and +0.207 ns with fill, hold +0.265 and +0.053 ns (+0.276 and +0.050 ns with fill), ``clk`` from 2.384 to 2.773 ns with fill. The new placement then put one bank request of the registers unit beside the bank that it serves, north of the gain memory::
+
+    sg13g2_sdfrbpq_1@axi_clk count 26 largest distance 222.2 um (bound 200) at u_csr.bank_req[0]$_DFFE_PN0P_
+    sg13g2_slgcp_1@axi_clk count 26 largest distance 235.1 um (bound 200) at u_csr.bank_req[0]$_DFFE_PN0P_
+
+``u_csr.bank_req[0]`` stood at (1438, 1254) um, while the rest of the unit lies south of the centre channel. The registers of the unit follow their loads, so the host band runs the full height of the die (run K5).
+
+A sign-off run on run K2's layout
+---------------------------------
+
+Before the review's rows Q4 and Q5 changed the layout, ``make release21-run`` ran in a clean checkout of ``4e31fdd``, whose release 2.1 layout is run K2's byte for byte (the same final DEF, and the GDS with the same checksum, ``bbaff96c...``, as the working folder's). Its sign-off with ``--record`` and ``-j 8`` took 57 minutes::
+
+    PASS  lvs          12 of 12 items passed, 2400 s
+    OPEN  drc          3 of 4 items passed, 3380 s
+            fail rule/TM2.c: 1 of '5.25. TM2.c: Min. global TopMetal2 density [%]: 25.00.' at (1650.96, 1031.94) in lqg_slice
+    PASS  faults       3 of 3 items passed, 55 s
+    SIGNOFF OPEN lqg_slice_133_spares (not signed off): 30 passed; open: drc; not applicable: rebuilt, levels, record
+
+Every other check passed, among them ``structure``, ``equiv``, ``rtl``, ``frozen``, ``slack``, ``clocks``, ``ir``, ``routing`` and ``lvs`` with the spares in the layout. The run was stopped after the sign-off, before its own checks and release 1.0's sign-off, since the layout was to change. Its record rows were not kept.
+
+Run K5: the host band over the whole height
+-------------------------------------------
+
+Host clusters within two columns of the centre line over the whole height of the die (46 clusters, 44,932 um2) gave a placement in which 0.9% of the die was over 100% of what detailed routing can fill, against 0.4% in run K2. The router ended with no violation, but the ECO stage found the layout open::
+
+    [WARNING DRT-9953] Not marked, though sign-off can fail a finished layout for them: ... 250 open(s), dead end(s) or other faults of wiring (check_wiring).
+    [ERROR RCX-0577] 250 faults of the layout; no parasitics are kept.
+
+The open nets (``_047011_`` among them, in lane 0's logic at (700, 800) um) lie far from the host band. A second run of the same routing gave the same faults, so the result repeats. The route stage counts the router's violations, not opens, and its extraction reports them as warnings only; the ECO stage's extraction stops on them, which held the run to its bar. The cause in the router was not traced.
+
+Run K6: the host band to the first row past the gain memory
+------------------------------------------------------------
+
+Host clusters within two columns of the centre line, up to the first grid row past the gain memory, take the bank request of run K4 in and leave the north of the die as in run K4. Beside it, the layout of run K5's band with a placement density of 0.65 in place of 0.66 routed too (+0.172 ns, hold +0.249 and +0.034 ns), but its ``clk`` tree reached 2.984 ns at slow with 0.528 ns of skew, so it was not kept. Run K6 is release 2.1's layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - figure
+     - release 2.0.1 (run G7)
+     - release 2.1 (run K6)
+   * - spare cells, area
+     - none
+     - 3,007 in 155 clusters, 31 host clusters; 43,422 um2, 0.65% of the core
+   * - utilization at placement
+     - 62.5%
+     - 62.5% for the function, 63.2% with the spares
+   * - clock tree, setup and hold slow / fast
+     - +0.096, +0.238 / +0.100 ns, 514 hold cells
+     - +0.170, +0.226 / +0.100 ns, 919 hold cells
+   * - global route
+     - 0 edges, +0.227 ns
+     - 0 edges, +0.193 ns, 276 hold cells; 1.2% of the die over 100%
+   * - detailed route, setup, hold slow / fast
+     - +0.210, +0.256 / +0.028 ns
+     - +0.182, +0.257 / +0.067 ns, 0 router and 0 antenna violations, no fault of wiring
+   * - with fill, setup and hold slow / fast
+     - +0.203, +0.271 / +0.032 ns
+     - +0.159, +0.265 / +0.064 ns
+   * - skew at slow and fast with fill
+     - ``clk`` 0.398 and 0.238 ns, ``axi_clk`` 0.058 and 0.029 ns
+     - ``clk`` 0.375 and 0.197 ns, ``axi_clk`` 0.138 and 0.112 ns
+   * - scan chain 15, ``axi_clk`` sinks
+     - 281
+     - 312
+
+The worst setup path with fill is a bank read into its read register (``u_bank6.dout[32]``), as before. The ``axi_clk`` tree now reaches 31 spare flops and 31 spare gates along the host band, from the south edge to past the gain memory, so its skew grew from 0.04 to 0.14 ns at slow; it lands later than the ``clk`` registers at fast (means 1.194 and 1.189 ns), so the crossing from ``axi_clk`` to ``clk`` gains hold. Every register has a spare of each type within 191.5 um on the final layout, the ``axi_clk`` flop within 180.6 um and the ``axi_clk`` gate within 176.3 um of every register of the AXI slave and of the registers unit. The control registers of run K6 (``make release21-reach``) give the specification's figures: the worst 0.616 ns at ``u_csr.ack_rdata[59]``, and nine registers under the 1.02 ns of a fix at the full reach.

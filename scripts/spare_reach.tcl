@@ -129,5 +129,11 @@ foreach share {0.0 0.01 0.05 0.10 0.25 0.50} {
     set entry [lindex $slacks [expr {int($share * ($count - 1))}]]
     puts $summary [format "  %3.0f%%  %7.3f ns  %s" [expr {100 * $share}] [lindex $entry 1] [lindex $entry 0]]
 }
+# registers with less slack than a fix at the full reach costs
+set fix_cost [expr {[info exists ::env(REACH_FIX_NS)] ? $::env(REACH_FIX_NS) : 1.02}]
+foreach entry $slacks {
+    if {[lindex $entry 1] >= $fix_cost} break
+    puts $summary [format "  under %.2f ns: %7.3f ns  %s" $fix_cost [lindex $entry 1] [lindex $entry 0]]
+}
 close $summary
 puts [read [open $reach_dir/control_slack.txt]]
