@@ -752,6 +752,7 @@ release21-place: release21-spares
 # the flow's bars
 release21-route: release21-spares
 	$(G21_MAKE) check-route
+	$(MAKE) $(G21_FLOW)/6_1_reset.def
 
 # the placed layout against the floorplan and scan targets, the function's
 # cells to 62% and the spares to their own area
@@ -786,9 +787,19 @@ release21-fill: release21-spares
 	$(G21_MAKE) final
 	$(MAKE) $(G21_FILL)/6_final.gds
 
-$(G21_DEF): $(G21_FLOW)/6_final.def $(STAGE_SCRIPTS) $(G133_SETTINGS) $(G21_SETTINGS) flow/fill.tcl flow/fill_rules.json
+# The flow does not time the test mode's reset bypass, whose removal at fast
+# the spares' deeper axi_clk tree shortened, so a stage of release 2.1 pads
+# the short reset pins on the final layout before the fill.
+$(G21_FLOW)/6_1_reset.def: $(G21_FLOW)/6_final.def $(STAGE_SCRIPTS) $(G133_SETTINGS) $(G21_SETTINGS) flow/reset_removal.tcl \
+    constraints/test.sdc
+	$(call logged,RESET_START=$(G21_FLOW)/6_final.odb FLOW_SETTINGS=$(G21_SETTINGS) \
+	    $(call layout_session,$(G21_DIR),$(G133_THREADS)) flow/reset_removal.tcl,$(G21_FLOW)/6_1_reset.log)
+	grep "^reset_removal:" $(G21_FLOW)/6_1_reset.log
+	python3 scripts/check_route.py $(G21_FLOW)/6_1_reset.rpt
+
+$(G21_DEF): $(G21_FLOW)/6_1_reset.def $(STAGE_SCRIPTS) $(G133_SETTINGS) $(G21_SETTINGS) flow/fill.tcl flow/fill_rules.json
 	mkdir -p $(G21_FILL)
-	$(call logged,FILL_DIR=$(G21_FILL) FILL_START=$(G21_FLOW)/6_final.odb FLOW_SETTINGS=$(G21_SETTINGS) \
+	$(call logged,FILL_DIR=$(G21_FILL) FILL_START=$(G21_FLOW)/6_1_reset.odb FLOW_SETTINGS=$(G21_SETTINGS) \
 	    $(call layout_session,$(G21_DIR),$(G133_THREADS)) flow/fill.tcl,$(G21_FILL)/6_final.log)
 	cat $(G21_FILL)/6_final.rpt
 
