@@ -79,6 +79,9 @@ Each check that the project writes was run once on a bad input and failed there.
    * - ``scripts/pair_strip.py`` on the grade (``make grade133-pair-drc``)
      - the strip of two abutted copies of the grade with one Metal3 fill shape moved 0.1 um from the east copy's metal. In the release run the shape went beside an east pin whose west partner lay in the same gap, joined the pair and broke no rule, so the bad input passed: the target now skips such shapes
      - first run: passed, a miss of the check; after the change: 1 marker of M3Fil.c in the counted band
+   * - ``scripts/pair_strip.py`` on release 2.1 (``make release21-pair-drc``)
+     - the strip of two abutted copies of release 2.1 with one fill shape moved 0.1 um from the east copy's metal. In the release run of ``48c2934`` a Metal3 fill shape went 0.1 um from a via pad 11.9 um inside the east copy, over the wire that the pad sits on, joined it and broke no rule, so the bad input passed and the target failed. The bad input now passes over every target with any other shape of either copy, drawn or fill, within 0.5 um of the moved shape, and keeps to the counted band; it then takes a Metal2 fill shape beside the east copy's drawn Metal2 at the boundary on release 2.1 and on release 1.2
+     - first run: passed, a miss of the check; after the change: 1 marker of M2Fil.c in the counted band on release 2.1's and on release 1.2's layout
    * - ``make typ-pair-check``
      - none of its own; it runs ``scripts/compare_pair.py``, seen to fail at slow in every run of the pair checks
      - 

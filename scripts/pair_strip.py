@@ -48,6 +48,8 @@ HALF_WIDTH_UM = 50.0
 # (20 um from N+ Activ to a substrate tie), so a marker that has any part
 # further than 21 um from both cut lines is counted.
 CUT_MARGIN_UM = 21.0
+# the counted band's half width about the boundary
+COUNTED_HALF_UM = HALF_WIDTH_UM - CUT_MARGIN_UM
 
 RUN_MINUTES = 60
 
@@ -77,9 +79,10 @@ def die_area(def_path):
 
 def misplace_shape(layout, strip, boundary):
     """Moves copy 0's fill shape nearest its east edge to 0.1 um short of copy 1's nearest drawn shape on the
-    same metal, or else a drawn Metal2 box. A shape of copy 1 whose gap holds copy 0's own metal, such as an east
-    pin facing its west partner, is passed over, since the moved shape would join that metal and break no rule.
-    Returns what was moved."""
+    same metal, or else a drawn Metal2 box, within the counted band. A shape of copy 1 is passed over where any
+    other shape of either copy on the drawn or the fill layer lies within the clearance of the moved shape: an
+    east pin facing its west partner, or a via pad on a wire that the moved shape would overlap, since the moved
+    shape would then join that metal and break no rule. Returns what was moved."""
     for moved_layer, target_layer in MISPLACED_LAYERS:
         moved_index, target_index = layout.find_layer(*moved_layer), layout.find_layer(*target_layer)
         if moved_index is None or target_index is None:
@@ -96,24 +99,35 @@ def misplace_shape(layout, strip, boundary):
         if nearest_west is None:
             continue
         shape, outline = nearest_west
-        east, west = [], []
+        east = []
         shapes = strip.begin_shapes_rec(target_index)
         while not shapes.at_end():
             drawn = shapes.shape()
             if drawn.is_box() or drawn.is_polygon() or drawn.is_path():
                 box = drawn.dbbox().transformed(shapes.dtrans())
-                if box.left >= boundary:
+                if box.left >= boundary and box.left < boundary + COUNTED_HALF_UM - MISPLACED_CLEAR_UM:
                     east.append(box)
-                elif box.right > boundary - outline.width() - MISPLACED_CLEAR_UM:
-                    west.append(box)
             shapes.next()
+
+        def others_within(reach, nearest_east):
+            """True where a shape on the drawn or the fill layer, other than the target and the shape to be
+            moved, touches the moved shape's clearance."""
+            for index in (target_index, moved_index):
+                near = strip.begin_shapes_rec_touching(index, reach.to_itype(layout.dbu))
+                while not near.at_end():
+                    box = near.shape().dbbox().transformed(near.dtrans())
+                    if not (index == target_index and box == nearest_east) and not (index == moved_index and box == outline):
+                        return True
+                    near.next()
+            return False
+
         moved = None
         for nearest_east in sorted(east, key=lambda box: (box.left, box.bottom)):
             candidate = db.DBox(0, 0, outline.width(), outline.height())
             candidate = candidate.moved(nearest_east.left - MISPLACED_GAP_UM - candidate.right,
                                         nearest_east.center().y - candidate.center().y)
             reach = candidate.enlarged(MISPLACED_CLEAR_UM, MISPLACED_CLEAR_UM)
-            if not any(reach.touches(box) for box in west):
+            if not others_within(reach, nearest_east):
                 moved = candidate
                 break
         if moved is None:
