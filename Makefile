@@ -852,7 +852,7 @@ release21-pair-drc:
 	$(MAKE) release12-pair-drc STRIP_GDS=$(G21_FILL)/6_final.gds STRIP_DIR=$(G21_DIR)/strip
 
 release21-fill-timing:
-	$(MAKE) -j 3 release12-fill-timing FILL_TIMING_DIR=$(G21_DIR)/fill_timing FILL_TIMING_BEFORE=$(G21_FLOW)/6_final.def \
+	$(MAKE) -j 3 release12-fill-timing FILL_TIMING_DIR=$(G21_DIR)/fill_timing FILL_TIMING_BEFORE=$(G21_FLOW)/6_1_reset.def \
 	    FILL_TIMING_AFTER=$(G21_DEF) FILL_TIMING_FUNC_SDC=$(G133_SDC)
 
 # sign-off of release 2.1, which needs release 1.2's layout for its frozen
