@@ -764,7 +764,7 @@ release21-early:
 	$(G21_SIGNOFF) --early $(G21_FLOW)/3_place.def --out $(SIGNOFF_DIR)/release21_early
 
 release21-equiv:
-	$(G21_MAKE) equiv-route
+	$(G21_MAKE) equiv-route EQROUTE_DEF=$(G21_FLOW)/6_1_reset.def
 
 # Every register within reach of a spare of each type, on the placed layout
 # and on the latest final layout, which must exist; then once on the placed
