@@ -90,7 +90,7 @@ Each check that the project writes was run once on a bad input and failed there.
      - exit 1: "11268 registers lie beyond 200 um of the nearest spare" (run K6); "no spare of type sg13g2_xnor2_1 (role xnor2_0)"; "spare_c000_flop_clk/RESET_B is not on the clk domain's reset, it comes from spare_c000_hi"; "spare_c000_gate_clk/SCE is not on scan_en through buffers"
    * - ``scripts/check_floorplan.py`` with the spare settings
      - release 2.1's placed DEF with the spares' limit set to 30,000 um2 in a further settings file; release 2.0.1's placed DEF, which has no spares, with release 2.1's settings
-     - exit 1: "spares take 41132 um2, over their limit of 30000 um2"; "no cell carries the spare prefix spare_"
+     - exit 1: "spares take 41132 um2, over their limit of 30000 um2"; "no cell carries the spare prefix ``spare_``"
    * - ``make release21-gds-repeat``
      - the two streams before their time stamps are set to zero, from the same filled layout of run K2
      - two checksums (``c41efa0c...`` and ``2b106d0d...``), where the streams without time stamps give one (``bbaff96c...``)

@@ -304,7 +304,34 @@ Each row is a run of the flow at full size (``MODES`` = 32, ten SRAMs). Slacks a
      - 0
      - 0 router, 0 antenna
      - 3,007 spare cells, 43,422 um2; 62.5% for the function, 63.2% in all
+   * - K7
+     - release 2.1: run K6 with the reset removal stage, the flow of ``42e3677``
+     - final, reset delays, fill, GDS with Activ fill and no time stamps
+     - +0.182 (+0.159 with fill)
+     - 0
+     - +0.257 slow, +0.067 fast (+0.064 with fill); removal in test mode +0.1 ns or more at fast
+     - 0
+     - 0 router, 0 antenna
+     - as run K6, with 5 delay cells on reset pins
+   * - X1
+     - release 2.1: its release run in the clean checkout of ``7aede23``
+     - sign-off, SIGNOFF OPEN (TM2.c)
+     - +0.174 (+0.094 with every fill shape grounded)
+     - 0
+     - +0.245 slow, +0.068 fast in both modes; the crossing from ``axi_clk`` +0.104 fast
+     - 0
+     - TM2.c only
+     - run K7's layout; 176,586 cells, 64.8%
+   * - X2
+     - release 1.0 (``make signoff``) in the same checkout
+     - sign-off, SIGNOFF PASS
+     - +0.346
+     - 0
+     - +0.221 slow, +0.042 fast
+     - 0
+     - clean
+     - run 9's layout
 
-From run 8 on, the routed stages read sign-off's RC corners (slow with max RC, fast with min RC), so their slacks and the hold column are on the parasitics that sign-off times. Runs G1 to G7 are timed at 7.5 ns; "with fill" is the fill stage's extraction, which counts the fill as grounded metal. Runs V1 to V4 are sign-off runs, and their slacks are sign-off's.
+From run 8 on, the routed stages read sign-off's RC corners (slow with max RC, fast with min RC), so their slacks and the hold column are on the parasitics that sign-off times. Runs G1 to G7 are timed at 7.5 ns; "with fill" is the fill stage's extraction, which counts the fill as grounded metal. Runs V1 to V4, X1 and X2 are sign-off runs, and their slacks are sign-off's.
 
-Records: synthesis (``synthesis.rst``), the placement runs (``placement.rst``), the first routed run (``routing.rst``), the outline at 62% (``outline.rst``, runs 5 to 7), the flow on sign-off's RC corners with its correlation table (``corners.rst``, runs 7 to 9), the sign-off runs (``signoff.rst``), the ECO of release 1.1 (``eco1.rst``, runs E1 to E11), the fill of release 1.2 (``fill.rst``, runs F1 to F9), the timing of the test mode (``test_mode.rst``, sign-off runs T1 and T2 on run E11), the timing with fill (``fill_timing.rst``, run FT1), the runs of the 133 MHz grade of release 2.0 (``grade133.rst``, runs G1 to G7), the bench's precision and the verdicts of every release from one checkout in release 2.0.1 (``release201.rst``, runs V1 to V4), the spare cells of release 2.1 with its release run (``release21.rst``, runs K1 to K6, X1 and X2) and the checks seen to fail (``checks.rst``). The picture ``place.png`` is run 7's placement, drawn by ``flow/image.tcl`` and scaled by ``make runs/place.png``; ``layout.png`` is run 9's routed macro, drawn the same way and scaled by ``make runs/layout.png``. ``eco1_cells.png`` is run E11's macros and added cells, drawn the same way and scaled by ``make runs/eco1_cells.png``. ``fill.png`` is a 60 by 40 um crop of run F9's metal fill and ``fill_layout.png`` the whole filled die, drawn by ``flow/image_crop.tcl`` with fill shown and scaled by ``make runs/fill.png`` and ``make runs/fill_layout.png``. ``spares.png`` is run K6's memories and spare cells, drawn by ``flow/image.tcl`` and scaled by ``make runs/spares.png``.
+Records: synthesis (``synthesis.rst``), the placement runs (``placement.rst``), the first routed run (``routing.rst``), the outline at 62% (``outline.rst``, runs 5 to 7), the flow on sign-off's RC corners with its correlation table (``corners.rst``, runs 7 to 9), the sign-off runs (``signoff.rst``), the ECO of release 1.1 (``eco1.rst``, runs E1 to E11), the fill of release 1.2 (``fill.rst``, runs F1 to F9), the timing of the test mode (``test_mode.rst``, sign-off runs T1 and T2 on run E11), the timing with fill (``fill_timing.rst``, run FT1), the runs of the 133 MHz grade of release 2.0 (``grade133.rst``, runs G1 to G7), the bench's precision and the verdicts of every release from one checkout in release 2.0.1 (``release201.rst``, runs V1 to V4), the spare cells of release 2.1 with its release run (``release21.rst``, runs K1 to K7, X1 and X2) and the checks seen to fail (``checks.rst``). The picture ``place.png`` is run 7's placement, drawn by ``flow/image.tcl`` and scaled by ``make runs/place.png``; ``layout.png`` is run 9's routed macro, drawn the same way and scaled by ``make runs/layout.png``. ``eco1_cells.png`` is run E11's macros and added cells, drawn the same way and scaled by ``make runs/eco1_cells.png``. ``fill.png`` is a 60 by 40 um crop of run F9's metal fill and ``fill_layout.png`` the whole filled die, drawn by ``flow/image_crop.tcl`` with fill shown and scaled by ``make runs/fill.png`` and ``make runs/fill_layout.png``. ``spares.png`` is run K6's memories and spare cells, drawn by ``flow/image.tcl`` and scaled by ``make runs/spares.png``.

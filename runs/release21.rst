@@ -141,7 +141,7 @@ Sign-off checks on run K2 in the working folder (``--only`` with ``-j 8``, befor
 The spares, with their open outputs and tied inputs, needed no entry in the configuration: ``structure``, ``equiv`` and ``rtl`` pass with them. The routed netlist with the spares is proved equal to release 1.1's RTL by the equivalence checker as well (``make release21-equiv``, EQUIVALENT, exit 0). The own checks on the filled layout all passed: ``check-clock`` (the numbers above), the scan shift through all 16 chains with the spare flops in them, the four-state reset check, the pin check against release 1.2's abstract, and both pair checks within 33.3 ps at slow and 25.5 ps at fast, at ``scan_in[14]``.
 
 Run K3: host clusters by the registers, and an ``axi_clk`` clock gate
---------------------------------------------------------------------
+----------------------------------------------------------------------
 
 The review of the plan (rows Q1 to Q8 of ``doc/design_review.rst``) was worked on run K2. Two of its rows changed the layout. Row Q5: host clusters stopped south of the state memory, while the registers unit reaches the centre channel, and six of its registers lay more than 200 um from every ``axi_clk`` flop (``u_csr.bank_req[0]`` at 390 um). Row Q4: no spare clock gate was on ``axi_clk``. In run K3 host clusters are those within one column of the channel's centre line and south of the gain memory, and each holds an ``axi_clk`` clock gate beside its ``axi_clk`` flop (``spare_host_cells``). The clock gate's role is renamed ``gate_clk``. Rows Q3 and Q6 changed the check, which now expects every type that the settings give, holds the registers of the AXI slave and of the registers unit to the ``axi_clk`` types, and traces every spare flop's reset and scan enable.
 
@@ -260,3 +260,150 @@ Host clusters within two columns of the centre line, up to the first grid row pa
      - 312
 
 The worst setup path with fill is a bank read into its read register (``u_bank6.dout[32]``), as before. The ``axi_clk`` tree now reaches 31 spare flops and 31 spare gates along the host band, from the south edge to past the gain memory, so its skew grew from 0.04 to 0.14 ns at slow; it lands later than the ``clk`` registers at fast (means 1.194 and 1.189 ns), so the crossing from ``axi_clk`` to ``clk`` gains hold. Every register has a spare of each type within 191.5 um on the final layout, the ``axi_clk`` flop within 180.6 um and the ``axi_clk`` gate within 176.3 um of every register of the AXI slave and of the registers unit. The control registers of run K6 (``make release21-reach``) give the specification's figures: the worst 0.616 ns at ``u_csr.ack_rdata[59]``, and nine registers under the 1.02 ns of a fix at the full reach.
+
+Sign-off of run K6: the test mode's reset removal
+--------------------------------------------------
+
+``make release21-run`` in a clean checkout of ``0628bfe`` rebuilt run K6 byte for byte (the same final DEF, and the GDS with the checksum of the working folder's, ``2fafb075...``) and built the hand-off set, 34 files with the spare list, its manifest naming ``0628bfe``. Its sign-off failed one item::
+
+    FAIL  slack        41 of 42 items passed, 732 s
+            fail removal/shift/fast_1p32V_m40C: -0.060663 ns (at least 0), rst_n to u_axi.axi_wready$_DFF_PN0_/RESET_B; 1 of 1018 endpoints miss, by 0.06066 ns in all
+
+In ``shift`` the reset synchronizers are bypassed, so ``rst_n``, an input timed against ``clk``, reaches the AXI ready flags through the host reset's multiplexer. The flag's ``axi_clk`` arrives at 1.226 ns at fast, through one more level of the tree than in release 2.0.1, which now reaches the host band's spare flops and gates past the gain memory, while the reference ``clk`` register sees 1.120 ns; with the 0.25 ns of uncertainty between the clocks and a removal time of 0.069 ns, the reset edge at 1.347 ns is 0.061 ns early. Release 2.0.1's ``axi_clk`` registers led by 0.11 ns at fast and its removal there had +0.201 ns. The flow times the resets with ``test_mode`` at 0 and never saw the path. The run was stopped there.
+
+Run K7: delay cells on the short reset pins
+-------------------------------------------
+
+``flow/reset_removal.tcl`` runs on the flow's final layout of release 2.1. It times ``constraints/test.sdc`` at fast on the layout's extraction, puts an sg13g2_dlygate4sd3_1 in front of every reset pin whose removal is under 0.1 ns, legalizes the new cells with the rest locked, places the fillers again and routes the touched nets; the fill stage then starts from its database. On run K6's layout::
+
+    reset_removal: u_axi.axi_wready$_DFF_PN0_/RESET_B removal -0.053 ns at fast
+    reset_removal: u_axi.axi_arready$_DFF_PN0_/RESET_B removal 0.018 ns at fast
+    reset_removal: u_axi.axi_awready$_DFF_PN0_/RESET_B removal 0.073 ns at fast
+    reset_removal: u_reset_axi.sync_stage[1]$_DFF_PN0_/RESET_B removal 0.098 ns at fast
+    reset_removal: u_reset_axi.sync_stage[0]$_DFF_PN0_/RESET_B removal 0.098 ns at fast
+    reset_removal: 5 delay cells
+    reset_removal: 5 cells placed, 9 nets to route again
+    reset_removal: test mode, worst min slack 0.067 ns at fast
+
+The stage took 30 seconds, with 0 router and 0 antenna violations, and left the functional figures of run K6 (setup +0.182 ns, hold +0.257 and +0.067 ns). Sign-off's ``slack`` check on the filled layout in the working folder then passed, 42 of 42 items (``--only slack,clocks,electrical,structure``).
+
+A first release run, at ``48c2934``
+-----------------------------------
+
+``make release21-run`` in a clean checkout of ``48c2934`` rebuilt run K7 (the GDS with the checksum ``0fa49942...`` of the working folder's) and its hand-off set, 34 files with its manifest naming ``48c2934``, and release 2.1's sign-off with ``--record`` gave SIGNOFF OPEN lqg_slice_133_spares, 30 passed, open on TM2.c alone, in 59 minutes. Of the own checks that followed, the strip DRC's bad input passed where it must fail::
+
+    pair_strip: 30/22 shape (3297.725,1412.625;3298.725,1413.625) moved to (3312.675,985.66;3313.675,986.66), 0.1 um from copy 1's 30/0 shape (3313.775,986.06;3314.065,986.26)
+    pair_strip: pass, no marker in the counted band, in 169 s
+    release12-pair-drc: FAIL, a strip with a misplaced fill shape passed
+
+The target shape was a via pad 11.9 um inside the east copy, and the moved fill shape lay over the Metal3 wire that the pad sits on, so it joined that wire and broke no rule. The strip itself passed (no marker in the counted band). ``88b12c8`` makes the bad input pass over any target with another shape of either copy, drawn or fill, within 0.5 um of the moved shape, and keeps it in the counted band; it then gives one M2Fil.c marker on release 2.1's and on release 1.2's layout (``checks.rst``). The fill timing of that run compared the filled layout with the flow's layout before the reset removal stage, so its removal rows mixed the stage's delay cells with the fill (``none`` at -0.061 ns in ``shift`` at fast); ``7aede23`` compares with the stage's layout. The run was stopped before release 1.0's sign-off, and its record rows were not kept.
+
+Run X1: release 2.1's release run
+---------------------------------
+
+``make release21-run`` in a clean checkout of ``7aede23``, beside the locked files, at pinned thread counts (the layouts on 6 threads for release 2.1 and 8 for releases 1.0 to 1.2, sign-off with ``-j 8``). The layouts of releases 1.0 to 1.2 and release 2.1's hand-off set were built side by side in 14 minutes; the hand-off set's manifest names ``7aede23`` with no uncommitted change::
+
+    write_manifest: 34 files in build/release21/handoff/MANIFEST.txt, commit 7aede23
+    0fa49942cd411a549c2740e9f191313d90598de025b6a70d97f03edf420d934d  build/release21/handoff/lqg_slice.gds
+
+The GDS has the checksum of the working folder's and of the run at ``48c2934``: three builds of run K7's layout, one checksum. Sign-off on ``signoff/lqg_slice_133_spares.toml`` with ``--record`` and ``-j 8`` took 58 minutes::
+
+    PASS  slack        42 of 42 items passed
+    PASS  frozen       4 of 4 items passed
+    PASS  equiv        6 of 6 items passed
+    PASS  rtl          7 of 7 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  lvs          12 of 12 items passed
+    PASS  routing      6 of 6 items passed
+    OPEN  drc          3 of 4 items passed
+            fail rule/TM2.c: 1 of '5.25. TM2.c: Min. global TopMetal2 density [%]: 25.00.' at (1650.96, 1031.94) in lqg_slice [open: ...]
+    PASS  faults       3 of 3 items passed
+    N/A   record       19 figures were written to runs/signoff.csv, not compared
+    SIGNOFF OPEN lqg_slice_133_spares (not signed off): 30 passed; open: drc; not applicable: rebuilt, levels, record
+
+The slack items, against release 2.0.1's run V1::
+
+    setup/func/slow     0.17383 ns  u_kalman.store_slot[0] to u_kalman.u_lane1.store_data[0]      (V1 +0.213)
+    hold/func/slow      0.2452 ns   u_kalman.gain_wdata[49] to u_kalman.u_gain.u_macro/A_DIN[49] (V1 +0.251)
+    hold/func/fast      0.068203 ns u_kalman.walk_mode[1] to u_kalman.state_wdata[37]/SCD         (V1 +0.023)
+    setup/shift/slow    16.124 ns   hold/shift/slow 0.24519 ns  hold/shift/fast 0.068189 ns
+    recovery/shift      15.766 ns slow, 20.576 ns fast; removal/shift 0.46413 ns slow, 0.15122 ns fast (V1 +0.201 at fast)
+    drop/VDD 1.6928 %, drop/VSS 1.4571 %; total 192.9 mW on the run test=workload
+    size: 151858 synthesized cells; placement: 176586 placed cells, 64.8% utilisation
+    frozen: ports, pins, pin_order, outline 0 changes against release 1.2
+
+The crossing from ``axi_clk`` to ``clk`` at fast, from the run's timing table (``timing/func/fast_1p32V_m40C/sta.tsv``), has +0.104 ns at ``u_csr.host_wdata[2]`` from ``u_axi.req_wdata[2]``, where release 2.0.1 had +0.023 ns. The density report gives Activ 37.31%, GatPoly 21.66%, Metal1 46.06%, Metal2 36.54%, Metal3 36.62%, Metal4 40.32%, Metal5 46.02%, TopMetal1 35.01% and TopMetal2 0%. The faults were caught by the runs that caught them in release 2.0.1 (``workload``, ``saturation``).
+
+The own checks on the filled layout then passed, each seen to fail on its bad input in the same run::
+
+    clk       22439     10    2.361    2.636    2.736    0.375 2.361-2.499  pass          (slow)
+    axi_clk     312      0    2.713    2.749    2.851    0.138        -  pass
+    clk       22439     10    1.057    1.189    1.253    0.196 1.057-1.146  pass          (fast)
+    axi_clk     312      0    1.167    1.194    1.279    0.112        -  pass
+    check-clock: pass, and a tree over the window fails as it must
+    shift PASS in 1.9 s (16 chains, 0 mismatches, chain 15 with 312 axi_clk flops)
+    gate PASS in 0.7 s; rtl PASS in 0.2 s (four-state reset check)
+    check_pins: pass, the 326 pins and the size of build/release21/views/lqg_slice.lef equal those of build/release12/views/lqg_slice.lef
+    pin-check: pass, and an abstract with one pin moved fails as it must
+    func pair:  slow -13.8 ps setup, +7.5 ps hold; fast -7.4 ps setup, +5.8 ps hold; compare_pair: pass
+    shift pair: slow -14.0 ps setup, +7.4 ps hold; fast -7.4 ps setup, +5.8 ps hold; compare_pair: pass
+    check_spares: build/release21/flow/3_place.def has every register within 200 um of a spare of each type
+    check_spares: build/release21/fill/6_final.def has every register within 200 um of a spare of each type
+    release21-spare-check: pass, and the layout without the west NAND spares fails as it must
+    pair_strip: pass, no marker in the counted band, in 126 s
+    pair_strip: FAIL 1 markers in the counted band (M2Fil.c), in 120 s
+    release12-pair-drc: pass, and a strip with one fill shape moved onto the boundary fails as it must
+
+The fill timing (``make release21-fill-timing``), with every fill shape grounded, against the layout of the reset removal stage::
+
+    mode   corner check      no fill     fill grounded  change  path
+    func   slow   setup        0.174    0.174    0.094  -0.080  u_kalman.store_slot[0]$_DFF_PN0_ to u_kalman.u_lane1.store_data[0]$_DFF_P_/D
+    func   slow   hold         0.245    0.245    0.262  +0.017  u_kalman.gain_wdata[49]$_DFF_P_ to u_kalman.u_gain.u_macro/A_DIN[49]
+    func   fast   hold         0.068    0.068    0.062  -0.006  u_kalman.walk_mode[1]$_DFFE_PN0P_ to u_kalman.state_wdata[37]$_DFF_P_/SCD
+    shift  slow   setup       16.124   16.124   15.897  -0.227  rst_n to u_csr.ack_rdata[31]$_SDFFE_PP0P_/D
+    shift  fast   hold         0.068    0.068    0.062  -0.006  u_kalman.walk_mode[1]$_DFFE_PN0P_ to u_kalman.state_wdata[37]$_DFF_P_/SCD
+    shift  fast   removal      0.151    0.151    0.152  +0.001  rst_n to u_reset_core.sync_stage[0]$_DFF_PN0_/RESET_B
+
+Grounded fill costs the Kalman store path 0.080 ns, against 0.001 ns on release 2.0.1's memory read: release 2.1's worst path is a different one, the decode of the Kalman store slot into lane 1's store data, on which one sg13g2_nand4_1 drives 78 fF in 1.25 ns and an sg13g2_a22oi_1 35 fF in 0.90 ns (``timing/func/slow_1p08V_125C/setup.rpt``), so the added capacitance weighs more; it keeps +0.094 ns. Every slack of both modes stays at 0 or more with the fill grounded. The 19 rows of ``lqg_slice_133_spares`` that the run wrote are those of ``signoff.csv``.
+
+Inputs of releases 1.1, 1.2 and 2.0.1
+-------------------------------------
+
+``git diff --stat 70eb86e 7aede23 -- rtl constraints flow eco tb tests tools signoff Makefile scripts``::
+
+    Makefile                          | 236 +++++++++++++++++-
+    flow/reset_removal.tcl            | 131 ++++++++++
+    flow/settings_21.tcl              |  51 ++++
+    flow/spares.tcl                   | 355 ++++++++++++++++++++++++++
+    scripts/check_floorplan.py        |  25 +-
+    scripts/check_spares.py           | 512 ++++++++++++++++++++++++++++++++++++++
+    scripts/control_cells.py          |  92 +++++++
+    scripts/eco_cells_def.py          |  22 +-
+    scripts/gds_without_time.py       |  51 ++++
+    scripts/pair_strip.py             |  30 ++-
+    scripts/spare_list.py             |  72 ++++++
+    scripts/spare_reach.tcl           | 139 +++++++++++
+    signoff/lqg_slice_133_spares.toml |  94 +++++++
+    signoff/pending                   |   1 +
+    tools/README.rst                  |  32 ++-
+    15 files changed, 1821 insertions(+), 22 deletions(-)
+
+The new files are release 2.1's alone. Of the changed ones, the Makefile's removed lines are the two of the CI target's second make, which now runs release 2.1's flow; its other changes add release 2.1's targets and variables. ``scripts/check_floorplan.py`` takes several settings files and checks the spares only under spare settings, ``scripts/eco_cells_def.py`` gains a ``--prefix`` option for the spares' picture, ``scripts/pair_strip.py`` changes only the strip check's bad input, ``signoff/pending`` gains the row of ``lqg_slice_133_spares``, and ``tools/README.rst`` is a document. No file under ``rtl/``, ``constraints/``, ``eco/``, ``tb/`` or ``tests/``, no flow stage or settings of theirs and no configuration of theirs under ``signoff/`` changed, so releases 1.1, 1.2 and 2.0.1 were not run again. Release 1.0 ran in the same checkout (run X2).
+
+Run X2: release 1.0 in the same checkout
+----------------------------------------
+
+After run X1, the release run's ``make signoff`` with ``--record`` and ``-j 8`` on release 1.0's layout, which the same checkout had rebuilt::
+
+    PASS  faults       2 of 2 items passed
+    N/A   record       19 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS lqg_slice: 30 passed; not applicable: frozen, rebuilt, levels, record
+    setup/func/slow 0.34627 ns; hold/func/slow 0.22075 ns; hold/func/fast 0.041577 ns
+    clk       22245     10    2.402    2.706    2.834    0.432 2.402-2.613  pass
+    axi_clk     281      0    2.608    2.630    2.664    0.056        -  pass
+    check-clock: pass, and a tree over the window fails as it must
+    shift PASS in 1.6 s
+    compare_pair: pass, every slack within 100 ps (10.8 ps at slow, 5.7 ps at fast)
+    pin-check: pass, and an abstract with one pin moved fails as it must
+
+The rows of ``lqg_slice`` that it wrote equal the committed ones, so ``signoff.csv`` changed only by release 2.1's 19 new rows. The whole release run, layouts included, took 2 hours 11 minutes and ended with exit status 0.

@@ -37,6 +37,25 @@ lqg_slice_133,setup_slack_ns,0.213251
 lqg_slice_133,synth_cells,151858
 lqg_slice_133,timed_endpoints,117388
 lqg_slice_133,wire_length_um,9.86413e+06
+lqg_slice_133_spares,bench_cmd_latency,4
+lqg_slice_133_spares,bench_cycles,182806
+lqg_slice_133_spares,bench_frame_cycles,536
+lqg_slice_133_spares,bench_loop_latency,24
+lqg_slice_133_spares,bench_slope_latency,4
+lqg_slice_133_spares,bench_workload_end_ns,1.35683e+06
+lqg_slice_133_spares,bench_workload_start_ns,588649
+lqg_slice_133_spares,cell_area_um2,2.95528e+06
+lqg_slice_133_spares,core_area_um2,6.66611e+06
+lqg_slice_133_spares,die_area_um2,6.81477e+06
+lqg_slice_133_spares,excepted_endpoints,0
+lqg_slice_133_spares,exceptions,3
+lqg_slice_133_spares,hold_slack_ns,0.068189
+lqg_slice_133_spares,period_ns,7.5
+lqg_slice_133_spares,power_mw,192.887
+lqg_slice_133_spares,setup_slack_ns,0.173825
+lqg_slice_133_spares,synth_cells,151858
+lqg_slice_133_spares,timed_endpoints,118504
+lqg_slice_133_spares,wire_length_um,1.00494e+07
 lqg_slice_eco1,bench_cmd_latency,4
 lqg_slice_eco1,bench_cycles,182806
 lqg_slice_eco1,bench_frame_cycles,536

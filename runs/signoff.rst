@@ -520,3 +520,8 @@ Release 2.0.1 run
 -----------------
 
 ``make release-run`` in a clean checkout of ``70eb86e``, beside the locked files, ran the four sign-off runs one after another, each with ``--record`` and ``-j 8`` and each followed by its own checks: SIGNOFF OPEN lqg_slice_133 (30 passed, open on TM2.c alone), SIGNOFF PASS lqg_slice (30 passed), SIGNOFF PASS lqg_slice_eco1 (31 passed) and SIGNOFF OPEN lqg_slice_release12 (30 passed, open on TM2.c alone). ``record`` is not applicable in a run that writes the record, and every record that the four runs wrote equals the committed rows, so ``signoff.csv`` did not change. The excerpts are in ``release201.rst``.
+
+Release 2.1 run
+---------------
+
+``make release21-run`` in a clean checkout of ``7aede23``, beside the locked files: release 2.1's sign-off with ``--record`` and ``-j 8`` gave SIGNOFF OPEN lqg_slice_133_spares (30 passed, open on TM2.c alone; ``record`` not applicable in a run that writes it) and wrote the 19 rows of ``lqg_slice_133_spares`` in ``signoff.csv``; every own check passed. Release 1.0's ``make signoff`` in the same checkout then gave SIGNOFF PASS lqg_slice (30 passed), and the 19 rows of ``lqg_slice`` that it wrote equal the committed ones. A first run at ``48c2934`` had given the same sign-off verdict and figures, and was stopped after the strip check's bad input passed. The excerpts are in ``release21.rst`` (runs X1 and X2).
