@@ -156,7 +156,7 @@ Release 2.1 is the 133 MHz grade laid out again with 155 clusters of spare cells
    * - clock sinks
      - ``clk`` 22,439 (155 spare flops more), ``axi_clk`` 312 (31 more), and 155 spare clock gates on ``clk`` and 31 on ``axi_clk``
    * - insertion delay at slow (hand-off SPEF)
-     - CLOCK21
+     - ``clk`` 2.361 to 2.736 ns, skew 0.375 ns (release 2.0.1: 2.374 to 2.772 ns, 0.398 ns); ``axi_clk`` 2.713 to 2.851 ns, skew 0.138 ns (2.618 to 2.676 ns, 0.058 ns): the ``axi_clk`` tree reaches the host band's 31 spare flops and gates and lands about 0.1 ns later. The pins' skew limit between ``clk`` and ``axi_clk`` stands as before
    * - ``rtl/*.sv``, constraints
      - identical to release 2.0.1's
 

@@ -363,8 +363,97 @@ Every other figure of the grade is release 2.0's (setup +0.213 ns at slow, hold 
 Release 2.1
 -----------
 
-Release 2.1 is the 133 MHz grade laid out again with 155 clusters of spare cells, so that a logic fix found after the chip's masks are made can be made in metal and vias alone. The RTL, the constraints and the bench are release 2.0.1's, and the outline and pins release 1.2's. The specification's *Spare cells* derives the plan: the cell mix from the logic that a fix is likely to touch, a reach of 200 um from every register to a spare of each type, and a grid of 196.12 by 180 um that meets it. The spare stage (``flow/spares.tcl``) runs between the floorplan and global placement. It places the clusters at fixed, legal sites found by query, ties every logic input to its cluster's tie low, and puts each spare flop and clock gate on its domain's clock, reset, scan enable and scan chain, so that a later fix needs no new cell and moves none. The grade's flow then runs unchanged, but for the Metal3 reserve of global routing, cut from 5% to 0% for the state memory's corner that run G3 met (``runs/release21.rst``, run K1). The spares are not part of the function. The function's cells are those of release 2.0.1's synthesis (151,858), and the layout adds 2,955 spare cells (41,132 um2, 0.62% of the core), which the floorplan check holds to their own limit of 45,000 um2 while it holds the function's cells to 62% of the core. ``signoff/lqg_slice_133_spares.toml`` signs it off with the grade's locked limits and a ``[frozen]`` table that keeps release 1.2's ports, pins, pin order and outline. Its GDS is written with its time stamps at zero by a step that only release 2.1 uses, so two builds of one layout give one checksum, while releases 1.0 to 2.0.1 keep their streams as they were.
+Release 2.1 is the 133 MHz grade laid out again with 155 clusters of spare cells, so that a logic fix found after the chip's masks are made can be made in metal and vias alone. The RTL, the constraints and the bench are release 2.0.1's, and the outline and pins release 1.2's. The specification's *Spare cells* derives the plan: the cell mix from the logic that a fix is likely to touch, a reach of 200 um from every register to a spare of each type, and a grid of 196.12 by 180 um that meets it. The spare stage (``flow/spares.tcl``) runs between the floorplan and global placement. It places the clusters at fixed, legal sites found by query, ties every logic input to its cluster's tie low, and puts each spare flop and clock gate on its domain's clock, reset, scan enable and scan chain, so that a later fix needs no new cell and moves none. The 31 clusters of a band two columns each side of the south channel's centre line, up to the first row past the gain memory, also hold an ``axi_clk`` flop and clock gate for fixes in the AXI slave and the registers unit. The grade's flow then runs unchanged but for the Metal3 reserve of global routing, cut from 5% to 0% for the state memory's corner that run G3 met. A stage of release 2.1 (``flow/reset_removal.tcl``) then pads the reset pins whose removal in the test mode the spares' deeper ``axi_clk`` tree had cut below zero. ``runs/release21.rst`` records runs K1 to K7.
 
-The plan was read by a reviewer who had no part in it, who worked five fixes through it on release 2.1's layout (rows Q1 and on of ``doc/design_review.rst``), after a first reading of the request (rows W1 to W5).
+The spares are not part of the function. The function's cells are those of release 2.0.1's synthesis (151,858), and the layout adds 3,007 spare cells (43,422 um2, 0.65% of the core), which the floorplan check holds to their own limit of 45,000 um2 while it holds the function's cells to 62% of the core (62.5% at placement). ``signoff/lqg_slice_133_spares.toml`` signs it off with the grade's locked limits and a ``[frozen]`` table that keeps release 1.2's ports, pins, pin order and outline. Its GDS is written with its time stamps at zero by a step that only release 2.1 uses, so two builds of one layout give one checksum, while releases 1.0 to 2.0.1 keep their streams as they were.
 
-CI runs release 2.1's flow through detailed routing in place of release 2.0.1's, with the spare check, the floorplan check, the early sign-off check and the equivalence proof of the routed netlist with its spares. Release 2.0.1's flow stays buildable with ``make grade133-route`` and its release targets, and its inputs are unchanged.
+The plan was read by a reviewer who had no part in it, who worked five fixes through it on run K2's layout (rows Q1 to Q8 of ``doc/design_review.rst``), after a first reading of the request (rows W1 to W5). Rows Q4 and Q5 changed the layout (runs K3 to K6), rows Q3, Q6 and Q8 the check, and rows Q1, Q2 and Q7 the plan.
+
+Release 2.1 is commit ``7aede23``. ``make release21-run`` in a clean checkout of it, beside the locked files, built the layouts of releases 1.0 to 1.2 and release 2.1's hand-off set, and then ran release 2.1's sign-off with ``--record`` and ``-j 8`` and its own checks, and ``make signoff`` of release 1.0 the same way (``runs/release21.rst``, runs X1 and X2). Release 2.1's sign-off gave SIGNOFF OPEN lqg_slice_133_spares with 30 checks passed, open on TM2.c alone, the one row of ``signoff/pending`` under its name. Release 2.1 is therefore **not signed off**, for the same TopMetal2 rule as releases 1.2 and 2.0.1. ``structure``, ``equiv`` and ``rtl`` pass with the spares' open outputs and tied inputs, with no entry for them in the configuration. The 19 rows of ``lqg_slice_133_spares`` in ``runs/signoff.csv`` were written by that run; ``record`` is N/A in a run that writes. Release 1.0's sign-off in the same checkout gave SIGNOFF PASS lqg_slice (run X2).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 27 27
+
+   * - target
+     - required
+     - release 2.0.1
+     - release 2.1
+   * - core clock, slow corner, 5% OCV
+     - 7.5 ns
+     - +0.213 ns, the memory read of bank 6
+     - +0.174 ns, the Kalman store path (``u_kalman.store_slot[0]`` to ``u_kalman.u_lane1.store_data[0]``)
+   * - hold, slow and fast corners, both modes
+     - 0 ns or more
+     - +0.251 ns slow, +0.023 ns fast
+     - +0.245 ns slow, +0.068 ns fast (``u_kalman.walk_mode[1]`` to ``u_kalman.state_wdata[37]``)
+   * - hold of the crossing from ``axi_clk`` to ``clk`` at fast
+     - 0 ns or more
+     - +0.023 ns
+     - +0.104 ns (``u_axi.req_wdata[2]`` to ``u_csr.host_wdata[2]``)
+   * - with every fill shape grounded (``make release21-fill-timing``)
+     - 0 ns or more
+     - setup +0.212 ns at slow, hold +0.270 and +0.024 ns
+     - setup +0.094 ns at slow, hold +0.262 ns at slow and +0.062 ns at fast, in both modes
+   * - test mode
+     - setup, hold, recovery and removal at slow and fast
+     - setup +16.799 and +20.949 ns, hold +0.251 and +0.023 ns, recovery +15.437 and +20.410 ns, removal +0.564 and +0.201 ns
+     - setup +16.124 and +20.801 ns, hold +0.245 and +0.068 ns, recovery +15.766 and +20.576 ns, removal +0.464 and +0.151 ns
+   * - clock insertion and skew (``make check-clock``, hand-off SPEF)
+     - 2.2 to 3.0 ns, 0.6 ns
+     - ``clk`` 2.374 to 2.772 ns, skew 0.398 ns at slow, 0.238 ns at fast; ``axi_clk`` 2.618 to 2.676 ns
+     - ``clk`` 2.361 to 2.736 ns, skew 0.375 ns at slow, 0.196 ns at fast; ``axi_clk`` 2.713 to 2.851 ns, skew 0.138 ns at slow, 0.112 ns at fast
+   * - cells
+     - 
+     - 151,858 synthesized, 172,361 in the final layout
+     - 151,858 synthesized for the function and 3,007 spare cells apart; 176,586 in the final layout
+   * - utilization
+     - 62% for the function, plus one point
+     - 63.7% in sign-off
+     - 62.5% for the function at placement, 63.2% with the spares; 64.8% in sign-off
+   * - outline, pins
+     - release 1.2's
+     - ``frozen``: 0 changes
+     - ``frozen``: 0 changes to ports, pins, pin order and outline; every pin and the size of the abstract equal release 1.2's
+   * - spare reach (``make release21-spare-check``)
+     - 200 um
+     - no spares
+     - 191.5 um at most on the placed and on the final layout; ``axi_clk`` flop 180.6 um and gate 176.3 um from every register of the AXI slave and of the registers unit
+   * - abutted pair against the views
+     - within 100 ps
+     - 17.8 ps at slow, 10.5 ps at fast
+     - ``func`` 13.8 ps at slow and 7.4 ps at fast; ``shift`` 14.0 and 7.4 ps (typical not run)
+   * - strip DRC across two copies
+     - no marker
+     - pass
+     - pass, and fails as it must with one fill shape moved 0.1 um from the neighbour's metal
+   * - router and antenna violations
+     - 0
+     - 0 and 0
+     - 0 and 0 through the reset stage and the fill; sign-off's ``routing`` finds 0 opens, 0 shorts and 0 violations
+   * - IR drop, power
+     - 3% per rail
+     - 1.79% and 1.44%; 186.8 mW
+     - 1.69% on ``VDD``, 1.46% on ``VSS``; 192.9 mW in the bench's workload at 7.5 ns
+   * - DRC, LVS, density
+     - clean
+     - LVS clean; DRC clean but TM2.c
+     - LVS clean; DRC clean on the kit's main and density rules but TM2.c (no extra rules); Activ 37.31%, Metal1 46.06%, Metal2 36.54%, Metal3 36.62%, Metal4 40.32%, Metal5 46.02%, TopMetal1 35.01%
+   * - equivalence with release 1.1's RTL
+     - proved
+     - EQUIVALENT
+     - sign-off's ``equiv`` and ``rtl`` pass on the final netlist with the spares; the equivalence checker gives EQUIVALENT on the synthesized netlist and on the netlist of the reset removal stage, whose cells the fill leaves as they are, in CI from ``f701018`` (before it CI proved the routed netlist ahead of the stage)
+   * - scan and reset
+     - every chain shifts
+     - 16 chains shifted
+     - 16 chains shifted with the 186 spare flops in them; the four-state check passes on the filled layout's netlist
+   * - bench, gate level, coverage, mutants, faults
+     - sign-off's checks
+     - pass
+     - pass: 15 of 15, 22 of 22, 100% of 774 lines and 294 branches, 30 of 30 mutants and control 19 of 20, faults 3 of 3
+
+The hand-off set has 34 files: release 2.0.1's 33 and the spare list ``lqg_slice_spares.csv``. Its manifest names ``7aede23`` with no uncommitted change. The GDS was built twice from one layout, in the working folder and in the clean checkout, and both gave one sha256, ``0fa49942...``.
+
+Inputs of the earlier releases since ``70eb86e``: ``git diff --stat 70eb86e 7aede23`` lists, besides release 2.1's own files, records and documents, ``Makefile`` (new targets; the CI target's second make now runs release 2.1's flow; release 2.1's fill timing), ``scripts/check_floorplan.py`` (several settings files, the spare part only with spare settings), ``scripts/eco_cells_def.py`` (a ``--prefix`` option for the spares' picture), ``scripts/pair_strip.py`` (the bad input of the strip check) and ``signoff/pending`` (the new row under ``lqg_slice_133_spares``). None of them is an input of the layout, the GDS, the views or the sign-off configuration of releases 1.0 to 2.0.1: no file under ``rtl/``, ``constraints/``, ``flow/`` other than release 2.1's new stages and settings, ``eco/``, ``tb/``, ``tests/``, ``tools/`` but its README, and no configuration of theirs under ``signoff/`` changed, and no make recipe that builds or signs them off changed. Releases 1.1, 1.2 and 2.0.1 were therefore not run again. The strip check's new bad input was seen to fail on release 1.2's layout (``runs/checks.rst``); on release 2.0.1's it was not run.
+
+CI runs release 2.1's flow through detailed routing and the reset stage in place of release 2.0.1's flow, with the spare check, the floorplan check, the early sign-off check and the equivalence proof of the routed netlist with its spares. Release 2.0.1's flow stays buildable with ``make grade133-route`` and its release targets, and none of the inputs of releases 1.1, 1.2 and 2.0.1 changed since ``70eb86e`` (above).
