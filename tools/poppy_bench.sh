@@ -1,7 +1,11 @@
 # simulator hook of tests/run_bench.sh: the bench in Poppy, four-state, compiled at each run
 bench_build() {
+  local define
   {
     echo "+define+FUNCTIONAL"
+    for define in ${defines[@]+"${defines[@]}"}; do
+      echo "+define+$define"
+    done
     echo "+incdir+$bench_dir"
     printf '%s\n' "${rtl[@]}" "${models[@]}" "${bench[@]}"
   } >"$build/files.f"
