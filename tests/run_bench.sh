@@ -1,7 +1,8 @@
 #!/usr/bin/env bash
 # usage: tests/run_bench.sh [run ...], with DESIGN, THREADS and BENCH_BUILD in place of design.json, 4 build
 # threads and build/bench, SIM_HOOK naming a script that defines bench_build and bench_run for another simulator,
-# and BENCH_TIMESCALE (such as 1ns/1fs) putting a finer time precision on every file
+# and BENCH_TIMESCALE (such as 1ns/1fs) putting a finer time precision on every file. The description's
+# bench "defines" (such as ["BENCH_MODES=16"]) are defined for every file.
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
@@ -33,6 +34,13 @@ mapfile -t runs < <(python3 -c '
 import json, sys
 bench = json.load(open(sys.argv[1])).get("bench") or {}
 for entry in bench.get("plusargs") or []:
+    print(entry)' "$design")
+mapfile -t defines < <(python3 -c '
+import json, sys
+defines = (json.load(open(sys.argv[1])).get("bench") or {}).get("defines") or []
+if isinstance(defines, dict):
+    defines = [f"{name}={value}" for name, value in defines.items()]
+for entry in defines:
     print(entry)' "$design")
 bench_dir=$(python3 -c 'import json,os,sys; print(os.path.dirname(json.load(open(sys.argv[1]))["bench"]["files"][-1]))' "$design")
 period=$(python3 -c 'import json,sys; print(json.load(open(sys.argv[1]))["clocks"][0]["period_ns"])' "$design")
@@ -78,7 +86,7 @@ bench_build() {
     precision=(--timescale-override "$BENCH_TIMESCALE")
   fi
   if ! verilator --binary --timing -j "$threads" --top-module lqg_slice_tb --x-initial unique "${precision[@]}" \
-      -Wno-fatal -Wno-lint -Wno-style +define+FUNCTIONAL "-I$bench_dir" \
+      -Wno-fatal -Wno-lint -Wno-style +define+FUNCTIONAL "${defines[@]/#/+define+}" "-I$bench_dir" \
       "${rtl[@]}" "${models[@]}" "${bench[@]}" \
       --Mdir "$build/obj" -o lqg_slice_tb >"$build/verilator.log" 2>&1; then
     grep -E '%Error' "$build/verilator.log" | head -20 >&2
