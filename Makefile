@@ -65,24 +65,27 @@ check-supply: $(FLOW_DIR)/3_place.def
 	grep -E "supply pins without|PSM-0040" $(FLOW_DIR)/check_supply.log
 
 # What CI runs on every landing: the releases' checks and flows in one make
-# and the grade's in another, side by side, each in its own order; the
+# and release 2.2's in another, side by side, each in its own order; the
 # patched sources that both read are made first
-.PHONY: ci-releases ci-grade133
+.PHONY: ci-releases ci-release22
 test: ci
 ci:
 	$(MAKE) eco1-sources
-	$(MAKE) -j 2 ci-releases ci-grade133
+	$(MAKE) release22-sources
+	$(MAKE) -j 2 ci-releases ci-release22
 
 ci-releases:
 	$(MAKE) -j 1 model-test bench signoff-quick mutants coverage place equiv-synth early check-floorplan check-supply scan-sim xcheck \
 	    check-route equiv-route eco1-model-test eco1-bench eco1-quick eco1-route equiv-eco1 release12-quick release12-fill-check
 
-# The second make runs the grade's checks on the sources and release 2.1's
-# flow, which is the grade's with the spare stage; release 2.0.1's own
-# flow is left to make grade133-route.
-ci-grade133:
-	$(MAKE) -j 1 grade133-quick release21-quick grade133-bench grade133-mutants grade133-coverage release21-synth release21-route \
-	    release21-early release21-floorplan release21-spare-check release21-equiv
+# The second make runs release 2.2's checks on its sources, its flow, which
+# is release 2.1's with the spare stage, and the checks that the mends of
+# release 2.2 fail on release 2.1's function; the flows of releases 2.0.1
+# and 2.1 are left to make grade133-route and make release21-route.
+ci-release22:
+	$(MAKE) -j 1 release22-quick release22-model-test release22-bench release22-bench16 release22-mutants release22-coverage \
+	    release22-synth release22-route release22-early release22-floorplan release22-spare-check release22-equiv \
+	    release22-clear-check release22-before
 
 # every check of the sign-off command on the routed layout, then the own
 # checks that the command does not make; the own checks run whatever the
@@ -711,6 +714,11 @@ release-run-grade133:
 # spare stage's prerequisites hold every input of the floorplan, so it always
 # runs ahead of the inner make, which then finds its floorplan up to date.
 G21_DIR := $(BUILD_DIR)/release21
+G21_SOURCES := $(ECO1_SOURCES)
+G21_FILES = $(ECO1_FILES)
+G21_DESIGN := $(G133_DESIGN)
+G21_LEVEL := lqg_slice_133_spares
+G21_OUT := release21
 G21_SETTINGS := flow/settings_21.tcl
 G21_FLOW := $(G21_DIR)/flow
 G21_FLOOR := $(G21_DIR)/floorplan
@@ -719,14 +727,14 @@ G21_DEF := $(G21_FILL)/6_final.def
 G21_VIEWS := $(G21_DIR)/views
 G21_PAIR := $(G21_DIR)/pair
 G21_MAKE_VARS = THREADS=$(G133_THREADS) LAYOUT_THREADS=$(G133_THREADS) \
-    DESIGN_FILES="$(ECO1_FILES)" CONSTRAINTS="$(G133_SDC) constraints/test.sdc constraints/common.sdc" \
+    DESIGN_FILES="$(G21_FILES)" CONSTRAINTS="$(G133_SDC) constraints/test.sdc constraints/common.sdc" \
     SYNTH_SDC=$(G133_SDC) FLOW_SETTINGS=$(G21_SETTINGS)
 G21_MAKE = $(MAKE) BUILD_DIR=$(G21_DIR) $(G21_MAKE_VARS)
 G21_KIT_LIBS := $(foreach size,512x64 256x64 256x48,$(G21_DIR)/kit/RM_IHPSG13_1P_$(size)_c2_bm_bist_slow_1p08V_125C.lib)
-G21_FLOOR_INPUTS := $(ECO1_SOURCES) tools/synth.tcl $(G133_SDC) constraints/test.sdc constraints/common.sdc \
+G21_FLOOR_INPUTS := $(G21_SOURCES) tools/synth.tcl $(G133_SDC) constraints/test.sdc constraints/common.sdc \
     flow/settings.tcl $(G133_SETTINGS) $(G21_SETTINGS) flow/floorplan.tcl flow/macros.tcl flow/pins.tcl \
     flow/scan_swap.tcl flow/read_bands.tcl flow/pdn.tcl
-G21_SIGNOFF := signoff run signoff/lqg_slice_133_spares.toml
+G21_SIGNOFF := signoff run signoff/$(G21_LEVEL).toml
 
 .PHONY: release21-synth release21-spares release21-place release21-route release21-fill release21-fill-check \
     release21-floorplan release21-spare-check release21-equiv release21-early
@@ -739,7 +747,7 @@ $(G21_FLOW)/2_floorplan.def: $(G21_FLOOR_INPUTS) flow/spares.tcl
 	$(call logged,SPARE_START=$(G21_FLOOR)/flow/2_floorplan.odb FLOW_SETTINGS=$(G21_SETTINGS) $(call layout_session,$(G21_DIR),$(G133_THREADS)) flow/spares.tcl,$(G21_FLOW)/2_spares.log)
 	grep "^spares:" $(G21_FLOW)/2_spares.log
 
-release21-spares: $(ECO1_SOURCES)
+release21-spares: $(G21_SOURCES)
 	$(MAKE) $(G21_FLOW)/2_floorplan.def
 
 release21-synth: release21-spares
@@ -761,7 +769,7 @@ release21-floorplan:
 	python3 scripts/check_floorplan.py $(G21_FLOW)/3_place.def $(G21_SETTINGS_FILES)
 
 release21-early:
-	$(G21_SIGNOFF) --early $(G21_FLOW)/3_place.def --out $(SIGNOFF_DIR)/release21_early
+	$(G21_SIGNOFF) --early $(G21_FLOW)/3_place.def --out $(SIGNOFF_DIR)/$(G21_OUT)_early
 
 release21-equiv:
 	$(G21_MAKE) equiv-route EQROUTE_DEF=$(G21_FLOW)/6_1_reset.def
@@ -828,7 +836,7 @@ release21-gds-repeat: release21-fill
 # pins against release 1.2's abstract
 G21_CHECK_VARS = VIEWS_DB=$(G21_FILL)/6_final.odb VIEWS_DIR=$(G21_VIEWS) PAIR_DIR=$(G21_PAIR) \
     VIEWS_SDC=$(G133_SDC) PAIR_SDC=constraints/pair_133.sdc CLOCK_DEF=$(G21_DEF) SCAN_DEF=$(G21_DEF) \
-    SCAN_BUILD=$(G21_DIR)/scan DESIGN=$(G133_DESIGN) PIN_REFERENCE=$(REL12_VIEWS)/$(DESIGN_TOP).lef
+    SCAN_BUILD=$(G21_DIR)/scan DESIGN=$(G21_DESIGN) PIN_REFERENCE=$(REL12_VIEWS)/$(DESIGN_TOP).lef
 
 .PHONY: release21-views release21-checks release21-pair-drc release21-fill-timing release21-signoff \
     release21-handoff release21-release
@@ -860,7 +868,7 @@ release21-fill-timing:
 release21-signoff: $(REL12_DEF)
 	$(MAKE) release21-fill
 	status=0; \
-	$(G21_SIGNOFF) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/lqg_slice_133_spares || status=1; \
+	$(G21_SIGNOFF) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/$(G21_LEVEL) || status=1; \
 	$(MAKE) -k release21-checks release21-pair-drc release21-fill-timing || status=1; \
 	exit $$status
 
@@ -869,7 +877,7 @@ G21_HANDOFF := $(G21_DIR)/handoff
 release21-handoff: release21-fill
 	$(MAKE) release21-views
 	rm -rf $(G21_HANDOFF) && mkdir -p $(G21_HANDOFF)/rtl $(G21_HANDOFF)/constraints
-	cp $(ECO1_FILES) $(G21_HANDOFF)/rtl/
+	cp $(G21_FILES) $(G21_HANDOFF)/rtl/
 	cp $(G21_FILL)/6_final.gds $(G21_HANDOFF)/$(DESIGN_TOP).gds
 	cd $(G21_VIEWS) && cp $(REL12_VIEW_FILES) $(CURDIR)/$(G21_HANDOFF)/
 	for corner in $(VIEW_CORNERS); do \
@@ -903,8 +911,8 @@ $(G21_FLOW)/final.png: $(G21_FLOW)/6_final.def flow/image.tcl
 runs/release21.png: $(G21_FLOW)/final.png
 	convert $< -resize 640x -colors 64 $@
 
-release21-quick: $(ECO1_SOURCES)
-	$(G21_SIGNOFF) --only lock,design,bench --out $(SIGNOFF_DIR)/release21_quick
+release21-quick: $(G21_SOURCES)
+	$(G21_SIGNOFF) --only lock,design,bench --out $(SIGNOFF_DIR)/$(G21_OUT)_quick
 
 # Release 2.1's verdict and release 1.0's from one clean checkout: the
 # layouts of releases 1.0 to 1.2 (1.2's is the frozen start) beside release
@@ -932,3 +940,113 @@ release21-reach:
 	$(call logged,REACH_STEP=control REACH_DIR=$(G21_DIR)/reach REACH_DEF=$(REACH_DEF) FLOW_BUILD=$(G133_DIR) FLOW_SETTINGS=$(G133_SETTINGS) \
 	    openroad -no_splash -threads 4 -exit scripts/spare_reach.tcl,$(G21_DIR)/reach/control.log)
 	cat $(G21_DIR)/reach/control_slack.txt
+
+# Release 2.2: release 2.1's flow, spares and frozen outline on its function
+# with the mends of eco/release22, which apply to a copy of release 2.1's
+# patched sources. Its layout is a new run of the release 2.1 targets in a
+# folder of its own.
+R22_DIR := $(BUILD_DIR)/release22
+R22_SRC := $(R22_DIR)/src
+R22_DESIGN := eco/design_22.json
+R22_PATCHES := $(sort $(wildcard eco/release22/*.patch))
+R22_SOURCES := $(R22_DIR)/sources.done
+R22_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(R22_DESIGN)"))["files"]))')
+R22_LEVEL := lqg_slice_release22
+R22_SIGNOFF := signoff run signoff/$(R22_LEVEL).toml
+R22_VARS = G21_DIR=$(R22_DIR) G21_SOURCES=$(R22_SOURCES) G21_FILES="$(R22_FILES)" G21_DESIGN=$(R22_DESIGN) \
+    G21_LEVEL=$(R22_LEVEL) G21_OUT=release22
+R22_TIMESCALE := $(shell python3 -c 'import json; print(json.load(open("$(R22_DESIGN)"))["bench"]["timescale"])')
+R22_BENCH = DESIGN=$(R22_DESIGN) BENCH_BUILD=$(R22_DIR)/bench BENCH_TIMESCALE=$(R22_TIMESCALE)
+
+.PHONY: release22-sources release22-model-test release22-bench release22-bench-verilator release22-bench16 \
+    release22-bench16-verilator release22-quick release22-mutants release22-coverage
+
+release22-sources: $(R22_SOURCES)
+
+$(R22_SOURCES): $(ECO1_SOURCES) $(R22_PATCHES)
+	rm -rf $(R22_SRC) && mkdir -p $(R22_SRC)/tests
+	cp -r $(ECO1_DIR)/rtl $(ECO1_DIR)/tb $(ECO1_DIR)/model $(R22_SRC)/
+	cp $(ECO1_DIR)/tests/gen_cases.py $(ECO1_DIR)/tests/test_model.py $(R22_SRC)/tests/
+	for patch in $(R22_PATCHES); do patch -s -p1 -d $(R22_SRC) < $$patch || exit 1; done
+	python3 $(R22_SRC)/tests/gen_cases.py
+	touch $@
+
+release22-model-test: $(R22_SOURCES)
+	python3 -m pytest -q $(R22_SRC)/tests/test_model.py
+
+release22-bench: $(R22_SOURCES)
+	$(R22_BENCH) SIM_HOOK=$(BENCH_HOOK) tests/run_bench.sh
+
+release22-bench-verilator: $(R22_SOURCES)
+	$(R22_BENCH) tests/run_bench.sh
+
+# the 16-mode build, which sign-off's bench does not make: its description
+# defines BENCH_MODES for the bench and lists the runs of that size
+R22_DESIGN16 := eco/design_22_modes16.json
+R22_BENCH16 = DESIGN=$(R22_DESIGN16) BENCH_BUILD=$(R22_DIR)/bench16 BENCH_TIMESCALE=$(R22_TIMESCALE)
+
+release22-bench16: $(R22_SOURCES)
+	$(R22_BENCH16) SIM_HOOK=$(BENCH_HOOK) tests/run_bench.sh
+
+release22-bench16-verilator: $(R22_SOURCES)
+	$(R22_BENCH16) tests/run_bench.sh
+
+release22-quick: $(R22_SOURCES)
+	$(R22_SIGNOFF) --only lock,design,bench --out $(SIGNOFF_DIR)/release22_quick
+
+release22-mutants: $(R22_SOURCES)
+	$(R22_SIGNOFF) --only mutants --out $(SIGNOFF_DIR)/release22_mutants -j $(G133_THREADS)
+
+release22-coverage: $(R22_SOURCES)
+	$(R22_SIGNOFF) --only coverage --out $(SIGNOFF_DIR)/release22_coverage
+
+# the layout and its checks: release 2.1's targets on release 2.2's folder
+# and sources
+.PHONY: release22-synth release22-place release22-route release22-floorplan release22-early release22-equiv \
+    release22-spare-check release22-fill release22-views release22-checks release22-pair-drc release22-fill-timing \
+    release22-signoff release22-handoff release22-release release22-run
+
+release22-synth release22-place release22-route release22-floorplan release22-early release22-equiv \
+release22-spare-check release22-fill release22-views release22-checks release22-pair-drc release22-fill-timing \
+release22-signoff release22-handoff release22-release: $(R22_SOURCES)
+	$(MAKE) $(subst release22-,release21-,$@) $(R22_VARS)
+
+# Release 2.2's verdict from one clean checkout: the layouts of releases 1.0
+# to 1.2 (1.2's is the frozen start) beside release 2.2's hand-off set, then
+# its sign-off with the figures recorded
+release22-run:
+	$(MAKE) eco1-sources
+	$(MAKE) release22-sources
+	$(MAKE) -j 2 release-run-releases release22-handoff
+	$(MAKE) release22-signoff SIGNOFF_FLAGS="--record -j $(RELEASE_SIGNOFF_JOBS)"
+
+# No register with an asynchronous clear from rst_n may reach a memory input
+# or an AXI ready, on the synthesized netlist and on the routed one
+.PHONY: release22-clear-check release22-before
+release22-clear-check: $(R22_SOURCES)
+	python3 scripts/check_async_clears.py $(R22_DIR)/synth/$(DESIGN_TOP).v $(SLOW_LIBS)
+	@test -f $(R22_DIR)/eqroute/routed.v || (echo "release22-clear-check: FAIL, no routed netlist in $(R22_DIR)/eqroute"; exit 1)
+	python3 scripts/check_async_clears.py $(R22_DIR)/eqroute/routed.v $(SLOW_LIBS)
+
+# The runs and the check that came with release 2.2's mends, on release 2.1's
+# function, where each must fail: the bench runs decisions and modes16 on
+# release 2.1's RTL, and the clear check on its synthesized netlist
+R22_BEFORE := $(R22_DIR)/before
+R22_BEFORE_DESIGN = python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); d["files"] = sys.argv[3].split(); \
+    d["bench"]["plusargs"] = [sys.argv[4]]; json.dump(d, open(sys.argv[2], "w"), indent=2)'
+release22-before: $(R22_SOURCES)
+	mkdir -p $(R22_BEFORE)
+	$(R22_BEFORE_DESIGN) $(R22_DESIGN) $(R22_BEFORE)/design.json "$(ECO1_FILES)" +test=decisions
+	$(R22_BEFORE_DESIGN) $(R22_DESIGN16) $(R22_BEFORE)/design16.json "$(ECO1_FILES)" +test=modes16
+	for design in design design16; do \
+	    DESIGN=$(R22_BEFORE)/$$design.json BENCH_BUILD=$(R22_BEFORE)/$$design BENCH_TIMESCALE=$(R22_TIMESCALE) \
+	        tests/run_bench.sh > $(R22_BEFORE)/$$design.log 2>&1; status=$$?; tail -4 $(R22_BEFORE)/$$design.log; \
+	    if [ $$status -ne 1 ] || ! grep -q "BENCH FAIL" $(R22_BEFORE)/$$design.log; then \
+	        echo "release22-before: FAIL, $$design on release 2.1's RTL gave $$status"; exit 1; fi; \
+	done
+	$(MAKE) BUILD_DIR=$(R22_BEFORE) THREADS=$(G133_THREADS) DESIGN_FILES="$(ECO1_FILES)" SYNTH_SDC=$(G133_SDC) \
+	    CONSTRAINTS="$(G133_SDC) constraints/test.sdc constraints/common.sdc" FLOW_SETTINGS=$(G133_SETTINGS) synth
+	python3 scripts/check_async_clears.py $(R22_BEFORE)/synth/$(DESIGN_TOP).v $(SLOW_LIBS) > $(R22_BEFORE)/clear_check.txt; \
+	    status=$$?; tail -4 $(R22_BEFORE)/clear_check.txt; \
+	    if [ $$status -ne 1 ]; then echo "release22-before: FAIL, the clear check on release 2.1 gave $$status"; exit 1; fi
+	@echo "release22-before: pass, the runs decisions and modes16 and the clear check fail on release 2.1's function"
