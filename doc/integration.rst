@@ -278,7 +278,7 @@ The SRAMs' BIST ports are tied off inside the copy (BIST inputs to 0, ``A_DLY`` 
 Row behaviour
 -------------
 
-The head of the row is whichever enabled copy sees no command beat flagged first on its west pins in cycle 13 of its frame. A copy that is disabled, dropped a frame or is in reset passes the upstream stream on unchanged and adds nothing. A copy whose upstream stream breaks off gives up after a gap of 8 cycles, counts the frame in ``LATE`` and sends its own beats, and the copies east of it append to those beats as usual.
+The head of the row is whichever enabled copy sees no command beat flagged first on its west pins in cycle 13 of its frame. A copy that is disabled or dropped a frame passes the upstream stream on unchanged and adds nothing. A copy in reset forwards nothing, and after the reset it forwards neither stream until a beat flagged first arrives on it, so the copies east of it see the streams break off. A copy whose upstream stream breaks off gives up after a gap of 8 cycles, counts the frame in ``LATE`` and sends its own beats, and the copies east of it append to those beats as usual.
 
 Views and the abutted pair
 --------------------------

@@ -1,7 +1,7 @@
 Interface of lqg_slice
 ======================
 
-This document gives what is seen at the ports and registers of ``lqg_slice`` in release 1.1. It is complete enough to write a testbench or a model from. Release 1.0 differs only in the register at 0xB01C, which it reserves. Cycle numbers refer to ``clk`` cycles unless stated. Cycle 0 of a frame is the cycle in which its last slope is on the west pins. A register value that is loaded at the rising edge that starts cycle N is said to be held "in cycle N".
+This document gives what is seen at the ports and registers of ``lqg_slice`` in release 2.2. It is complete enough to write a testbench or a model from. Releases 1.1 to 2.1 differ in the five points that *Releases of lqg_slice* lists under Release 2.2, and release 1.0 also reserves the register at 0xB01C. Cycle numbers refer to ``clk`` cycles unless stated. Cycle 0 of a frame is the cycle in which its last slope is on the west pins. A register value that is loaded at the rising edge that starts cycle N is said to be held "in cycle N".
 
 Ports
 -----
@@ -272,7 +272,7 @@ Registers
      - RO
      - own commands that were clamped when rounded to 16 bits, 32 bits, wraps (release 1.1; reserved in release 1.0, where it reads 0)
 
-Every register is cleared by the core reset. A write to a read-only register is answered with SLVERR and changes nothing.
+Every register is cleared by the core reset. A write to a read-only register is answered with SLVERR and changes nothing. A read of any register returns the value held in one ``clk`` cycle between the read handshake and the response, with every bit from that cycle (cycle T+2 under *Transfers* when the slave and the core are idle).
 
 Saturated commands
 ~~~~~~~~~~~~~~~~~~
@@ -281,7 +281,7 @@ This register is new in release 1.1. A command saturates when its value, rounded
 
 The engine forms own beat j of a processed frame in cycle 16+j, and the count held from cycle 18+j on includes the number of that beat's commands that saturated (0 to 4). The count is taken when the beat is formed, so a beat that waits for the upstream last, or that is discarded later as described under Own beats, is counted all the same. A frame that is dropped, abandoned or not taken forms no beat and adds nothing, and forwarded beats are never counted. A core reset clears the count, and a beat of a frame that the reset cuts is not counted. The count wraps from 0xFFFFFFFF to 0.
 
-A read returns the count held in one ``clk`` cycle between the read handshake and the response, with all 32 bits from that cycle. A read while own beats are being counted can therefore return any count that was held in that span, and never a value that was not held.
+A read while own beats are being counted can return any count that was held between the read handshake and the response, and never a value that was not held.
 
 Enable, load and disable
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -295,7 +295,7 @@ When ``CTRL.ENABLE`` is 0 and ``ENABLED`` is 1, ``ENABLED`` falls in the first c
 Turnaround
 ~~~~~~~~~~
 
-After each processed frame the engine writes the updated states and command history of every mode to the state memory (96 writes) and reads every gain word for the next frame (96 reads). Both run in cycles 24 to 127 of the frame. A gain write takes effect at the next turnaround or load that reads its word.
+After each processed frame the engine writes the updated states and command history of every mode to the state memory (96 writes) and reads every gain word for the next frame (96 reads), one of each in every cycle from 24 to 119 of the frame. The engine is idle from cycle 126, so ``BUSY`` falls in cycle 126 when the last own beat has left by then, and otherwise in the cycle in which the last own beat is on the east pins. A gain write takes effect at the next turnaround or load that reads its word.
 
 Host access
 -----------
@@ -303,7 +303,9 @@ Host access
 Transfers
 ~~~~~~~~~
 
-The slave handles one transfer at a time. In its idle state ``AWREADY``, ``WREADY`` and ``ARREADY`` are all 1. Every handshake that occurs in the same cycle is accepted. Once a handshake has occurred, ``ARREADY`` is 0 until the transfer has been answered, and each write channel that has not yet had its handshake keeps its ready at 1. When a write and a read are accepted together, the write is performed first. ``BVALID`` and ``RVALID`` stay 1 until their ready is seen. The readies return to 1 in the cycle after every accepted transfer has been answered.
+The slave handles one transfer at a time. In its idle state ``AWREADY``, ``WREADY`` and ``ARREADY`` are all 1. Every handshake that occurs in the same cycle is accepted. Once a handshake has occurred, ``ARREADY`` is 0 until the transfer has been answered. After a handshake on one write channel, the other write channel keeps its ready at 1 until its own handshake. After a read handshake without a write handshake in the same cycle, ``AWREADY`` and ``WREADY`` are 0 until the read has been answered. When a write and a read are accepted together, the write is performed first. This includes a read whose handshake comes with only one of the two write handshakes: the read is performed after the write, once the write's other handshake has come. The host must therefore complete the write without waiting for the read's response, because a host that holds back the write's other channel until the read data arrives waits for ever. ``BVALID`` and ``RVALID`` stay 1 until their ready is seen. The readies return to 1 in the cycle after every accepted transfer has been answered.
+
+With the slave and the core idle, a transfer whose last handshake is at the ``axi_clk`` edge that starts cycle T is served by the core in cycle T+2. A register read returns the values held in cycle T+2, and a write to ``CTRL`` is held from cycle T+3.
 
 A write whose ``WSTRB`` is not 4'hF is answered with SLVERR and changes nothing.
 
@@ -327,7 +329,7 @@ The slave has a write staging register and a read staging register, both on ``ax
    * - read, low half
      - the whole word is read from the memory. Its low half is returned and its high half is held with its word address in the read staging register, which becomes valid. OKAY, or SLVERR as listed below, with data 0 and the read staging invalid.
    * - read, high half, read staging valid for the same word
-     - the held high half is returned. OKAY. The memory is not accessed.
+     - the held high half is returned. OKAY. The memory is not accessed. The read staging stays valid.
    * - read, high half, otherwise
      - SLVERR, data 0.
 
@@ -352,7 +354,7 @@ A transfer is answered with SLVERR and has no effect when:
 * it is a high-half access whose staging register is not valid for the same word;
 * it writes the state memory (high half) while ``CTRL.ENABLE`` or ``STATUS.ENABLED`` is 1;
 * its memory access waited 1,024 cycles;
-* it was in progress in the core when the core reset was asserted.
+* it needs the core and meets a core reset, as given under Resets (a memory write that the core had already performed stays).
 
 A read answered with SLVERR returns data 0.
 
@@ -370,7 +372,7 @@ Resets
      - what is seen
    * - ``rst_n``
      - 4 ``clk`` cycles
-     - Forwarding stops, every open frame, pending own beat and turnaround is lost, ``CTRL``, ``STATUS`` and the counters are cleared. Beats on the west pins are ignored while ``rst_n`` is 0 and in the first two cycles in which it is 1. The AXI slave accepts no transfer during the core reset, and its readies rise again within three ``axi_clk`` cycles after the core reset ends. A transfer that the core was serving is answered with SLVERR. A memory write that had already been performed stays.
+     - Forwarding stops, every open frame, pending own beat and turnaround is lost, ``CTRL``, ``STATUS`` and the counters are cleared. Beats on the west pins are ignored while ``rst_n`` is 0 and in the first two cycles in which it is 1. The reset clears the AXI readies at the first ``axi_clk`` edge after ``rst_n`` falls, and they rise again within three ``axi_clk`` cycles after the ``rst_n`` pin rises. Until then every transfer that needs the core (a register access, a low-half memory read or a high-half memory write) is answered with SLVERR once all its handshakes have come. This covers the transfer that the core was serving, one held in the slave and one whose last handshake falls on that first edge, and none of them reaches the core in reset. A low-half memory write or a high-half memory read is served by the staging registers as usual. A write that waits for one of its handshakes when the readies fall, and a read accepted with it, are served as usual after the readies rise. The registers that drive every memory's select, write and address take the reset at the first ``clk`` edge after ``rst_n`` falls, not at once, so a memory access taken at that edge or earlier is whole and no other starts until the reset ends. A memory write that had already been performed stays.
    * - ``axi_rst_n``
      - 2 ``axi_clk`` cycles
      - The slave drops any transfer in progress without a response, clears both staging registers and accepts nothing during the reset. Its readies rise again within three ``axi_clk`` cycles after the reset ends. A memory write that the core was serving is either performed in full or not at all. The core, the streams and the filter run on unchanged.
@@ -396,3 +398,14 @@ Timing at the ports
      - at most 0.20 ns of skew between the two pins, either sign; the crossing paths are closed with this allowance
    * - clock insertion delay
      - 2.2 to 3.0 ns at the slow corner, skew at most 0.6 ns at the slow and fast corners
+
+Slice of 16 modes
+-----------------
+
+The slice is delivered with ``MODES`` = 32, as described above. The RTL also builds a slice of 16 modes, which differs in these points:
+
+* Coefficient banks 0 to 3 are built, and field i of a word in bank b holds the coefficient of mode 4i+b. Banks 4 to 7 (0x4000 to 0x7FFF) are unmapped (SLVERR).
+* The engine computes modes 0 to 15 in four steps. A processed frame produces four own beats, and beat 3 is flagged last. The head sends them in cycles 17 to 20, and an appending slice in cycles c+5 to c+8.
+* ``MODES`` reads 16, and ``SATURATED`` counts the clamps of the 16 own commands of each frame.
+* A load and a turnaround read and write the words of modes 0 to 15 alone, and the turnaround's 48 writes and 48 reads run in cycles 24 to 71. The gain and state words of modes 16 to 31 stay in the memories and remain open to the host, and the engine never reads or writes them.
+* The give-up rules (8 empty cycles, cycle 80), the 128-cycle minimum between processed frames, the load time and the cycle in which ``BUSY`` falls are unchanged.

@@ -227,7 +227,7 @@ Clocks, resets and modes
 
 The crossing between the clocks carries a four-phase request and acknowledge: the AXI side holds a request level with its address, data and direction, the core serves it and raises an acknowledge level with the read data and the response, and each side lowers its level after seeing the other's. Each signal is a register in its own domain and is sampled by the other on a common edge, so no synchronizer is needed, but the chip must keep the skew between the two clock pins within 0.20 ns, and the constraints add that skew to the uncertainty of every crossing path.
 
-``rst_n`` resets the core domain and ``axi_rst_n`` the AXI domain. Each is asserted asynchronously and released through a ``reset_sync`` in its domain, which ``test_mode`` bypasses. Registers that feed the other domain (the request, its payload, the acknowledge, the response and the core's ready flag) take a synchronous reset from their own domain's ``reset_sync``, so they change only on clock edges. A core reset lowers the acknowledge and the ready flag, so the AXI side answers its open transfer with SLVERR. An AXI reset lowers the request, and the core abandons a request that it has not yet performed.
+``rst_n`` resets the core domain and ``axi_rst_n`` the AXI domain. Each is asserted asynchronously and released through a ``reset_sync`` in its domain, which ``test_mode`` bypasses. Registers that feed the other domain (the request, its payload, the acknowledge, the response and the core's ready flag) take a synchronous reset from their own domain's ``reset_sync``, so they change only on clock edges. Two more groups take a synchronous reset, each for its own reason. The registers that drive a memory's select, write and address (the column read flags, the bank requests of ``csr``, the host flags of each ``coef_bank`` and the select and write registers of ``kalman_mem``) take the core reset at the next ``clk`` edge, so that a reset never changes a memory input inside its setup and hold window. The AXI readies take the core reset at the next ``axi_clk`` edge from a ``reset_sync`` of ``rst_n`` on ``axi_clk``, so that the host and the slave agree on every handshake, and only ``axi_rst_n`` clears them at once. A core reset lowers the acknowledge and the ready flag, so the AXI side answers its open transfer with SLVERR. An AXI reset lowers the request, and the core abandons a request that it has not yet performed.
 
 In ``func``, ``scan_en`` and ``test_mode`` are 0. In ``shift``, ``test_mode`` is 1 and both clocks run at 25 MHz.
 
@@ -248,6 +248,9 @@ With ``test_mode`` at 1 the multiplexer of each ``reset_sync`` passes the reset 
    * - ``clk`` registers with an asynchronous reset
      - cleared at once
      - unchanged
+   * - memory select, write and address registers (``copy_read`` in ``slope_pipe``, ``bank_req`` in ``csr``, ``host_issued`` and ``host_done`` in ``coef_bank``, the select and write registers in ``kalman_mem``)
+     - cleared at the next ``clk`` edge
+     - unchanged
    * - response to the AXI side in ``csr`` (``core_ready``, ``ack``, ``ack_error``, ``ack_rdata``)
      - cleared at the next ``clk`` edge
      - unchanged
@@ -258,7 +261,7 @@ With ``test_mode`` at 1 the multiplexer of each ``reset_sync`` passes the reset 
      - unchanged
      - cleared at the next ``axi_clk`` edge
    * - AXI ready flags (``axi_awready``, ``axi_wready``, ``axi_arready``)
-     - cleared at once
+     - cleared at the next ``axi_clk`` edge
      - cleared at once
 
 A register leaves reset at the first edge of its clock after its pin rises, with no synchronizer delay, so the release is timed for recovery and removal from the pin. The registers without a reset and the memories keep their contents. The synchronizer flops are still cleared by their pin, but their outputs are not used. Both resets must be held at 1 during a shift, because a reset clears the flops with a reset in the middle of the chains.
@@ -305,6 +308,9 @@ The units meet at the following signals. All are on ``clk`` unless stated, and a
    * - ``own_valid``, ``own_data`` (64 bits)
      - lanes to ``cmd_pipe``
      - command registers of the four lanes, cycles 16 to 23
+   * - ``frame_decided``
+     - ``frame_seq`` to ``cmd_pipe``
+     - high in cycle 1 of a processed frame, which discards the own beats of an earlier frame that are still waiting
    * - ``upstream_check``
      - ``frame_seq`` to ``cmd_pipe``
      - high in cycle 13 of a processed frame
