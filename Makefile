@@ -1050,3 +1050,9 @@ release22-before: $(R22_SOURCES)
 	    status=$$?; tail -4 $(R22_BEFORE)/clear_check.txt; \
 	    if [ $$status -ne 1 ]; then echo "release22-before: FAIL, the clear check on release 2.1 gave $$status"; exit 1; fi
 	@echo "release22-before: pass, the runs decisions and modes16 and the clear check fail on release 2.1's function"
+
+# the picture of release 2.2's routed macro for the README, drawn as release
+# 1.0's
+runs/release22.png: $(R22_SOURCES)
+	$(MAKE) $(R22_DIR)/flow/final.png $(R22_VARS)
+	convert $(R22_DIR)/flow/final.png -resize 640x -colors 64 $@

@@ -686,6 +686,6 @@ Every spare instance, every tie cell that holds spare inputs and every net betwe
 
 The clock tree counts the 186 spare flops as sinks (155 on ``clk``, 31 on ``axi_clk``), and the insertion, skew, scan and reset checks count them with the function's flops. Chains 0 to 14 hold the ``clk`` flops and chain 15 the 312 ``axi_clk`` flops.
 
-The spare flops and gates along the host band make the ``axi_clk`` tree deeper: in run K6 its registers land 1.19 ns after the clock edge at fast, level with the ``clk`` registers, where release 2.0.1's led them by 0.11 ns. That helps hold on the crossing from ``axi_clk`` to ``clk``, but the test mode's reset bypass runs the other way. With ``test_mode`` at 1, ``rst_n`` reaches the AXI ready flags through the host reset's multiplexer, timed against ``clk`` with 0.25 ns of uncertainty between the clocks and captured on ``axi_clk``, and its removal at fast fell to -0.061 ns in sign-off at ``u_axi.axi_wready``. The flow times the resets with ``test_mode`` at 0 and never sees that path. A stage of release 2.1 (``flow/reset_removal.tcl``) therefore times the test-mode constraints at fast on the final layout, puts a delay cell (sg13g2_dlygate4sd3_1) in front of every reset pin whose removal is under 0.1 ns, and routes the touched nets again before the fill. In run K7 it padded five pins: the three AXI ready flags and the two flops of the ``axi_clk`` reset synchronizer.
+The spare flops and gates along the host band make the ``axi_clk`` tree deeper: in run K6 its registers land 1.19 ns after the clock edge at fast, level with the ``clk`` registers, where release 2.0.1's led them by 0.11 ns. That helps hold on the crossing from ``axi_clk`` to ``clk``, but the test mode's reset bypass runs the other way. With ``test_mode`` at 1, ``rst_n`` reaches the AXI ready flags through the host reset's multiplexer, timed against ``clk`` with 0.25 ns of uncertainty between the clocks and captured on ``axi_clk``, and its removal at fast fell to -0.061 ns in sign-off at ``u_axi.axi_wready``. The flow times the resets with ``test_mode`` at 0 and never sees that path. A stage of release 2.1 (``flow/reset_removal.tcl``) therefore times the test-mode constraints at fast on the final layout, puts a delay cell (sg13g2_dlygate4sd3_1) in front of every reset pin whose removal is under 0.1 ns, and routes the touched nets again before the fill. In run K7 it padded five pins: the three AXI ready flags and the two flops of the ``axi_clk`` reset synchronizer. From release 2.2 the ready flags take ``rst_n`` on their data path, and only ``axi_rst_n`` clears them, so that path is gone, and the stage finds no reset pin under 0.1 ns (run L1).
 
 A fix made with the spares is a metal-only ECO on the final database: its script clears dont_touch on the spares that it takes and on their cluster's tie net, cuts the chosen inputs from the tie, joins the spares to the nets of the fix, sets dont_touch again on what stays tied, and routes only the touched nets, with sign-off's ``[frozen]`` table keeping ``base_layers`` (the same cells in the same places, fill too) and listing the spares and ties it rewires under ``except``.

@@ -94,3 +94,12 @@ Each check that the project writes was run once on a bad input and failed there.
    * - ``make release21-gds-repeat``
      - the two streams before their time stamps are set to zero, from the same filled layout of run K2
      - two checksums (``c41efa0c...`` and ``2b106d0d...``), where the streams without time stamps give one (``bbaff96c...``)
+   * - ``scripts/check_async_clears.py`` (``make release22-clear-check``, ``make release22-before``)
+     - release 2.1's synthesized netlist (every run of ``make release22-before``); release 2.2's synthesized netlist with ``u_kalman.state_select``'s reset pin joined to ``core_rst_n``, with ``u_axi.axi_arready``'s joined to ``host_core_rst_n``, and with the state memory's ``A_MEN`` wired to ``core_rst_n``; that netlist cut at 10 MB, and without its ``endmodule``
+     - exit 1: "105 endpoints of 3 readies and 2752 input pins of 10 memories can change asynchronously with rst_n, from 35 registers"; exit 1 with 3 endpoints from 1 register, with ``axi_arready`` alone, and with "port rst_n > u_reset_core.u_bypass" on ``A_MEN``; exit 2: "can't parse pin A of _149655_" and "module lqg_slice has no endmodule"
+   * - release 2.2's bench runs ``decisions`` and ``modes16`` (``make release22-before``)
+     - release 2.1's RTL with release 2.2's bench (every run of the target); release 2.2's RTL with each of the planted faults ``stale_beats`` and ``restart_cut`` (sign-off's ``faults``)
+     - "cmd_out_valid expected 0 got 1 (test decisions, case 1, ...)" and "read b01c expected 00000000 (mask ffffffff) got 00000020"; with ``restart_cut``, "cmd_out_valid expected 1 got 0 (test decisions, case 4, ...)"
+   * - ``tests/test_model.py`` of release 2.2
+     - release 2.1's model
+     - the discard test fails (beat 4 missing in cycle 1 of frame B)
