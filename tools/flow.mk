@@ -123,9 +123,12 @@ check-clock: $(FAST_LAYOUT_LIBS)
 	@echo "check-clock: pass, and a tree over the window fails as it must"
 
 # the routed netlist against the RTL, in a folder of its own; the DEF is no
-# prerequisite, so this target never rebuilds the layout
+# prerequisite, so this target never rebuilds the layout. EQROUTE_GOLDEN
+# names a gate netlist, such as the synthesized one that equiv-synth proves
+# against the RTL, to prove the routed netlist against in place of the RTL.
 EQROUTE_DEF ?= $(FLOW_DIR)/6_final.def
 EQROUTE_DIR := $(BUILD_DIR)/eqroute
+EQROUTE_GOLDEN ?=
 
 equiv-route:
 	@test -f $(EQROUTE_DEF) || (echo "equiv-route: $(EQROUTE_DEF) not found"; exit 1)
@@ -133,8 +136,12 @@ equiv-route:
 	$(call logged,NETLIST_DEF=$(EQROUTE_DEF) NETLIST_VERILOG=$(EQROUTE_DIR)/routed.v \
 	    openroad -no_splash -threads $(THREADS) -exit scripts/netlist_from_def.tcl,$(EQROUTE_DIR)/netlist.log)
 	grep "^netlist:" $(EQROUTE_DIR)/netlist.log
+ifeq ($(EQROUTE_GOLDEN),)
 	$(call logged,gatesyn ref --top $(DESIGN_TOP) $(addprefix --lib ,$(SLOW_LIBS)) --remove-port scan_out \
 	    --findings $(EQROUTE_DIR)/eq/findings.txt -o $(EQROUTE_DIR)/eq/reference.v $(DESIGN_FILES),$(EQROUTE_DIR)/eq/reference.log)
 	cd $(EQROUTE_DIR) && THREADS=$(THREADS) python3 $(CURDIR)/tools/eqcheck_job.py routed.v eq
+else
+	cd $(EQROUTE_DIR) && THREADS=$(THREADS) python3 $(CURDIR)/tools/eqcheck_job.py --golden $(abspath $(EQROUTE_GOLDEN)) routed.v eq
+endif
 	cd $$(realpath $(EQROUTE_DIR)) && eqcheck --config eq/job.yaml > eq/run.log 2>&1; status=$$?; \
 	    grep -E "points that differ|Verdict" eq/run.log || tail -3 eq/run.log; exit $$status
