@@ -1006,10 +1006,19 @@ release22-coverage: $(R22_SOURCES)
     release22-spare-check release22-fill release22-views release22-checks release22-pair-drc release22-fill-timing \
     release22-signoff release22-handoff release22-release release22-run
 
-release22-synth release22-place release22-route release22-floorplan release22-early release22-equiv \
+release22-synth release22-place release22-route release22-floorplan release22-early \
 release22-spare-check release22-fill release22-views release22-checks release22-pair-drc release22-fill-timing \
 release22-signoff release22-handoff release22-release: $(R22_SOURCES)
 	$(MAKE) $(subst release22-,release21-,$@) $(R22_VARS)
+
+# The routed netlist is proved against the synthesized one, which equiv-synth
+# proves against the RTL, since the search of a direct proof did not end in
+# the checker's hour (run L1)
+R22_MAKE = $(MAKE) BUILD_DIR=$(R22_DIR) THREADS=$(G133_THREADS) LAYOUT_THREADS=$(G133_THREADS) DESIGN_FILES="$(R22_FILES)" \
+    CONSTRAINTS="$(G133_SDC) constraints/test.sdc constraints/common.sdc" SYNTH_SDC=$(G133_SDC) FLOW_SETTINGS=$(G21_SETTINGS)
+release22-equiv: $(R22_SOURCES)
+	$(R22_MAKE) equiv-synth
+	$(R22_MAKE) equiv-route EQROUTE_DEF=$(R22_DIR)/flow/6_1_reset.def EQROUTE_GOLDEN=$(R22_DIR)/synth/$(DESIGN_TOP).v
 
 # Release 2.2's verdict from one clean checkout: the layouts of releases 1.0
 # to 1.2 (1.2's is the frozen start) beside release 2.2's hand-off set, then
