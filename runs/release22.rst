@@ -78,3 +78,92 @@ Sign-off's ``structure``, ``electrical``, ``slack`` and ``clocks`` checks on run
    :alt: release 2.2's routed macro: the eight coefficient banks along the north and south edges, the gain and state memories about the centre line, TopMetal1 straps north to south
 
 The picture is run L1's final layout, drawn by ``flow/image.tcl`` and scaled by ``make runs/release22.png``.
+
+Run X3: release 2.2's release run
+---------------------------------
+
+``make release22-run`` in a clean checkout of ``34d3b9a``, beside the locked files, at pinned thread counts (the layouts on 6 threads for release 2.2 and 8 for releases 1.0 to 1.2, sign-off with ``-j 8``). It built the layouts of releases 1.0 to 1.2 beside release 2.2's hand-off set, then ran sign-off on ``signoff/lqg_slice_release22.toml`` with ``--record`` and the own checks. The whole run took 80 minutes, and no step reported an error. The final DEF and the GDS equal run L1's byte for byte (GDS sha256 ``7f0a6a8d...``). The hand-off set has 34 files, as release 2.1's, and its manifest names ``34d3b9a`` with no uncommitted change. Sign-off::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  bench        16 of 16 items passed, 14 s
+    PASS  coverage     5 of 5 items passed, 26 s
+    PASS  equiv        6 of 6 items passed, 343 s
+    PASS  crossings    6 of 6 items passed, 487 s
+    PASS  slack        42 of 42 items passed, 498 s
+    PASS  mutants      2 of 2 items passed, 538 s
+    PASS  gatesim      24 of 24 items passed, 706 s
+    PASS  frozen       4 of 4 items passed, 772 s
+    PASS  ir           2 of 2 items passed, 1607 s
+    PASS  lvs          12 of 12 items passed, 1887 s
+    OPEN  drc          3 of 4 items passed, 2836 s
+            fail rule/TM2.c: 1 of '5.25. TM2.c: Min. global TopMetal2 density [%]: 25.00.' at (1650.96, 1031.94) in lqg_slice [open: ...]
+    PASS  faults       5 of 5 items passed, 100 s
+    N/A   record       19 figures were written to runs/signoff.csv, not compared
+    SIGNOFF OPEN lqg_slice_release22 (not signed off): 30 passed; open: drc; not applicable: rebuilt, levels, record
+
+Every check but ``drc`` passed, and ``drc`` is open on TM2.c alone, the row of ``signoff/pending`` under the new level. ``faults`` caught the planted faults ``stale_beats`` and ``restart_cut`` in the run ``decisions`` with the lines above, and the three of release 2.1 as before. The mutant check caught 30 of 30 and 19 of 20 control mutants. Its survivor is new, since the draw follows the RTL's lines::
+
+    survivor 108 (control): kalman_mem.sv:277: the value after 'if (!rst_n) begin' stuck at 1, in the logic of u_kalman.gain_read_done
+
+With it, the gain memory's read register loads the memory's output in every cycle of a core reset. That register is loaded again by every read before a lane or the host takes it, and the memory is not selected during the reset, so no port can show the difference. No bench run can kill it, and sign-off's prover did not find it equivalent.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - release 2.1 (run X1)
+     - release 2.2 (run X3)
+   * - setup at slow, 7.5 ns
+     - +0.174 ns
+     - +0.123 ns, the memory read of bank 6 (``g_bank[6].u_bank.dout[19]``)
+   * - hold at slow and fast, both modes
+     - +0.245 and +0.068 ns
+     - +0.236 and +0.045 ns (``u_axi.req`` to ``u_csr.orphan``, the crossing from ``axi_clk``)
+   * - test mode: setup, recovery and removal at slow and fast
+     - +16.124 / +20.801, +15.766 / +20.576, +0.464 / +0.151 ns
+     - +17.629 / +21.241, +15.402 / +20.291, +0.352 / +0.105 ns
+   * - with every fill shape grounded (``make release22-fill-timing``)
+     - setup +0.094 ns, hold +0.262 and +0.062 ns
+     - setup +0.119 ns, hold +0.250 and +0.032 ns, recovery at slow +0.121 ns
+   * - ``clk`` insertion and skew (``make check-clock``, hand-off SPEF)
+     - 2.361 to 2.736 ns, 0.375 ns at slow, 0.196 ns at fast
+     - 2.449 to 2.898 ns, 0.449 ns at slow, 0.220 ns at fast
+   * - ``axi_clk`` insertion and skew
+     - 2.713 to 2.851 ns, 0.138 and 0.112 ns
+     - 2.626 to 2.725 ns, 0.099 and 0.098 ns
+   * - cells
+     - 151,858 synthesized, 176,586 in sign-off
+     - 151,163 synthesized (sign-off's count), 179,272 in sign-off
+   * - utilization in sign-off
+     - 64.8%
+     - 64.9%
+   * - IR drop, ``VDD`` and ``VSS``
+     - 1.69% and 1.46%
+     - 2.50% (30 mV at ``u_axi.write_data[29]``, 118 um from the south edge) and 1.61%
+   * - power in the bench's workload
+     - 192.9 mW
+     - 191.3 mW
+   * - pair check, ``func`` and ``shift``
+     - 13.8 / 7.4 and 14.0 / 7.4 ps
+     - 24.3 / 15.7 and 24.1 / 15.7 ps (slow / fast), at ``scan_out[11]``
+   * - spare reach (``make release22-spare-check``)
+     - 191.5 um
+     - 190.8 um
+   * - density (``scripts/density_report.py``)
+     - Metal2 36.54%, Metal3 36.62%
+     - Activ 37.25%, Metal1 45.95%, Metal2 35.64%, Metal3 35.37%, Metal4 37.78%, Metal5 42.08%, TopMetal1 31.68%
+
+The own checks after sign-off passed: ``check-clock`` (and its heavy case fails as it must), the scan shift through all 16 chains, the four-state reset check on the gate netlist and the RTL, the pin check against release 1.2's abstract (326 pins, every pin and the size equal), the pair checks of both modes, each with its bad view failing, the spare check on the placed and final layouts with its bad input failing, the strip DRC (no marker in the counted band, and one M2Fil.c marker with the moved fill shape) and the fill timing::
+
+    mode   corner check      no fill     fill grounded  change  path
+    func   slow   setup        0.123    0.123    0.119  -0.004  g_bank[6].u_bank.u_sram.u_macro to g_bank[6].u_bank.dout[19]$_DFF_P_/D
+    func   slow   recovery     0.185    0.185    0.121  -0.064  u_reset_core.sync_stage[1]$_DFF_PN0_ to spare_c154_flop_clk/RESET_B
+    func   fast   hold         0.045    0.045    0.032  -0.013  u_axi.req$_SDFFE_PP0P_ to u_csr.orphan$_DFFE_PN0P_/D
+
+The IR drop on ``VDD`` rose from 1.69% to 2.50%, under the 3% limit; its worst point is in the south channel under the AXI slave, the furthest place from the north feed. The reason for the rise was not traced. Metal2 and Metal3 now pass their global minimum of 35% by 0.64 and 0.37 points. The 19 rows of ``lqg_slice_release22`` in ``signoff.csv`` were written by this run.
+
+Equivalence in CI
+-----------------
+
+The first CI dry run of release 2.2 (``.ci/run`` in a clean clone of ``8508a5d``) passed every step up to ``make release22-equiv``, whose proof of the routed netlist against the RTL was still searching after 40 minutes of its hour and was stopped. The synthesized netlist proves against the RTL in 144 seconds with the synthesis hints and in 86 seconds without, and release 2.1's synthesized netlist in 77 seconds, so the search is slow only between the routed netlist and the RTL. The routed netlist proves EQUIVALENT against the synthesized one in under a minute. ``make release22-equiv`` now runs both proofs (``af42d1c``), and with one ``nand2`` of the routed netlist made a ``nor2`` the second gives points that differ and exit 2. Why the direct proof does not end was not traced.

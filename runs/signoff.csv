@@ -94,3 +94,22 @@ lqg_slice_release12,setup_slack_ns,0.346295
 lqg_slice_release12,synth_cells,150773
 lqg_slice_release12,timed_endpoints,117418
 lqg_slice_release12,wire_length_um,9.72553e+06
+lqg_slice_release22,bench_cmd_latency,4
+lqg_slice_release22,bench_cycles,182806
+lqg_slice_release22,bench_frame_cycles,536
+lqg_slice_release22,bench_loop_latency,24
+lqg_slice_release22,bench_slope_latency,4
+lqg_slice_release22,bench_workload_end_ns,1.35683e+06
+lqg_slice_release22,bench_workload_start_ns,588649
+lqg_slice_release22,cell_area_um2,2.96249e+06
+lqg_slice_release22,core_area_um2,6.66611e+06
+lqg_slice_release22,die_area_um2,6.81477e+06
+lqg_slice_release22,excepted_endpoints,0
+lqg_slice_release22,exceptions,3
+lqg_slice_release22,hold_slack_ns,0.045076
+lqg_slice_release22,period_ns,7.5
+lqg_slice_release22,power_mw,191.336
+lqg_slice_release22,setup_slack_ns,0.122934
+lqg_slice_release22,synth_cells,151163
+lqg_slice_release22,timed_endpoints,118448
+lqg_slice_release22,wire_length_um,9.96959e+06
