@@ -1,7 +1,7 @@
 Releases of lqg_slice
 =====================
 
-``lqg_slice`` is hardened once, in release 1.0, from the frozen RTL. Each later release starts from the routed database of the one before it and keeps its outline and pins. Release 1.1 adds the ``SATURATED`` register by a functional ECO, and release 1.2 adds metal fill and brings the test mode into sign-off. Each release is signed off on its own configuration with the specification's limits. The README gives the targets of every release side by side, and ``runs/index.rst`` lists the runs behind the figures.
+``lqg_slice`` is hardened once, in release 1.0, from the frozen RTL. Releases 1.1 and 1.2 start from the routed database of the one before, and the later releases are laid out again in the same outline and with the same pins. Release 1.1 adds the ``SATURATED`` register by a functional ECO, release 1.2 adds metal fill and brings the test mode into sign-off, release 2.0 is a 133 MHz grade, release 2.1 adds spare cells, and release 2.2 mends five faults of the function. Each release is signed off on its own configuration with the specification's limits. The README gives the targets of every release side by side, and ``runs/index.rst`` lists the runs behind the figures.
 
 Release 1.0
 -----------
@@ -457,3 +457,69 @@ The hand-off set has 34 files: release 2.0.1's 33 and the spare list ``lqg_slice
 Inputs of the earlier releases since ``70eb86e``: ``git diff --stat 70eb86e 7aede23`` lists, besides release 2.1's own files, records and documents, ``Makefile`` (new targets; the CI target's second make now runs release 2.1's flow; release 2.1's fill timing), ``scripts/check_floorplan.py`` (several settings files, the spare part only with spare settings), ``scripts/eco_cells_def.py`` (a ``--prefix`` option for the spares' picture), ``scripts/pair_strip.py`` (the bad input of the strip check) and ``signoff/pending`` (the new row under ``lqg_slice_133_spares``). None of them is an input of the layout, the GDS, the views or the sign-off configuration of releases 1.0 to 2.0.1: no file under ``rtl/``, ``constraints/``, ``flow/`` other than release 2.1's new stages and settings, ``eco/``, ``tb/``, ``tests/``, ``tools/`` but its README, and no configuration of theirs under ``signoff/`` changed, and no make recipe that builds or signs them off changed. Releases 1.1, 1.2 and 2.0.1 were therefore not run again. The strip check's new bad input was seen to fail on release 1.2's layout (``runs/checks.rst``); on release 2.0.1's it was not run.
 
 CI runs release 2.1's flow through detailed routing and the reset stage in place of release 2.0.1's flow, with the spare check, the floorplan check, the early sign-off check and the equivalence proof of the routed netlist with its spares. Release 2.0.1's flow stays buildable with ``make grade133-route`` and its release targets, and none of the inputs of releases 1.1, 1.2 and 2.0.1 changed since ``70eb86e`` (above).
+
+Release 2.2
+-----------
+
+Release 2.2 mends five faults of release 2.1's function and lays the slice out again with release 2.1's flow, spare cells, constraints, outline and pins. The mends are patches in ``eco/release22/`` that ``make release22-sources`` applies to a copy of release 2.1's patched sources in ``build/release22/src/``, so that every earlier release still builds from its own files. They change the function in five points, and the interface document states each as it is now:
+
+* Own beats of a processed frame that still wait when the next processed frame is decided (cycle 1) are discarded. In release 2.1 they went out in cycles 2 to 13 of the next frame.
+* A one-slope frame that restarts an open frame is judged by its own state. In release 2.1 it took the cut of the frame that a disable had cut and was abandoned.
+* At ``MODES`` = 16 the slice builds four coefficient banks and the engine computes 16 modes. In release 2.1 the engine still walked 32 modes, counted their clamps and wrote state words 64 to 127.
+* A core reset clears the AXI readies at the next ``axi_clk`` edge, and only ``axi_rst_n`` clears them at once. In release 2.1 a core reset dropped them between edges, so a host could count a handshake that the slave never took.
+* A core reset clears the registers behind every memory's select, write and address at the next ``clk`` edge. In release 2.1 it cleared them at once, and could move a memory's inputs inside its setup and hold window.
+
+Each mend came with a bench run (``decisions`` and ``modes16``) or, for the two reset faults, ``scripts/check_async_clears.py``, which fail on release 2.1's function and pass on release 2.2's (``make release22-before``, and the planted faults ``stale_beats`` and ``restart_cut`` in sign-off). The layout is release 2.1's flow run again from synthesis in ``build/release22`` (``runs/release22.rst``, run L1). The reset removal stage runs as in release 2.1 and adds no cell, since ``rst_n`` no longer reaches a clear of the readies. ``signoff/lqg_slice_release22.toml`` signs it off with the grade's locked limits and a ``[frozen]`` table that keeps release 1.2's ports, pins, pin order and outline.
+
+Release 2.2 is commit ``34d3b9a``. ``make release22-run`` in a clean checkout of it, beside the locked files, built the layouts of releases 1.0 to 1.2 and release 2.2's hand-off set, then ran sign-off with ``--record`` and ``-j 8`` and the own checks (``runs/release22.rst``, run X3). Sign-off gave SIGNOFF OPEN lqg_slice_release22 with 30 checks passed, open on TM2.c alone, the one row of ``signoff/pending`` under its name. Release 2.2 is therefore **not signed off**, for the same TopMetal2 rule as releases 1.2 to 2.1. The commits after ``34d3b9a`` make CI's equivalence proof go through the synthesized netlist, and add records and documents. Releases 1.0 to 2.1 were not signed off again: their sources and patches are unchanged, the Makefile builds release 2.1 with the same commands as before (``make -n`` prints them identically), and ``tests/run_bench.sh`` and the bench hook pass bench defines only from a description that lists them, which no earlier one does.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 27 27
+
+   * - target
+     - required
+     - release 2.1
+     - release 2.2
+   * - core clock, slow corner, 5% OCV
+     - 7.5 ns
+     - +0.174 ns
+     - +0.123 ns, the memory read of bank 6
+   * - hold, slow and fast corners, both modes
+     - 0 ns or more
+     - +0.245 ns slow, +0.068 ns fast
+     - +0.236 ns slow, +0.045 ns fast (``u_axi.req`` to ``u_csr.orphan``)
+   * - with every fill shape grounded (``make release22-fill-timing``)
+     - 0 ns or more
+     - setup +0.094 ns, hold +0.262 and +0.062 ns
+     - setup +0.119 ns, hold +0.250 and +0.032 ns
+   * - test mode
+     - setup, hold, recovery and removal at slow and fast
+     - setup +16.124 and +20.801 ns, recovery +15.766 and +20.576 ns, removal +0.464 and +0.151 ns
+     - setup +17.629 and +21.241 ns, hold +0.236 and +0.045 ns, recovery +15.402 and +20.291 ns, removal +0.352 and +0.105 ns
+   * - clock insertion and skew (``make check-clock``, hand-off SPEF)
+     - 2.2 to 3.0 ns, 0.6 ns
+     - ``clk`` 2.361 to 2.736 ns, skew 0.375 and 0.196 ns; ``axi_clk`` 2.713 to 2.851 ns
+     - ``clk`` 2.449 to 2.898 ns, skew 0.449 ns at slow and 0.220 ns at fast; ``axi_clk`` 2.626 to 2.725 ns, skew 0.099 and 0.098 ns
+   * - outline, pins
+     - release 1.2's
+     - ``frozen``: 0 changes
+     - ``frozen``: 0 changes; every pin and the size of the abstract equal release 1.2's
+   * - abutted pair against the views
+     - within 100 ps
+     - 13.8 ps at slow, 7.4 ps at fast
+     - ``func`` 24.3 ps at slow and 15.7 ps at fast; ``shift`` 24.1 and 15.7 ps (typical not run)
+   * - IR drop, power
+     - 3% per rail
+     - 1.69% and 1.46%; 192.9 mW
+     - 2.50% on ``VDD`` and 1.61% on ``VSS``; 191.3 mW
+   * - equivalence
+     - proved
+     - sign-off's ``equiv`` and ``rtl``; the checker on the routed netlist
+     - sign-off's ``equiv`` and ``rtl`` pass; the checker proves the synthesized netlist against the RTL and the routed netlist against the synthesized one
+   * - bench, gate level, coverage, mutants, faults
+     - sign-off's checks
+     - 15 of 15, 22 of 22, 100%, 30 of 30 and 19 of 20, faults 3 of 3
+     - 16 of 16, 24 of 24, 100% of lines and branches, 30 of 30 and 19 of 20 (a new survivor, ``runs/release22.rst``), faults 5 of 5; the 16-mode run ``modes16`` passes in both simulators outside sign-off
+
+The hand-off set has 34 files, as release 2.1's, and its manifest names ``34d3b9a`` with no uncommitted change. CI runs release 2.2's checks and flow in place of release 2.1's, with ``make release22-clear-check`` and ``make release22-before``. Release 2.1's flow stays buildable with ``make release21-route`` and its release targets.
