@@ -244,7 +244,7 @@ Scan is full: every flop is a scan flop and every clock gate has its test enable
      - 281
      - 281
 
-A test holds ``test_mode`` at 1 throughout, with both clocks at 25 MHz (40 ns). A pattern is shifted in with ``scan_en`` at 1 and captured by one clock pulse with ``scan_en`` at 0 (the specification's *Test mode*). ``test_mode`` bypasses the two reset synchronizers, so ``rst_n`` and ``axi_rst_n`` act directly from the pins and must be held at 1 while shifting. In functional mode both are 0. Releases 1.0 and 1.1 time the shift mode with ``scan_en`` held at 1, which leaves the ``SCE`` pins of the scan flops and clock gates untimed. From release 1.2 the mode ``shift`` times ``scan_en`` from its pin with the 16 ns port budget, so one mode covers shift, capture, the ``scan_en`` tree and the reset bypass (``runs/test_mode.rst``). ``make scan-sim`` shifts a pattern through every chain of the routed netlist.
+A test holds ``test_mode`` at 1 throughout, with both clocks at 25 MHz (40 ns). A pattern is shifted in with ``scan_en`` at 1 and captured by one clock pulse with ``scan_en`` at 0 (the specification's *Test mode*). ``test_mode`` bypasses the three reset synchronizers (``rst_n`` on ``clk`` and on ``axi_clk``, ``axi_rst_n`` on ``axi_clk``), so ``rst_n`` and ``axi_rst_n`` act directly from the pins and must be held at 1 while shifting. In functional mode both are 0. Releases 1.0 and 1.1 time the shift mode with ``scan_en`` held at 1, which leaves the ``SCE`` pins of the scan flops and clock gates untimed. From release 1.2 the mode ``shift`` times ``scan_en`` from its pin with the 16 ns port budget, so one mode covers shift, capture, the ``scan_en`` tree and the reset bypass (``runs/test_mode.rst``). ``make scan-sim`` shifts a pattern through every chain of the routed netlist.
 
 Resets
 ------

@@ -167,3 +167,5 @@ Equivalence in CI
 -----------------
 
 The first CI dry run of release 2.2 (``.ci/run`` in a clean clone of ``8508a5d``) passed every step up to ``make release22-equiv``, whose proof of the routed netlist against the RTL was still searching after 40 minutes of its hour and was stopped. The synthesized netlist proves against the RTL in 144 seconds with the synthesis hints and in 86 seconds without, and release 2.1's synthesized netlist in 77 seconds, so the search is slow only between the routed netlist and the RTL. The routed netlist proves EQUIVALENT against the synthesized one in under a minute. ``make release22-equiv`` now runs both proofs (``af42d1c``), and with one ``nand2`` of the routed netlist made a ``nor2`` the second gives points that differ and exit 2. Why the direct proof does not end was not traced.
+
+A second CI dry run, in a clean clone of ``af42d1c`` with an empty home folder, passed in 23 minutes 16 seconds: both proofs of ``make release22-equiv`` gave EQUIVALENT, the clear check passed on the synthesized and routed netlists (750 and 905 cells clear with ``rst_n``), and ``make release22-before`` saw the runs ``decisions`` and ``modes16`` and the clear check fail on release 2.1's function.
