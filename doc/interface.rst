@@ -148,7 +148,7 @@ Frames are tracked whether or not the slice is enabled. Slope j of a frame (j co
    * - last, frame open, at most 512 slopes with this one
      - the frame ends in cycle 0; see Frame outcome
 
-``DROPPED`` counts restarts and frames of more than 512 slopes whether or not the frame was taken, and can rise by 2 in one cycle (a restart by a one-slope frame that is itself dropped). A frame is *taken* when ``STATUS.ENABLED`` is 1 in the cycle in which its first slope is in the west input register. Only the slopes of taken frames read the coefficient banks. Counters change one cycle after the event that they count.
+``DROPPED`` counts restarts and frames of more than 512 slopes whether or not the frame was taken, and can rise by 2 in one cycle (a restart by a one-slope frame that is itself dropped). A frame is *taken* when ``STATUS.ENABLED`` is 1 in the cycle in which its first slope is in the west input register. Only the slopes of taken frames read the coefficient banks. ``FRAMES``, ``DROPPED`` and ``STRAY`` hold a new count from the third cycle after the beat on the west pins that they count (``FRAMES`` from cycle 3 of the frame), and ``LATE`` from cycle g+4, with g the cycle given under Own beats.
 
 Frame outcome
 ~~~~~~~~~~~~~
@@ -288,7 +288,7 @@ Enable, load and disable
 
 When ``CTRL.ENABLE`` is 1 and ``STATUS.ENABLED`` is 0, ``ENABLED`` rises in the next cycle and a load starts. The load reads every state and gain word of the 32 modes and computes the first time update. ``BUSY`` is 1 during the load and ``READY`` rises when it ends, within 160 cycles of ``ENABLED``.
 
-When ``CTRL.ENABLE`` is 0 and ``ENABLED`` is 1, ``ENABLED`` falls in the first cycle in which ``BUSY`` is 0, and ``READY`` falls with it. A disable therefore never cuts a turnaround, a write-back or the own beats of a processed frame. A taken frame that is still open when ``ENABLED`` falls is abandoned. While ``ENABLED`` is 1 and ``CTRL.ENABLE`` is 0, ``ENABLED`` stays 1 until ``BUSY`` is 0, even if ``ENABLE`` is set again in between; the slice then stays enabled with no new load.
+When ``CTRL.ENABLE`` is 0 and ``ENABLED`` is 1, ``ENABLED`` falls in the cycle after the first cycle in which ``CTRL.ENABLE`` and ``BUSY`` are both 0, and ``READY`` falls with it. A disable therefore never cuts a turnaround, a write-back or the own beats of a processed frame. A taken frame that is still open when ``ENABLED`` falls is abandoned. While ``ENABLED`` is 1 and ``CTRL.ENABLE`` is 0, ``ENABLED`` stays 1 until ``BUSY`` is 0, even if ``ENABLE`` is set again in between; the slice then stays enabled with no new load.
 
 ``BUSY`` is 1 from cycle 1 of a processed frame until its turnaround has ended and its last own beat has left, and during a load.
 
