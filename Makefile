@@ -65,27 +65,29 @@ check-supply: $(FLOW_DIR)/3_place.def
 	grep -E "supply pins without|PSM-0040" $(FLOW_DIR)/check_supply.log
 
 # What CI runs on every landing: the releases' checks and flows in one make
-# and release 2.2's in another, side by side, each in its own order; the
+# and release 2.3's in another, side by side, each in its own order; the
 # patched sources that both read are made first
-.PHONY: ci-releases ci-release22
+.PHONY: ci-releases ci-release23
 test: ci
 ci:
 	$(MAKE) eco1-sources
 	$(MAKE) release22-sources
-	$(MAKE) -j 2 ci-releases ci-release22
+	$(MAKE) release23-sources
+	$(MAKE) -j 2 ci-releases ci-release23
 
 ci-releases:
 	$(MAKE) -j 1 model-test bench signoff-quick mutants coverage place equiv-synth early check-floorplan check-supply scan-sim xcheck \
 	    check-route equiv-route eco1-model-test eco1-bench eco1-quick eco1-route equiv-eco1 release12-quick release12-fill-check
 
-# The second make runs release 2.2's checks on its sources, its flow, which
-# is release 2.1's with the spare stage, and the checks that the mends of
-# release 2.2 fail on release 2.1's function; the flows of releases 2.0.1
-# and 2.1 are left to make grade133-route and make release21-route.
-ci-release22:
-	$(MAKE) -j 1 release22-quick release22-model-test release22-bench release22-bench16 release22-mutants release22-coverage \
-	    release22-synth release22-route release22-early release22-floorplan release22-spare-check release22-equiv \
-	    release22-clear-check release22-before
+# The second make runs release 2.3's checks on its sources, its flow, which
+# is release 2.1's with the spare stage, and the run that release 2.3's mend
+# makes pass, on release 2.2's function, where it must fail; the flows of
+# releases 2.0.1 to 2.2 are left to make grade133-route, make release21-route
+# and make release22-route.
+ci-release23:
+	$(MAKE) -j 1 release23-quick release23-model-test release23-bench release23-bench16 release23-mutants release23-coverage \
+	    release23-synth release23-route release23-early release23-floorplan release23-spare-check release23-equiv \
+	    release23-clear-check release23-before
 
 # every check of the sign-off command on the routed layout, then the own
 # checks that the command does not make; the own checks run whatever the
@@ -1065,3 +1067,105 @@ release22-before: $(R22_SOURCES)
 runs/release22.png: $(R22_SOURCES)
 	$(MAKE) $(R22_DIR)/flow/final.png $(R22_VARS)
 	convert $(R22_DIR)/flow/final.png -resize 640x -colors 64 $@
+
+# Release 2.3: release 2.2 with the mend of eco/release23, which applies to
+# a copy of release 2.2's patched sources, laid out again by release 2.1's
+# targets in a folder of its own
+R23_DIR := $(BUILD_DIR)/release23
+R23_SRC := $(R23_DIR)/src
+R23_DESIGN := eco/design_23.json
+R23_DESIGN16 := eco/design_23_modes16.json
+R23_PATCHES := $(sort $(wildcard eco/release23/*.patch))
+R23_SOURCES := $(R23_DIR)/sources.done
+R23_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(R23_DESIGN)"))["files"]))')
+R23_LEVEL := lqg_slice_release23
+R23_SIGNOFF := signoff run signoff/$(R23_LEVEL).toml
+R23_VARS = G21_DIR=$(R23_DIR) G21_SOURCES=$(R23_SOURCES) G21_FILES="$(R23_FILES)" G21_DESIGN=$(R23_DESIGN) \
+    G21_LEVEL=$(R23_LEVEL) G21_OUT=release23
+R23_TIMESCALE := $(shell python3 -c 'import json; print(json.load(open("$(R23_DESIGN)"))["bench"]["timescale"])')
+R23_BENCH = DESIGN=$(R23_DESIGN) BENCH_BUILD=$(R23_DIR)/bench BENCH_TIMESCALE=$(R23_TIMESCALE)
+R23_BENCH16 = DESIGN=$(R23_DESIGN16) BENCH_BUILD=$(R23_DIR)/bench16 BENCH_TIMESCALE=$(R23_TIMESCALE)
+
+.PHONY: release23-sources release23-model-test release23-bench release23-bench-verilator release23-bench16 \
+    release23-quick release23-mutants release23-coverage
+
+release23-sources: $(R23_SOURCES)
+
+$(R23_SOURCES): $(R22_SOURCES) $(R23_PATCHES)
+	rm -rf $(R23_SRC) && mkdir -p $(R23_SRC)
+	cp -r $(R22_SRC)/rtl $(R22_SRC)/tb $(R22_SRC)/model $(R22_SRC)/tests $(R23_SRC)/
+	rm -rf $(R23_SRC)/tests/cases
+	for patch in $(R23_PATCHES); do patch -s -p1 -d $(R23_SRC) < $$patch || exit 1; done
+	python3 $(R23_SRC)/tests/gen_cases.py
+	touch $@
+
+release23-model-test: $(R23_SOURCES)
+	python3 -m pytest -q $(R23_SRC)/tests/test_model.py
+
+release23-bench: $(R23_SOURCES)
+	$(R23_BENCH) SIM_HOOK=$(BENCH_HOOK) tests/run_bench.sh
+
+release23-bench-verilator: $(R23_SOURCES)
+	$(R23_BENCH) tests/run_bench.sh
+
+release23-bench16: $(R23_SOURCES)
+	$(R23_BENCH16) SIM_HOOK=$(BENCH_HOOK) tests/run_bench.sh
+
+release23-quick: $(R23_SOURCES)
+	$(R23_SIGNOFF) --only lock,design,bench --out $(SIGNOFF_DIR)/release23_quick
+
+release23-mutants: $(R23_SOURCES)
+	$(R23_SIGNOFF) --only mutants --out $(SIGNOFF_DIR)/release23_mutants -j $(G133_THREADS)
+
+release23-coverage: $(R23_SOURCES)
+	$(R23_SIGNOFF) --only coverage --out $(SIGNOFF_DIR)/release23_coverage
+
+# the layout and its checks: release 2.1's targets on release 2.3's folder
+# and sources
+.PHONY: release23-synth release23-place release23-route release23-floorplan release23-early release23-equiv \
+    release23-spare-check release23-fill release23-views release23-checks release23-pair-drc release23-fill-timing \
+    release23-signoff release23-handoff release23-release release23-run release23-clear-check release23-before
+
+release23-synth release23-place release23-route release23-floorplan release23-early \
+release23-spare-check release23-fill release23-views release23-checks release23-pair-drc release23-fill-timing \
+release23-signoff release23-handoff release23-release: $(R23_SOURCES)
+	$(MAKE) $(subst release23-,release21-,$@) $(R23_VARS)
+
+# the routed netlist against the synthesized one, which is proved against
+# the RTL, as for release 2.2
+R23_MAKE = $(MAKE) BUILD_DIR=$(R23_DIR) THREADS=$(G133_THREADS) LAYOUT_THREADS=$(G133_THREADS) DESIGN_FILES="$(R23_FILES)" \
+    CONSTRAINTS="$(G133_SDC) constraints/test.sdc constraints/common.sdc" SYNTH_SDC=$(G133_SDC) FLOW_SETTINGS=$(G21_SETTINGS)
+release23-equiv: $(R23_SOURCES)
+	$(R23_MAKE) equiv-synth
+	$(R23_MAKE) equiv-route EQROUTE_DEF=$(R23_DIR)/flow/6_1_reset.def EQROUTE_GOLDEN=$(R23_DIR)/synth/$(DESIGN_TOP).v
+
+# Release 2.3's verdict from one clean checkout, as release 2.2's
+release23-run:
+	$(MAKE) eco1-sources
+	$(MAKE) release22-sources
+	$(MAKE) release23-sources
+	$(MAKE) -j 2 release-run-releases release23-handoff
+	$(MAKE) release23-signoff SIGNOFF_FLAGS="--record -j $(RELEASE_SIGNOFF_JOBS)"
+
+release23-clear-check: $(R23_SOURCES)
+	python3 scripts/check_async_clears.py $(R23_DIR)/synth/$(DESIGN_TOP).v $(SLOW_LIBS)
+	@test -f $(R23_DIR)/eqroute/routed.v || (echo "release23-clear-check: FAIL, no routed netlist in $(R23_DIR)/eqroute"; exit 1)
+	python3 scripts/check_async_clears.py $(R23_DIR)/eqroute/routed.v $(SLOW_LIBS)
+
+# The bench run that came with release 2.3's mend, on release 2.2's RTL,
+# where it must fail
+R23_BEFORE := $(R23_DIR)/before
+R23_BEFORE_RUN := staging
+release23-before: $(R23_SOURCES)
+	mkdir -p $(R23_BEFORE)
+	$(R22_BEFORE_DESIGN) $(R23_DESIGN) $(R23_BEFORE)/design.json "$(R22_FILES)" +test=$(R23_BEFORE_RUN)
+	DESIGN=$(R23_BEFORE)/design.json BENCH_BUILD=$(R23_BEFORE)/bench BENCH_TIMESCALE=$(R23_TIMESCALE) \
+	    tests/run_bench.sh > $(R23_BEFORE)/bench.log 2>&1; status=$$?; tail -4 $(R23_BEFORE)/bench.log; \
+	    if [ $$status -ne 1 ] || ! grep -q "BENCH FAIL" $(R23_BEFORE)/bench.log; then \
+	        echo "release23-before: FAIL, the run $(R23_BEFORE_RUN) on release 2.2's RTL gave $$status"; exit 1; fi
+	@echo "release23-before: pass, the run $(R23_BEFORE_RUN) fails on release 2.2's function"
+
+# the picture of release 2.3's routed macro for the README
+runs/release23.png: $(R23_SOURCES)
+	$(MAKE) $(R23_DIR)/flow/final.png $(R23_VARS)
+	convert $(R23_DIR)/flow/final.png -resize 640x -colors 64 $@
