@@ -1,7 +1,7 @@
 Interface of lqg_slice
 ======================
 
-This document gives what is seen at the ports and registers of ``lqg_slice`` in release 2.2. It is complete enough to write a testbench or a model from. Releases 1.1 to 2.1 differ in the five points that *Releases of lqg_slice* lists under Release 2.2, and release 1.0 also reserves the register at 0xB01C. Cycle numbers refer to ``clk`` cycles unless stated. Cycle 0 of a frame is the cycle in which its last slope is on the west pins. A register value that is loaded at the rising edge that starts cycle N is said to be held "in cycle N".
+This document gives what is seen at the ports and registers of ``lqg_slice`` in release 2.3. It is complete enough to write a testbench or a model from. Release 2.2 differs in the one point that *Releases of lqg_slice* lists under Release 2.3, releases 1.1 to 2.1 also in the five points listed under Release 2.2, and release 1.0 also reserves the register at 0xB01C. Cycle numbers refer to ``clk`` cycles unless stated. Cycle 0 of a frame is the cycle in which its last slope is on the west pins. A register value that is loaded at the rising edge that starts cycle N is said to be held "in cycle N".
 
 Ports
 -----

@@ -103,3 +103,9 @@ Each check that the project writes was run once on a bad input and failed there.
    * - ``tests/test_model.py`` of release 2.2
      - release 2.1's model
      - the discard test fails (beat 4 missing in cycle 1 of frame B)
+   * - release 2.3's bench run ``staging`` (``make release23-before``)
+     - release 2.2's RTL with release 2.3's bench (every run of the target); release 2.3's RTL with the planted fault ``stale_staging`` (sign-off's ``faults``, and once by hand in the working folder)
+     - "write 2074 response expected 10 got 00 (test staging, case 15, cycle 14058, segment 4 cycle 22)", the same line with the fault
+   * - ``tests/test_model.py`` of release 2.3
+     - release 2.2's model
+     - the two core reset staging tests fail, 50 others pass

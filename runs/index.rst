@@ -349,7 +349,16 @@ Each row is a run of the flow at full size (``MODES`` = 32, ten SRAMs). Slacks a
      - 0
      - TM2.c only
      - run L1's layout; 179,272 cells, 64.9%
+   * - L2
+     - release 2.3: release 2.1's flow on release 2.3's function, the sources of ``e62f201``
+     - final, reset stage (0 delay cells), fill, GDS with Activ fill and no time stamps
+     - +0.123 (+0.122 with fill)
+     - 0
+     - +0.214 slow, +0.037 fast (+0.247 and +0.038 with fill)
+     - 0
+     - 0 router, 0 antenna
+     - 151,475 synthesized; 3,007 spare cells; 63.1% at placement
 
-From run 8 on, the routed stages read sign-off's RC corners (slow with max RC, fast with min RC), so their slacks and the hold column are on the parasitics that sign-off times. Runs G1 to G7 are timed at 7.5 ns; "with fill" is the fill stage's extraction, which counts the fill as grounded metal. Runs V1 to V4, X1 to X3 are sign-off runs, and their slacks are sign-off's.
+From run 8 on, the routed stages read sign-off's RC corners (slow with max RC, fast with min RC), so their slacks and the hold column are on the parasitics that sign-off times. Runs G1 to G7 are timed at 7.5 ns; "with fill" is the fill stage's extraction, which counts the fill as grounded metal. Runs V1 to V4, X1 to X4 are sign-off runs, and their slacks are sign-off's.
 
-Records: synthesis (``synthesis.rst``), the placement runs (``placement.rst``), the first routed run (``routing.rst``), the outline at 62% (``outline.rst``, runs 5 to 7), the flow on sign-off's RC corners with its correlation table (``corners.rst``, runs 7 to 9), the sign-off runs (``signoff.rst``), the ECO of release 1.1 (``eco1.rst``, runs E1 to E11), the fill of release 1.2 (``fill.rst``, runs F1 to F9), the timing of the test mode (``test_mode.rst``, sign-off runs T1 and T2 on run E11), the timing with fill (``fill_timing.rst``, run FT1), the runs of the 133 MHz grade of release 2.0 (``grade133.rst``, runs G1 to G7), the bench's precision and the verdicts of every release from one checkout in release 2.0.1 (``release201.rst``, runs V1 to V4), the spare cells of release 2.1 with its release run (``release21.rst``, runs K1 to K7, X1 and X2), the mends of release 2.2 with its layout and release run (``release22.rst``, runs L1 and X3) and the checks seen to fail (``checks.rst``). The picture ``place.png`` is run 7's placement, drawn by ``flow/image.tcl`` and scaled by ``make runs/place.png``; ``layout.png`` is run 9's routed macro, drawn the same way and scaled by ``make runs/layout.png``. ``eco1_cells.png`` is run E11's macros and added cells, drawn the same way and scaled by ``make runs/eco1_cells.png``. ``fill.png`` is a 60 by 40 um crop of run F9's metal fill and ``fill_layout.png`` the whole filled die, drawn by ``flow/image_crop.tcl`` with fill shown and scaled by ``make runs/fill.png`` and ``make runs/fill_layout.png``. ``spares.png`` is run K6's memories and spare cells, drawn by ``flow/image.tcl`` and scaled by ``make runs/spares.png``. ``release22.png`` is run L1's routed macro, drawn the same way and scaled by ``make runs/release22.png``.
+Records: synthesis (``synthesis.rst``), the placement runs (``placement.rst``), the first routed run (``routing.rst``), the outline at 62% (``outline.rst``, runs 5 to 7), the flow on sign-off's RC corners with its correlation table (``corners.rst``, runs 7 to 9), the sign-off runs (``signoff.rst``), the ECO of release 1.1 (``eco1.rst``, runs E1 to E11), the fill of release 1.2 (``fill.rst``, runs F1 to F9), the timing of the test mode (``test_mode.rst``, sign-off runs T1 and T2 on run E11), the timing with fill (``fill_timing.rst``, run FT1), the runs of the 133 MHz grade of release 2.0 (``grade133.rst``, runs G1 to G7), the bench's precision and the verdicts of every release from one checkout in release 2.0.1 (``release201.rst``, runs V1 to V4), the spare cells of release 2.1 with its release run (``release21.rst``, runs K1 to K7, X1 and X2), the mends of release 2.2 with its layout and release run (``release22.rst``, runs L1 and X3), the mend of release 2.3 with its layout and release run (``release23.rst``, runs L2 and X4) and the checks seen to fail (``checks.rst``). The picture ``place.png`` is run 7's placement, drawn by ``flow/image.tcl`` and scaled by ``make runs/place.png``; ``layout.png`` is run 9's routed macro, drawn the same way and scaled by ``make runs/layout.png``. ``eco1_cells.png`` is run E11's macros and added cells, drawn the same way and scaled by ``make runs/eco1_cells.png``. ``fill.png`` is a 60 by 40 um crop of run F9's metal fill and ``fill_layout.png`` the whole filled die, drawn by ``flow/image_crop.tcl`` with fill shown and scaled by ``make runs/fill.png`` and ``make runs/fill_layout.png``. ``spares.png`` is run K6's memories and spare cells, drawn by ``flow/image.tcl`` and scaled by ``make runs/spares.png``. ``release22.png`` is run L1's routed macro, drawn the same way and scaled by ``make runs/release22.png``. ``release23.png`` is run L2's, scaled by ``make runs/release23.png``.
