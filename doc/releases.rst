@@ -1,7 +1,7 @@
 Releases of lqg_slice
 =====================
 
-``lqg_slice`` is hardened once, in release 1.0, from the frozen RTL. Releases 1.1 and 1.2 start from the routed database of the one before, and the later releases are laid out again in the same outline and with the same pins. Release 1.1 adds the ``SATURATED`` register by a functional ECO, release 1.2 adds metal fill and brings the test mode into sign-off, release 2.0 is a 133 MHz grade, release 2.1 adds spare cells, and release 2.2 mends five faults of the function. Each release is signed off on its own configuration with the specification's limits. The README gives the targets of every release side by side, and ``runs/index.rst`` lists the runs behind the figures.
+``lqg_slice`` is hardened once, in release 1.0, from the frozen RTL. Releases 1.1 and 1.2 start from the routed database of the one before, and the later releases are laid out again in the same outline and with the same pins. Release 1.1 adds the ``SATURATED`` register by a functional ECO, release 1.2 adds metal fill and brings the test mode into sign-off, release 2.0 is a 133 MHz grade, release 2.1 adds spare cells, release 2.2 mends five faults of the function, and release 2.3 one more. Each release is signed off on its own configuration with the specification's limits. The README gives the targets of every release side by side, and ``runs/index.rst`` lists the runs behind the figures.
 
 Release 1.0
 -----------
@@ -522,4 +522,66 @@ Release 2.2 is commit ``34d3b9a``. ``make release22-run`` in a clean checkout of
      - 15 of 15, 22 of 22, 100%, 30 of 30 and 19 of 20, faults 3 of 3
      - 16 of 16, 24 of 24, 100% of lines and branches, 30 of 30 and 19 of 20 (a new survivor, ``runs/release22.rst``), faults 5 of 5; the 16-mode run ``modes16`` passes in both simulators outside sign-off
 
-The hand-off set has 34 files, as release 2.1's, and its manifest names ``34d3b9a`` with no uncommitted change. CI runs release 2.2's checks and flow in place of release 2.1's, with ``make release22-clear-check`` and ``make release22-before``. Release 2.1's flow stays buildable with ``make release21-route`` and its release targets.
+The hand-off set has 34 files, as release 2.1's, and its manifest names ``34d3b9a`` with no uncommitted change. ``make release22-before`` shows the runs ``decisions`` and ``modes16`` and the clear check failing on release 2.1's function. Release 2.1's flow stays buildable with ``make release21-route`` and its release targets.
+
+Release 2.3
+-----------
+
+Release 2.3 mends one fault of release 2.2's function and lays the slice out again with release 2.1's flow, spare cells, constraints, outline and pins, as release 2.2 was. The mend is a patch set in ``eco/release23/`` (RTL, model and bench) that ``make release23-sources`` applies to a copy of release 2.2's patched sources in ``build/release23/src/``. It changes the function in one point, which the interface's staging table already stated:
+
+* A high-half memory write that the AXI slave refuses because the core is in reset leaves the write staging invalid, as every other answer to a high-half write of a staged word does, so a second high half of that word without a new low half gets SLVERR. In release 2.2 the staging stayed valid, and that second high half was performed with the old low half.
+
+The reference model had the same fault and is mended with it. The bench run ``staging`` writes such a high half of a coefficient, a gain and a state word at three positions of the reset, and a register write at the same positions, and fails on release 2.2's function (``make release23-before``, and the planted fault ``stale_staging`` in sign-off). The layout is run L2 of ``runs/release23.rst``. ``signoff/lqg_slice_release23.toml`` signs it off with the grade's locked limits and a ``[frozen]`` table that keeps release 1.2's ports, pins, pin order and outline.
+
+Release 2.3 is commit ``fdf1de1``. ``make release23-run`` in a clean checkout of it, beside the locked files, built the layouts of releases 1.0 to 1.2 and release 2.3's hand-off set, then ran sign-off with ``--record`` and ``-j 8`` and the own checks (``runs/release23.rst``, run X5). Sign-off gave SIGNOFF OPEN lqg_slice_release23 with 30 checks passed, open on TM2.c alone, the one row of ``signoff/pending`` under its name. Release 2.3 is therefore **not signed off**, for the same TopMetal2 rule as releases 1.2 to 2.2. Releases 1.0 to 2.2 were not signed off again: their sources, patches and build commands are unchanged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 27 27
+
+   * - target
+     - required
+     - release 2.2
+     - release 2.3
+   * - core clock, slow corner, 5% OCV
+     - 7.5 ns
+     - +0.123 ns, the memory read of bank 6
+     - +0.128 ns, the memory read of bank 6
+   * - hold, slow and fast corners, both modes
+     - 0 ns or more
+     - +0.236 ns slow, +0.045 ns fast
+     - +0.208 ns slow (the state memory's write data), +0.036 ns fast (a scan input in Kalman lane 3)
+   * - with every fill shape grounded (``make release23-fill-timing``)
+     - 0 ns or more
+     - setup +0.119 ns, hold +0.250 and +0.032 ns
+     - setup +0.095 ns (the host's write data into bank 0), hold +0.258 and +0.036 ns
+   * - test mode
+     - setup, hold, recovery and removal at slow and fast
+     - setup +17.629 and +21.241 ns, recovery +15.402 and +20.291 ns, removal +0.352 and +0.105 ns
+     - setup +16.092 and +20.746 ns, recovery +15.454 and +20.368 ns, removal +0.606 and +0.210 ns
+   * - clock insertion and skew (``make check-clock``, hand-off SPEF)
+     - 2.2 to 3.0 ns, 0.6 ns
+     - ``clk`` 2.449 to 2.898 ns, skew 0.449 and 0.220 ns; ``axi_clk`` 2.626 to 2.725 ns, skew 0.099 and 0.098 ns
+     - ``clk`` 2.325 to 2.739 ns, skew 0.414 and 0.233 ns; ``axi_clk`` 2.702 to 2.796 ns, skew 0.094 and 0.067 ns
+   * - outline, pins
+     - release 1.2's
+     - ``frozen``: 0 changes; every pin and the size of the abstract equal release 1.2's
+     - the same
+   * - abutted pair against the views
+     - within 100 ps
+     - ``func`` 24.3 ps at slow and 15.7 ps at fast; ``shift`` 24.1 and 15.7 ps
+     - ``func`` 19.8 ps at slow and 12.1 ps at fast; ``shift`` the same
+   * - IR drop, power
+     - 3% per rail
+     - 2.50% on ``VDD`` and 1.61% on ``VSS``; 191.3 mW
+     - 2.62% on ``VDD`` and 1.72% on ``VSS``; 191.5 mW
+   * - equivalence
+     - proved
+     - sign-off's ``equiv`` and ``rtl``; the checker through the synthesized netlist
+     - the same
+   * - bench, gate level, coverage, mutants, faults
+     - sign-off's checks
+     - 16 of 16, 24 of 24, 100% of lines and branches, 30 of 30 and 19 of 20, faults 5 of 5
+     - 16 of 16, 24 of 24, 100% of lines and branches, 30 of 30 and 19 of 20 (release 2.2's survivor), faults 6 of 6; ``modes16`` passes outside sign-off
+
+The hand-off set has 34 files, as release 2.2's, and its manifest names ``fdf1de1`` with no uncommitted change. CI runs release 2.3's checks and flow in place of release 2.2's, with ``make release23-clear-check`` and ``make release23-before``. Release 2.2's flow stays buildable with ``make release22-route`` and its release targets.

@@ -358,6 +358,24 @@ Each row is a run of the flow at full size (``MODES`` = 32, ten SRAMs). Slacks a
      - 0
      - 0 router, 0 antenna
      - 151,475 synthesized; 3,007 spare cells; 63.1% at placement
+   * - X4
+     - release 2.3: its release run in the clean checkout of ``2f4f6a6``
+     - sign-off, SIGNOFF OPEN (TM2.c); branch coverage 306 of 307
+     - +0.128 (+0.095 with every fill shape grounded)
+     - 0
+     - +0.208 slow, +0.036 fast in both modes
+     - 0
+     - TM2.c only
+     - run L2's layout; 175,527 cells, 64.6%
+   * - X5
+     - release 2.3: its release run in the clean checkout of ``fdf1de1``
+     - sign-off, SIGNOFF OPEN (TM2.c)
+     - +0.128 (+0.095 with every fill shape grounded)
+     - 0
+     - +0.208 slow, +0.036 fast in both modes
+     - 0
+     - TM2.c only
+     - run L2's layout; 175,527 cells, 64.6%
 
 From run 8 on, the routed stages read sign-off's RC corners (slow with max RC, fast with min RC), so their slacks and the hold column are on the parasitics that sign-off times. Runs G1 to G7 are timed at 7.5 ns; "with fill" is the fill stage's extraction, which counts the fill as grounded metal. Runs V1 to V4, X1 to X4 are sign-off runs, and their slacks are sign-off's.
 

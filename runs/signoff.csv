@@ -113,3 +113,22 @@ lqg_slice_release22,setup_slack_ns,0.122934
 lqg_slice_release22,synth_cells,151163
 lqg_slice_release22,timed_endpoints,118448
 lqg_slice_release22,wire_length_um,9.96959e+06
+lqg_slice_release23,bench_cmd_latency,4
+lqg_slice_release23,bench_cycles,182806
+lqg_slice_release23,bench_frame_cycles,536
+lqg_slice_release23,bench_loop_latency,24
+lqg_slice_release23,bench_slope_latency,4
+lqg_slice_release23,bench_workload_end_ns,1.35683e+06
+lqg_slice_release23,bench_workload_start_ns,588649
+lqg_slice_release23,cell_area_um2,2.93875e+06
+lqg_slice_release23,core_area_um2,6.66611e+06
+lqg_slice_release23,die_area_um2,6.81477e+06
+lqg_slice_release23,excepted_endpoints,0
+lqg_slice_release23,exceptions,3
+lqg_slice_release23,hold_slack_ns,0.03617
+lqg_slice_release23,period_ns,7.5
+lqg_slice_release23,power_mw,191.457
+lqg_slice_release23,setup_slack_ns,0.127575
+lqg_slice_release23,synth_cells,151465
+lqg_slice_release23,timed_endpoints,118448
+lqg_slice_release23,wire_length_um,9.73883e+06
