@@ -157,3 +157,8 @@ The own checks after sign-off passed: ``check-clock`` (and its heavy case fails 
     func   fast   hold         0.036    0.036    0.036  +0.000  u_axi.req_wdata[61]$_SDFFE_PP0P_ to u_csr.host_wdata[61]$_DFFE_PP_/D (another path without fill)
 
 The worst path with every fill shape grounded is now the host's write data into a coefficient memory, 0.033 ns below the same layout without fill, where release 2.2's was the memory read of bank 6. The IR drop on ``VDD`` rose again, to 2.62%, at the same south channel under the AXI slave; its cause was not traced. The density figures were measured on run X5's GDS outside sign-off. The 19 rows of ``lqg_slice_release23`` in ``signoff.csv`` were written by this run.
+
+CI
+--
+
+A dry run of ``.ci/run`` with an empty home folder in a clean clone of ``0d8c2aa`` (the RTL and the nine memory cases) passed in 17 minutes, and one of ``529157f`` (release 2.3's code, with records) in 25 minutes. Both proofs of ``make release23-equiv`` gave EQUIVALENT, the clear check passed on the synthesized and routed netlists, and ``make release23-before`` saw the run ``staging`` fail on release 2.2's function.
