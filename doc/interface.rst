@@ -323,7 +323,7 @@ The slave has a write staging register and a read staging register, both on ``ax
    * - write, low half
      - the data and the word address are held in the write staging register, which becomes valid. OKAY. The memory is not accessed.
    * - write, high half, write staging valid for the same word
-     - the word (this data above the held low half) is written to the memory in one access. OKAY, or SLVERR as listed below. The write staging becomes invalid.
+     - the word (this data above the held low half) is written to the memory in one access. OKAY, or SLVERR as listed below. The write staging becomes invalid, except after a ``WSTRB`` other than 4'hF.
    * - write, high half, otherwise
      - SLVERR. Nothing is written and the write staging is unchanged.
    * - read, low half
@@ -347,7 +347,7 @@ The engine has the first claim on every memory.
 SLVERR cases
 ~~~~~~~~~~~~
 
-A transfer is answered with SLVERR and has no effect when:
+A transfer is answered with SLVERR and writes no memory or register when:
 
 * its address is unmapped, or it writes a read-only register;
 * its ``WSTRB`` is not 4'hF;
